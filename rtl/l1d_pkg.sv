@@ -1,7 +1,7 @@
 // Diadem-L1D sizes
 package l1d_pkg;
 
-  localparam int BANK_QUEUE_DEPTH = 4;
+  localparam int BANK_QUEUE_DEPTH = 5;
   localparam int L2_CREDITS = 8;
   localparam int REPLAY_ENTRIES = 16;
   localparam int NUM_BANKS = 8;
