@@ -1,0 +1,17 @@
+# Tools of the flow and their command lines
+
+SYNTHESIS := gatesyn
+LAYOUT    := laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# Synthesis runs the script beside this file, which reads its inputs from the environment.
+SYNTH_RUN = $(SYNTHESIS) $(ROOT)/tools/synth.tcl
+
+# Layout runs one stage script and exits; the stage scripts keep to OpenROAD's commands.
+LAYOUT_RUN = LAYOUT_SETTINGS=$(ROOT)/tools/layout.tcl $(LAYOUT) -exit -no_splash -threads $(NUM_CORES)
+
+
+# Equivalence of a netlist with the RTL: $(1) design, $(2) netlist
+equivalence_check = $(ROOT)/tools/eqcheck.sh $(1) $(2) $(BUILD)/$(1)/eqcheck $(BUILD)/$(1)/synth_stages \
+	"$(LIB_FILES_SS) $(MACRO_LIBS_$(1))" "$(RTL_FILES)"
