@@ -1,0 +1,162 @@
+# Diadem-L1D implementation
+
+ROOT  := $(CURDIR)
+BUILD := $(ROOT)/build
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES ?= 4
+
+include tools/tools.mk
+include flow/asap7.mk
+
+RTL_FILES := $(ROOT)/rtl/l1d_pkg.sv $(filter-out $(ROOT)/rtl/l1d_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+
+# Levels
+# Each level has a short name for its targets, a design, settings in flow/DESIGN and a folder in build/.
+LEVELS        := slice sched top
+slice_DESIGN  := l1d_slice
+sched_DESIGN  := l1d_sched
+top_DESIGN    := diadem_l1d
+PARTITIONS    := l1d_slice l1d_sched
+
+# Constraints
+# The functional mode drives synthesis and placement. A scratch file can stand in through SDC_l1d_slice=...
+$(foreach d,l1d_slice l1d_sched diadem_l1d,$(eval SDC_$(d) ?= $(ROOT)/constraints/$(d).func.sdc))
+
+.PHONY: all clean $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-place $(l)-views $(l)-picture $(l)-clean) \
+	$(foreach l,$(LEVELS),$(l)-check $(l)-congestion) ci-slice ci-slice-checks check-floorplan check-floorplan-case
+
+all: $(foreach l,$(LEVELS),$(l)-place) slice-views sched-views
+
+# Common environment of every step
+flow_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(ROOT)/flow LEVEL_DIR=$(ROOT)/flow/$(1) \
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" SITE=$(SITE) \
+	TAP_CELL=$(TAP_CELL) TRACKS_TCL=$(TRACKS_TCL) RC_TCL=$(RC_TCL) RCX_RULES=$(RCX_RULES) \
+	DONT_USE="$(DONT_USE)" SDC_FILE=$(SDC_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	MACRO_LIBS="$(MACRO_LIBS_$(1))"
+
+# Runs a step with its log in build/DESIGN/logs and shows the log's end where the step fails.
+run_step = @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
+	( $(2) ) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || \
+	{ tail -n 40 $(BUILD)/$(1)/logs/$(3).log; echo "$(1) $(3) failed, see $(BUILD)/$(1)/logs/$(3).log"; exit 1; }
+
+# Partitions hold the SRAMs, and the top holds the partitions by their abstracts and timing views.
+MACRO_LEFS_l1d_slice  := $(SRAM_LEFS)
+MACRO_LIBS_l1d_slice  := $(SRAM_LIBS)
+MACRO_LEFS_l1d_sched  :=
+MACRO_LIBS_l1d_sched  :=
+MACRO_LEFS_diadem_l1d := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
+MACRO_LIBS_diadem_l1d := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_ss.lib)
+
+# Every layout stage reruns when a stage script or the layout settings change.
+LAYOUT_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl) $(ROOT)/tools/layout.tcl
+
+# Picture widths in pixels; below about four pixels a micron the viewer leaves the cells out.
+IMAGE_WIDTH_l1d_slice  := 480
+IMAGE_WIDTH_l1d_sched  := 200
+IMAGE_WIDTH_diadem_l1d := 2000
+
+define level_rules
+# $(1): short name, $(2): design
+
+$(1)-synth: $(BUILD)/$(2)/synth.v
+$(1)-floorplan: $(BUILD)/$(2)/floorplan.odb
+$(1)-place: $(BUILD)/$(2)/place.odb
+$(1)-views: $(BUILD)/$(2)/$(2).lef $(foreach c,ss tt ff,$(BUILD)/$(2)/$(2)_$(c).lib)
+$(1)-picture: $(ROOT)/runs/pictures/$(1)_place.png
+
+$(BUILD)/$(2)/synth.v: $(RTL_FILES) $(SDC_$(2)) $(ROOT)/tools/synth.tcl $(ROOT)/flow/$(2)/settings.tcl \
+		$(MACRO_LIBS_$(2))
+	$$(call run_step,$(2),$(call flow_env,$(2)) NETLIST=$$@ LIB_FILES="$(LIB_FILES_SS)" DONT_USE="$(SYNTH_DONT_USE)" \
+		RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(if $(filter diadem_l1d,$(2)),$(PARTITIONS))" \
+		$(SYNTH_RUN),synth)
+
+$(BUILD)/$(2)/floorplan.odb: $(BUILD)/$(2)/synth.v $(LAYOUT_SCRIPTS) $(wildcard $(ROOT)/flow/$(2)/*.tcl) \
+		$(MACRO_LEFS_$(2))
+	$$(call run_step,$(2),$(call flow_env,$(2)) NETLIST=$$< LIB_FILES="$(LIB_FILES_SS)" \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/floorplan.tcl,floorplan)
+
+$(BUILD)/$(2)/place.odb: $(BUILD)/$(2)/floorplan.odb $(LAYOUT_SCRIPTS)
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/place.tcl,place)
+
+$(BUILD)/$(2)/global_place.odb: $(BUILD)/$(2)/floorplan.odb $(LAYOUT_SCRIPTS)
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" PLACE_STOP=global \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/place.tcl,global_place)
+
+$(BUILD)/$(2)/$(2).lef $(BUILD)/$(2)/$(2)_ss.lib &: $(BUILD)/$(2)/place.odb
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" CORNER=ss TIMING_VIEW=1 \
+		WRITE_ABSTRACT=1 $(LAYOUT_RUN) $(ROOT)/flow/scripts/views.tcl,views_ss)
+
+$(BUILD)/$(2)/$(2)_tt.lib: $(BUILD)/$(2)/place.odb
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_TT)" CORNER=tt TIMING_VIEW=1 \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/views.tcl,views_tt)
+
+$(BUILD)/$(2)/$(2)_ff.lib: $(BUILD)/$(2)/place.odb
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_FF)" CORNER=ff TIMING_VIEW=1 \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/views.tcl,views_ff)
+
+$(ROOT)/runs/pictures/$(1)_place.png: $(BUILD)/$(2)/place.odb $(ROOT)/flow/scripts/picture.tcl \
+		$(ROOT)/flow/scripts/png_palette.py
+	mkdir -p $$(@D)
+	$$(call run_step,$(2),$(call flow_env,$(2)) DEF_FILE=$(BUILD)/$(2)/place.def IMAGE=$$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$(2)) \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(ROOT)/flow/scripts/picture.tcl && \
+		python3 $(ROOT)/flow/scripts/png_palette.py $$@,picture)
+
+$(1)-check: $(BUILD)/$(2)/place.odb $(ROOT)/scripts/check_floorplan.tcl
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" \
+		$(LAYOUT_RUN) $(ROOT)/scripts/check_floorplan.tcl,check_floorplan)
+	@tail -n 1 $(BUILD)/$(2)/reports/check_floorplan.rpt
+
+# Global route of the placed level, for its congestion
+$(1)-congestion: $(BUILD)/$(2)/place.odb
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/congestion.tcl,congestion)
+	@grep -A 10 'GRT-0096' $(BUILD)/$(2)/reports/congestion.rpt
+
+$(1)-clean:
+	rm -rf $(BUILD)/$(2)
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call level_rules,$(l),$($(l)_DESIGN))))
+
+# The top reads every partition's abstract and timing view.
+$(BUILD)/diadem_l1d/synth.v $(BUILD)/diadem_l1d/floorplan.odb: \
+	$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_ss.lib)
+
+# Floorplan check of the placed levels, and of a placed slice with faults put in, which it must reject
+check-floorplan: $(foreach l,$(LEVELS),$(l)-check)
+
+CASE_STAGE ?= place
+
+check-floorplan-case: $(BUILD)/l1d_slice/$(CASE_STAGE).odb $(ROOT)/scripts/check_floorplan.tcl \
+		$(ROOT)/tests/cases/floorplan_faults.tcl
+	@if $(call flow_env,l1d_slice) LIB_FILES="$(LIB_FILES_SS)" FAULTS=$(ROOT)/tests/cases/floorplan_faults.tcl \
+		OPEN_STAGE=$(CASE_STAGE) \
+		$(LAYOUT_RUN) $(ROOT)/scripts/check_floorplan.tcl > $(BUILD)/l1d_slice/logs/check_floorplan_case.log 2>&1; then \
+		echo "floorplan check passed a slice with faults"; exit 1; \
+	else \
+		grep '^FAIL' $(BUILD)/l1d_slice/logs/check_floorplan_case.log || \
+			{ tail -n 5 $(BUILD)/l1d_slice/logs/check_floorplan_case.log; echo "floorplan check did not run"; exit 1; }; \
+		echo "floorplan check rejected the faults, as it must"; \
+	fi
+
+# Quick variant of the slice flow for CI
+# Synthesis, floorplan and global placement of the full slice in build/ci, with the flow's own checks,
+# the floorplan check, and an equivalence check of the placed netlist against the RTL.
+CI_BUILD := $(BUILD)/ci
+
+ci-slice:
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) $(CI_BUILD)/l1d_slice/global_place.odb
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) ci-slice-checks
+	$(MAKE) --no-print-directory BUILD=$(CI_BUILD) CASE_STAGE=global_place check-floorplan-case
+
+ci-slice-checks:
+	$(call run_step,l1d_slice,$(call flow_env,l1d_slice) LIB_FILES="$(LIB_FILES_SS)" OPEN_STAGE=global_place \
+		$(LAYOUT_RUN) $(ROOT)/scripts/check_floorplan.tcl,check_floorplan)
+	@tail -n 1 $(BUILD)/l1d_slice/reports/check_floorplan.rpt
+	$(call run_step,l1d_slice,$(call equivalence_check,l1d_slice,$(BUILD)/l1d_slice/global_place.v),eqcheck)
+	@tail -n 3 $(BUILD)/l1d_slice/logs/eqcheck.log
+
+clean:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$($(l)_DESIGN)) $(BUILD)/ci

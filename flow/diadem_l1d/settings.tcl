@@ -1,0 +1,20 @@
+# Top level settings by stage
+
+# floorplan
+set channel_width 12.0
+set core_margin 1.0
+set macro_halo 0.5
+set min_row_width 4.0
+set signal_layers M2-M7
+set clock_layers M2-M7
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set supply_pin_layer M7
+set power_grid_script top_grid.tcl
+set strap_pitch 5.4
+set sync_first_stage {[./]stage1[[$]}
+set scan_chains 4
+set scan_first_port 12
+
+# place
+set place_density 0.55

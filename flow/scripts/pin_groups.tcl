@@ -1,0 +1,31 @@
+# Pin lists for the pin scripts
+
+# Pins of one bank in a fixed order, by signal name without the bank and then by bit, so that a slice's
+# bank pins and the scheduler's pins for that bank come out in the same order.
+proc bank_pins {bank} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[regexp "^bk${bank}_(.*)$" $name -> rest]} {
+      lappend names [list $rest $name]
+    }
+  }
+  set ordered {}
+  foreach pair [lsort -dictionary -index 0 $names] {
+    lappend ordered [lindex $pair 1]
+  }
+  return $ordered
+}
+
+proc pins_like {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
