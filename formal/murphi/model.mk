@@ -1,0 +1,42 @@
+# Murphi models of the L2 link and the grant pipeline, run by make model
+
+MURPHI_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MURPHI_BUILD ?= build/murphi
+MURPHI_MODELS := l2_link grant_pipeline
+MURPHI_THREADS := 4
+MURPHI_TIME_LIMIT ?= 300
+
+# The grant pipeline has a clock rule that always fires, so its deadlock check
+# is the liveness property in the model.
+MURPHI_DEADLOCK_l2_link := stuck
+MURPHI_DEADLOCK_grant_pipeline := off
+
+MURPHI_VERIFIERS := $(foreach m,$(MURPHI_MODELS),$(MURPHI_BUILD)/$(m).verifier)
+
+.PHONY: model
+model: $(MURPHI_VERIFIERS)
+	@for m in $(MURPHI_MODELS); do \
+	  log=$(MURPHI_BUILD)/$$m.log; \
+	  echo "model $$m"; \
+	  timeout $(MURPHI_TIME_LIMIT) $(MURPHI_BUILD)/$$m.verifier > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E "states, .* rules fired" $$log; \
+	  if [ $$status -eq 124 ]; then \
+	    echo "model $$m: FAILED, time limit of $(MURPHI_TIME_LIMIT) s reached"; \
+	    exit 1; \
+	  fi; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $$log; then \
+	    grep -E "failed|violated|not hit|error" $$log | head -5; \
+	    echo "model $$m: FAILED (exit $$status), trace in $$log"; \
+	    exit 1; \
+	  fi; \
+	  echo "model $$m: passed"; \
+	done
+
+$(MURPHI_BUILD)/%.c: $(MURPHI_DIR)/%.m
+	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
+	@mkdir -p $(MURPHI_BUILD)
+	rumur --threads $(MURPHI_THREADS) --deadlock-detection $(MURPHI_DEADLOCK_$*) --output $@ $<
+
+$(MURPHI_BUILD)/%.verifier: $(MURPHI_BUILD)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
