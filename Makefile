@@ -24,6 +24,7 @@ PARTITIONS    := l1d_slice l1d_sched
 $(foreach d,l1d_slice l1d_sched diadem_l1d,$(eval SDC_$(d) ?= $(ROOT)/constraints/$(d).func.sdc))
 
 .PHONY: all clean $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-place $(l)-views $(l)-picture $(l)-clean) \
+	$(foreach l,$(LEVELS),$(l)-cts $(l)-route $(l)-finish $(l)-gds $(l)-final-views) \
 	$(foreach l,$(LEVELS),$(l)-check $(l)-congestion) ci-slice ci-slice-checks check-floorplan check-floorplan-case
 
 all: $(foreach l,$(LEVELS),$(l)-place) slice-views sched-views
@@ -48,8 +49,27 @@ MACRO_LIBS_l1d_sched  :=
 MACRO_LEFS_diadem_l1d := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
 MACRO_LIBS_diadem_l1d := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_ss.lib)
 
-# Every layout stage reruns when a stage script or the layout settings change.
-LAYOUT_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl) $(ROOT)/tools/layout.tcl
+# Every layout stage reruns when a stage script or the layout settings change. The stages after placement
+# rerun for their own scripts alone, so that a change to routing leaves the placement standing.
+LATE_SCRIPTS   := $(addprefix $(ROOT)/flow/scripts/,cts.tcl route.tcl finish.tcl final_views.tcl)
+LAYOUT_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard $(ROOT)/flow/scripts/*.tcl)) $(ROOT)/tools/layout.tcl
+
+# Libraries at the fast corner, for hold repair and the final timing
+MACRO_LIBS_FAST_l1d_slice  := $(SRAM_LIBS)
+MACRO_LIBS_FAST_l1d_sched  :=
+MACRO_LIBS_FAST_diadem_l1d := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_ff.lib)
+
+# Cell layouts for the GDS, and the partitions' own at the top. The kit has no layout of the SRAMs, so
+# they stay empty cells.
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_FILES_l1d_slice  := $(CELL_GDS)
+GDS_FILES_l1d_sched  := $(CELL_GDS)
+GDS_FILES_diadem_l1d := $(CELL_GDS) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+PYTHON_EXE ?= /opt/eda/bin/python
+
+# Stages after placement run with the slow and fast corners loaded.
+corner_env = SLOW_LIB_FILES="$(LIB_FILES_SS) $(MACRO_LIBS_$(1))" FAST_LIB_FILES="$(LIB_FILES_FF) $(MACRO_LIBS_FAST_$(1))"
 
 # Picture widths in pixels; below about four pixels a micron the viewer leaves the cells out.
 IMAGE_WIDTH_l1d_slice  := 480
@@ -64,6 +84,11 @@ $(1)-floorplan: $(BUILD)/$(2)/floorplan.odb
 $(1)-place: $(BUILD)/$(2)/place.odb
 $(1)-views: $(BUILD)/$(2)/$(2).lef $(foreach c,ss tt ff,$(BUILD)/$(2)/$(2)_$(c).lib)
 $(1)-picture: $(ROOT)/runs/pictures/$(1)_place.png
+$(1)-cts: $(BUILD)/$(2)/cts.odb
+$(1)-route: $(BUILD)/$(2)/route.odb
+$(1)-finish: $(BUILD)/$(2)/final.odb
+$(1)-gds: $(BUILD)/$(2)/final.gds
+$(1)-final-views: $(BUILD)/$(2)/views/$(2).lef $(foreach c,ss tt ff,$(BUILD)/$(2)/views/$(2)_$(c).lib)
 
 $(BUILD)/$(2)/synth.v: $(RTL_FILES) $(SDC_$(2)) $(ROOT)/tools/synth.tcl $(ROOT)/flow/$(2)/settings.tcl \
 		$(MACRO_LIBS_$(2))
@@ -95,6 +120,38 @@ $(BUILD)/$(2)/$(2)_tt.lib: $(BUILD)/$(2)/place.odb
 $(BUILD)/$(2)/$(2)_ff.lib: $(BUILD)/$(2)/place.odb
 	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_FF)" CORNER=ff TIMING_VIEW=1 \
 		$(LAYOUT_RUN) $(ROOT)/flow/scripts/views.tcl,views_ff)
+
+$(BUILD)/$(2)/cts.odb: $(BUILD)/$(2)/place.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/cts.tcl $(MACRO_LIBS_FAST_$(2))
+	$$(call run_step,$(2),$(call flow_env,$(2)) $(call corner_env,$(2)) \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/cts.tcl,cts)
+
+$(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/cts.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/route.tcl
+	$$(call run_step,$(2),$(call flow_env,$(2)) $(call corner_env,$(2)) \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/route.tcl,route)
+
+$(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.def $(BUILD)/$(2)/final.v &: $(BUILD)/$(2)/route.odb $(LAYOUT_SCRIPTS) \
+		$(ROOT)/flow/scripts/finish.tcl
+	$$(call run_step,$(2),$(call flow_env,$(2)) $(call corner_env,$(2)) \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/finish.tcl,finish)
+
+$(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/final.def $(ROOT)/flow/scripts/gds.py $(GDS_FILES_$(2))
+	$$(call run_step,$(2),DEF_FILE=$(BUILD)/$(2)/final.def GDS_FILE=$$@ TECH_LEF=$(TECH_LEF) \
+		LEF_FILES="$(SC_LEFS) $(MACRO_LEFS_$(2))" GDS_FILES="$(GDS_FILES_$(2))" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+		LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt $(PYTHON_EXE) $(ROOT)/flow/scripts/gds.py,gds)
+
+# Views of the routed partition, one corner a run, as for the placed views above
+$(BUILD)/$(2)/views/$(2).lef $(BUILD)/$(2)/views/$(2)_ss.lib &: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) \
+		$(ROOT)/flow/scripts/final_views.tcl
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" CORNER=ss TIMING_VIEW=1 \
+		WRITE_ABSTRACT=1 $(LAYOUT_RUN) $(ROOT)/flow/scripts/final_views.tcl,final_views_ss)
+
+$(BUILD)/$(2)/views/$(2)_tt.lib: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/final_views.tcl
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_TT)" CORNER=tt TIMING_VIEW=1 \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/final_views.tcl,final_views_tt)
+
+$(BUILD)/$(2)/views/$(2)_ff.lib: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/final_views.tcl
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_FF)" MACRO_LIBS="$(MACRO_LIBS_FAST_$(2))" \
+		CORNER=ff TIMING_VIEW=1 $(LAYOUT_RUN) $(ROOT)/flow/scripts/final_views.tcl,final_views_ff)
 
 $(ROOT)/runs/pictures/$(1)_place.png: $(BUILD)/$(2)/place.odb $(ROOT)/flow/scripts/picture.tcl \
 		$(ROOT)/flow/scripts/png_palette.py
@@ -160,3 +217,34 @@ ci-slice-checks:
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$($(l)_DESIGN)) $(BUILD)/ci
+
+# Murphi models, run outside CI
+MURPHI_BUILD := $(BUILD)/murphi
+include formal/murphi/model.mk
+
+# Sign-off checks
+# Each run of the sign-off command gets its own output folder, because a run empties it first.
+SIGNOFF_DESIGNS := l1d_slice l1d_sched diadem_l1d
+SIGNOFF_OUT     := $(BUILD)/signoff-runs
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants,goals
+
+.PHONY: ci ci-function ci-early test $(foreach d,$(SIGNOFF_DESIGNS),function-$(d) early-$(d))
+
+$(foreach d,$(SIGNOFF_DESIGNS),function-$(d)):
+	signoff run signoff/$(@:function-%=%).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(@:function-%=%)-function
+
+# Early checks of the constraints and taps on each placed level
+$(foreach d,$(SIGNOFF_DESIGNS),early-$(d)): early-%: $(BUILD)/%/place.def
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place.def
+
+ci-function: $(foreach d,$(SIGNOFF_DESIGNS),function-$(d))
+
+ci-early: $(foreach d,$(SIGNOFF_DESIGNS),early-$(d))
+
+# Landing check: function on every level, the fast slice flow with its equivalence check, every level
+# placed with its early sign-off and the floorplan check of each placed level.
+ci:
+	$(MAKE) --no-print-directory -j3 ci-function ci-slice all
+	$(MAKE) --no-print-directory -j3 ci-early check-floorplan
+
+test: ci
