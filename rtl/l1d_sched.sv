@@ -762,48 +762,78 @@ module l1d_sched
     request_line_q <= request_line_next;
   end
 
-  // Store fields of the bank request, shared by the banks
-  logic [1:0]  request_word_q;
-  logic [63:0] request_data_q;
-  logic [7:0]  request_mask_q;
-  logic        store_candidate;
-  logic        store_clk;
+  // Store fields of the bank request
+  // One register cannot reach outputs spread over both side edges in time, so
+  // every row of banks has its own copy. A row is the pair of banks whose pins
+  // face each other across the block (3 and 5, 1 and 7, 0 and 6, 2 and 4 from
+  // the bottom), and its copy sits between them. All copies load together, so
+  // the eight buses carry the same store fields.
+  localparam int ROWS = 4;
+  localparam logic [7:0][1:0] BANK_ROW = {2'd1, 2'd2, 2'd0, 2'd3, 2'd0, 2'd3, 2'd1, 2'd2};
+
+  logic                  store_candidate;
+  logic [1:0]            store_word_next;
+  logic [63:0]           store_data_next;
+  logic [7:0]            store_mask_next;
+  logic [ROWS-1:0][1:0]  request_word_q;
+  logic [ROWS-1:0][63:0] request_data_q;
+  logic [ROWS-1:0][7:0]  request_mask_q;
 
   assign store_candidate = has_entry[4] | port_reg_valid[4];
 
-  l1d_clock_gate u_store_gate (
-    .clk         (clk),
-    .enable      (store_candidate),
-    .test_enable (scan_en),
-    .gated_clk   (store_clk)
-  );
-
-  always_ff @(posedge store_clk) begin
+  always_comb begin
     if (has_entry[4]) begin
-      request_word_q <= entry_word[4];
-      request_data_q <= entry_data;
-      request_mask_q <= entry_mask;
+      store_word_next = entry_word[4];
+      store_data_next = entry_data;
+      store_mask_next = entry_mask;
     end else begin
-      request_word_q <= port_reg_word[4];
-      request_data_q <= port_reg_data;
-      request_mask_q <= port_reg_mask;
+      store_word_next = port_reg_word[4];
+      store_data_next = port_reg_data;
+      store_mask_next = port_reg_mask;
     end
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_store_fields
+    logic        store_clk;
+    logic [1:0]  word_reg;
+    logic [63:0] data_reg;
+    logic [7:0]  mask_reg;
+
+    l1d_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (store_candidate),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      word_reg <= store_word_next;
+      data_reg <= store_data_next;
+      mask_reg <= store_mask_next;
+    end
+
+    assign request_word_q[r] = word_reg;
+    assign request_data_q[r] = data_reg;
+    assign request_mask_q[r] = mask_reg;
   end
 
   // Slot records
   // Port p wins at most one slot a cycle, so one record per port and stage
-  // is enough. The T stage record also drives the per-port load fields of
-  // every bank request bus, which a bank reads only for its own load ports.
+  // is enough. Each row of banks also keeps its own copy of the T stage load
+  // fields for the per-port fields of its request buses. A bank reads them
+  // only for its own load ports, but every copy loads with the record so that
+  // all eight buses agree.
   logic [3:0]      record_valid_t;
   logic [3:0]      record_valid_c;
   logic [3:0]      record_valid_d;
   logic [3:0]      record_valid_r;
-  logic [3:0][4:0] record_offset_t;
-  logic [3:0][1:0] record_size_t;
-  logic [3:0]      record_signed_t;
-  logic [3:0][5:0] record_tag_t;
+  logic [ROWS-1:0][3:0][4:0] request_offset_q;
+  logic [ROWS-1:0][3:0][1:0] request_size_q;
+  logic [ROWS-1:0][3:0]      request_signed_q;
+  logic [ROWS-1:0][3:0][5:0] request_tag_q;
   logic [3:0][2:0] record_bank_r;
-  logic [3:0][4:0] record_offset_r;
+  logic [3:0][1:0] record_word_r;
+  logic [3:0][2:0] record_byte_r;
   logic [3:0][1:0] record_size_r;
   logic [3:0]      record_signed_r;
   logic [3:0][5:0] record_tag_r;
@@ -907,6 +937,27 @@ module l1d_sched
       fields_t <= {bank_index, offset_next, size_next, signed_next, tag_next};
     end
 
+    for (genvar r = 0; r < ROWS; r++) begin : g_row_copy
+      logic        copy_clk;
+      logic [13:0] copy_reg;
+
+      l1d_clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (candidate),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+      );
+
+      always_ff @(posedge copy_clk) begin
+        copy_reg <= {offset_next, size_next, signed_next, tag_next};
+      end
+
+      assign request_offset_q[r][p] = copy_reg[13:9];
+      assign request_size_q[r][p] = copy_reg[8:7];
+      assign request_signed_q[r][p] = copy_reg[6];
+      assign request_tag_q[r][p] = copy_reg[5:0];
+    end
+
     always_ff @(posedge c_clk) begin
       fields_c <= fields_t;
     end
@@ -919,12 +970,9 @@ module l1d_sched
       fields_r <= fields_d;
     end
 
-    assign record_offset_t[p] = fields_t[13:9];
-    assign record_size_t[p] = fields_t[8:7];
-    assign record_signed_t[p] = fields_t[6];
-    assign record_tag_t[p] = fields_t[5:0];
     assign record_bank_r[p] = fields_r[16:14];
-    assign record_offset_r[p] = fields_r[13:9];
+    assign record_word_r[p] = fields_r[13:12];
+    assign record_byte_r[p] = fields_r[11:9];
     assign record_size_r[p] = fields_r[8:7];
     assign record_signed_r[p] = fields_r[6];
     assign record_tag_r[p] = fields_r[5:0];
@@ -936,26 +984,24 @@ module l1d_sched
   logic [3:0][5:0]  rsp_tag;
   logic [3:0][63:0] rsp_data;
 
-  for (genvar p = 0; p < 4; p++) begin : g_response
-    l1d_response u_response (
-      .clk           (clk),
-      .rst           (rst_q),
-      .scan_en       (scan_en),
-      .record_valid  (record_valid_r[p]),
-      .record_bank   (record_bank_r[p]),
-      .record_word   (record_offset_r[p][4:3]),
-      .record_byte   (record_offset_r[p][2:0]),
-      .record_size   (record_size_r[p]),
-      .record_signed (record_signed_r[p]),
-      .record_tag    (record_tag_r[p]),
-      .line_valid    (bank_line_valid),
-      .line_data     (bank_line_data),
-      .align_valid   (align_valid[p]),
-      .rsp_valid     (rsp_valid[p]),
-      .rsp_tag       (rsp_tag[p]),
-      .rsp_data      (rsp_data[p])
-    );
-  end
+  l1d_response u_response (
+    .clk           (clk),
+    .rst           (rst_q),
+    .scan_en       (scan_en),
+    .record_valid  (record_valid_r),
+    .record_bank   (record_bank_r),
+    .record_word   (record_word_r),
+    .record_byte   (record_byte_r),
+    .record_size   (record_size_r),
+    .record_signed (record_signed_r),
+    .record_tag    (record_tag_r),
+    .line_valid    (bank_line_valid),
+    .line_data     (bank_line_data),
+    .align_valid   (align_valid),
+    .rsp_valid     (rsp_valid),
+    .rsp_tag       (rsp_tag),
+    .rsp_data      (rsp_data)
+  );
 
   assign ld0_rsp_valid = rsp_valid[0];
   assign ld0_rsp_tag = rsp_tag[0];
@@ -1092,14 +1138,14 @@ module l1d_sched
   assign bk6_req_line = request_line_q[6];
   assign bk7_req_line = request_line_q[7];
 
-  assign bk0_req_word = request_word_q;
-  assign bk1_req_word = request_word_q;
-  assign bk2_req_word = request_word_q;
-  assign bk3_req_word = request_word_q;
-  assign bk4_req_word = request_word_q;
-  assign bk5_req_word = request_word_q;
-  assign bk6_req_word = request_word_q;
-  assign bk7_req_word = request_word_q;
+  assign bk0_req_word = request_word_q[BANK_ROW[0]];
+  assign bk1_req_word = request_word_q[BANK_ROW[1]];
+  assign bk2_req_word = request_word_q[BANK_ROW[2]];
+  assign bk3_req_word = request_word_q[BANK_ROW[3]];
+  assign bk4_req_word = request_word_q[BANK_ROW[4]];
+  assign bk5_req_word = request_word_q[BANK_ROW[5]];
+  assign bk6_req_word = request_word_q[BANK_ROW[6]];
+  assign bk7_req_word = request_word_q[BANK_ROW[7]];
 
   assign bk0_req_load = request_load_q[0];
   assign bk1_req_load = request_load_q[1];
@@ -1110,58 +1156,58 @@ module l1d_sched
   assign bk6_req_load = request_load_q[6];
   assign bk7_req_load = request_load_q[7];
 
-  assign bk0_req_tag = record_tag_t;
-  assign bk1_req_tag = record_tag_t;
-  assign bk2_req_tag = record_tag_t;
-  assign bk3_req_tag = record_tag_t;
-  assign bk4_req_tag = record_tag_t;
-  assign bk5_req_tag = record_tag_t;
-  assign bk6_req_tag = record_tag_t;
-  assign bk7_req_tag = record_tag_t;
+  assign bk0_req_tag = request_tag_q[BANK_ROW[0]];
+  assign bk1_req_tag = request_tag_q[BANK_ROW[1]];
+  assign bk2_req_tag = request_tag_q[BANK_ROW[2]];
+  assign bk3_req_tag = request_tag_q[BANK_ROW[3]];
+  assign bk4_req_tag = request_tag_q[BANK_ROW[4]];
+  assign bk5_req_tag = request_tag_q[BANK_ROW[5]];
+  assign bk6_req_tag = request_tag_q[BANK_ROW[6]];
+  assign bk7_req_tag = request_tag_q[BANK_ROW[7]];
 
-  assign bk0_req_offset = record_offset_t;
-  assign bk1_req_offset = record_offset_t;
-  assign bk2_req_offset = record_offset_t;
-  assign bk3_req_offset = record_offset_t;
-  assign bk4_req_offset = record_offset_t;
-  assign bk5_req_offset = record_offset_t;
-  assign bk6_req_offset = record_offset_t;
-  assign bk7_req_offset = record_offset_t;
+  assign bk0_req_offset = request_offset_q[BANK_ROW[0]];
+  assign bk1_req_offset = request_offset_q[BANK_ROW[1]];
+  assign bk2_req_offset = request_offset_q[BANK_ROW[2]];
+  assign bk3_req_offset = request_offset_q[BANK_ROW[3]];
+  assign bk4_req_offset = request_offset_q[BANK_ROW[4]];
+  assign bk5_req_offset = request_offset_q[BANK_ROW[5]];
+  assign bk6_req_offset = request_offset_q[BANK_ROW[6]];
+  assign bk7_req_offset = request_offset_q[BANK_ROW[7]];
 
-  assign bk0_req_size = record_size_t;
-  assign bk1_req_size = record_size_t;
-  assign bk2_req_size = record_size_t;
-  assign bk3_req_size = record_size_t;
-  assign bk4_req_size = record_size_t;
-  assign bk5_req_size = record_size_t;
-  assign bk6_req_size = record_size_t;
-  assign bk7_req_size = record_size_t;
+  assign bk0_req_size = request_size_q[BANK_ROW[0]];
+  assign bk1_req_size = request_size_q[BANK_ROW[1]];
+  assign bk2_req_size = request_size_q[BANK_ROW[2]];
+  assign bk3_req_size = request_size_q[BANK_ROW[3]];
+  assign bk4_req_size = request_size_q[BANK_ROW[4]];
+  assign bk5_req_size = request_size_q[BANK_ROW[5]];
+  assign bk6_req_size = request_size_q[BANK_ROW[6]];
+  assign bk7_req_size = request_size_q[BANK_ROW[7]];
 
-  assign bk0_req_signed = record_signed_t;
-  assign bk1_req_signed = record_signed_t;
-  assign bk2_req_signed = record_signed_t;
-  assign bk3_req_signed = record_signed_t;
-  assign bk4_req_signed = record_signed_t;
-  assign bk5_req_signed = record_signed_t;
-  assign bk6_req_signed = record_signed_t;
-  assign bk7_req_signed = record_signed_t;
+  assign bk0_req_signed = request_signed_q[BANK_ROW[0]];
+  assign bk1_req_signed = request_signed_q[BANK_ROW[1]];
+  assign bk2_req_signed = request_signed_q[BANK_ROW[2]];
+  assign bk3_req_signed = request_signed_q[BANK_ROW[3]];
+  assign bk4_req_signed = request_signed_q[BANK_ROW[4]];
+  assign bk5_req_signed = request_signed_q[BANK_ROW[5]];
+  assign bk6_req_signed = request_signed_q[BANK_ROW[6]];
+  assign bk7_req_signed = request_signed_q[BANK_ROW[7]];
 
-  assign bk0_req_data = request_data_q;
-  assign bk1_req_data = request_data_q;
-  assign bk2_req_data = request_data_q;
-  assign bk3_req_data = request_data_q;
-  assign bk4_req_data = request_data_q;
-  assign bk5_req_data = request_data_q;
-  assign bk6_req_data = request_data_q;
-  assign bk7_req_data = request_data_q;
+  assign bk0_req_data = request_data_q[BANK_ROW[0]];
+  assign bk1_req_data = request_data_q[BANK_ROW[1]];
+  assign bk2_req_data = request_data_q[BANK_ROW[2]];
+  assign bk3_req_data = request_data_q[BANK_ROW[3]];
+  assign bk4_req_data = request_data_q[BANK_ROW[4]];
+  assign bk5_req_data = request_data_q[BANK_ROW[5]];
+  assign bk6_req_data = request_data_q[BANK_ROW[6]];
+  assign bk7_req_data = request_data_q[BANK_ROW[7]];
 
-  assign bk0_req_mask = request_mask_q;
-  assign bk1_req_mask = request_mask_q;
-  assign bk2_req_mask = request_mask_q;
-  assign bk3_req_mask = request_mask_q;
-  assign bk4_req_mask = request_mask_q;
-  assign bk5_req_mask = request_mask_q;
-  assign bk6_req_mask = request_mask_q;
-  assign bk7_req_mask = request_mask_q;
+  assign bk0_req_mask = request_mask_q[BANK_ROW[0]];
+  assign bk1_req_mask = request_mask_q[BANK_ROW[1]];
+  assign bk2_req_mask = request_mask_q[BANK_ROW[2]];
+  assign bk3_req_mask = request_mask_q[BANK_ROW[3]];
+  assign bk4_req_mask = request_mask_q[BANK_ROW[4]];
+  assign bk5_req_mask = request_mask_q[BANK_ROW[5]];
+  assign bk6_req_mask = request_mask_q[BANK_ROW[6]];
+  assign bk7_req_mask = request_mask_q[BANK_ROW[7]];
 
 endmodule
