@@ -66,6 +66,8 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=random +seed=4",
+      "+test=random +seed=5",
+      "+test=random +seed=6",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=workload"
