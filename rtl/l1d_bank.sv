@@ -132,6 +132,17 @@ module l1d_bank
   logic [7:0]   entry_size [DEPTH];
   logic [3:0]   entry_signed [DEPTH];
 
+  // Entry fields selected by index
+  logic         c_entry_owner;
+  logic [3:0]   c_entry_loads;
+  logic         c_entry_store;
+  logic [23:0]  pick_line;
+  logic [1:0]   pick_word;
+  logic [23:0]  pick_tag;
+  logic [19:0]  pick_offset;
+  logic [7:0]   pick_size;
+  logic [3:0]   pick_signed;
+
   // Fill and evict buffers
   buffer_state_t buffer_state [2];
   buffer_state_t buffer_state_next [2];
@@ -185,11 +196,13 @@ module l1d_bank
   // blocked, because C may still take its entry and a store in D reads its data there.
   always_comb begin
     entry_blocked = entry_valid;
-    if (c_valid && !c_replay) begin
-      entry_blocked[c_index] = 1'b1;
-    end
-    if (d_valid) begin
-      entry_blocked[d_index] = 1'b1;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (c_valid && !c_replay && c_index == index_t'(i)) begin
+        entry_blocked[i] = 1'b1;
+      end
+      if (d_valid && d_index == index_t'(i)) begin
+        entry_blocked[i] = 1'b1;
+      end
     end
     alloc_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
@@ -353,13 +366,29 @@ module l1d_bank
   assign c_perform = c_valid & ~c_join & c_hit;
   assign c_miss = c_valid & ~c_join & ~c_hit;
 
+  // Entry of the request in C
+  // Selects by comparison give 0 for an index past the last entry, which a
+  // queue of other than a power of two leaves unused, instead of an unknown.
+  always_comb begin
+    c_entry_owner = 1'b0;
+    c_entry_loads = '0;
+    c_entry_store = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (c_index == index_t'(i)) begin
+        c_entry_owner = entry_owner[i];
+        c_entry_loads = entry_loads[i];
+        c_entry_store = entry_store[i];
+      end
+    end
+  end
+
   // An owner whose fill is not yet written can still have a second load
   // replay on its way. That replay misses and leaves the entry as it is.
-  assign c_owner_replay = c_replay & entry_owner[c_index];
+  assign c_owner_replay = c_replay & c_entry_owner;
   assign c_start_miss = c_miss & ~c_owner_replay & ~c_set_open & buffer_free_any;
   assign c_enqueue = c_valid & ~c_replay & ~c_perform;
-  assign c_loads_left = entry_loads[c_index] & ~c_loads;
-  assign c_store_left = entry_store[c_index] & ~c_store;
+  assign c_loads_left = c_entry_loads & ~c_loads;
+  assign c_store_left = c_entry_store & ~c_store;
   assign c_retire = c_perform & c_replay & ~(|c_loads_left) & ~c_store_left;
 
   always_comb begin
@@ -632,14 +661,34 @@ module l1d_bank
     .gated_clk   (offer_clock)
   );
 
+  // Entry of the offer
+  always_comb begin
+    pick_line = '0;
+    pick_word = '0;
+    pick_tag = '0;
+    pick_offset = '0;
+    pick_size = '0;
+    pick_signed = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (offer_pick == index_t'(i)) begin
+        pick_line = entry_line[i];
+        pick_word = entry_word[i];
+        pick_tag = entry_tag[i];
+        pick_offset = entry_offset[i];
+        pick_size = entry_size[i];
+        pick_signed = entry_signed[i];
+      end
+    end
+  end
+
   always_ff @(posedge offer_clock) begin
     offer_index <= offer_pick;
-    offer_line <= entry_line[offer_pick];
-    offer_word <= entry_word[offer_pick];
-    replay_tag <= entry_tag[offer_pick][6 * offer_port_pick[1:0] +: 6];
-    replay_offset <= entry_offset[offer_pick][5 * offer_port_pick[1:0] +: 5];
-    replay_size <= entry_size[offer_pick][2 * offer_port_pick[1:0] +: 2];
-    replay_signed <= entry_signed[offer_pick][offer_port_pick[1:0]];
+    offer_line <= pick_line;
+    offer_word <= pick_word;
+    replay_tag <= pick_tag[6 * offer_port_pick[1:0] +: 6];
+    replay_offset <= pick_offset[5 * offer_port_pick[1:0] +: 5];
+    replay_size <= pick_size[2 * offer_port_pick[1:0] +: 2];
+    replay_signed <= pick_signed[offer_port_pick[1:0]];
   end
 
   // Fill and evict buffers
@@ -837,8 +886,16 @@ module l1d_bank
 
   assign fill_address = {buffer_line[rsv_c_buffer][6:0], buffer_way[rsv_c_buffer]};
   assign c_address = {c_set, c_way};
-  assign d_data = entry_data[d_index];
-  assign d_mask = entry_mask[d_index];
+  always_comb begin
+    d_data = '0;
+    d_mask = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (d_index == index_t'(i)) begin
+        d_data = entry_data[i];
+        d_mask = entry_mask[i];
+      end
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_data
     logic store_write;
