@@ -27,7 +27,7 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
      - A bank's load replay is an offer that competes as its port's candidate
        and stays up until granted. Only fill writes and victim reads reserve
        slots. The offer carries tag, offset, size and sign.
-     - ``model grant_pipeline``, ``+test=directed_review``
+     - ``model grant_pipeline``, ``+test=review``
    * - DR-2
      - A store wins slot s in a bank whose fill write holds s+1. The store's
        merged write and the fill write land in the same cycle, and one is lost.
@@ -35,7 +35,7 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
      - high
      - A store (and later an atomic) is eligible only when neither s nor s+1 is
        held, and the bank shows the hold on s+1 during cycle s.
-     - ``model grant_pipeline``, ``+test=directed_review``
+     - ``model grant_pipeline``, ``+test=review``
    * - DR-3
      - A load to line X misses in slot 30 and a store to X wins slot 31. In T
        the store sees only queue entries, which do not hold the load yet, so it
@@ -44,7 +44,7 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
      - high
      - The line match in T compares with every queue entry and with the
        request in C.
-     - ``model grant_pipeline``, ``+test=directed_review``
+     - ``model grant_pipeline``, ``+test=review``
    * - DR-4
      - Two misses in one set, or one miss with the other way locked, pick their
        victims from the same stale state. With fills in any order the second
@@ -55,14 +55,14 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
        again after the fill. The victim is chosen at the miss and its valid bit
        cleared in C, and the fill writes the other way's tag as read at the
        miss. A lock applies to victims chosen after its write.
-     - ``model grant_pipeline``, ``+test=directed_review``
+     - ``model grant_pipeline``, ``+test=review``
    * - DR-5
      - A store hit set the dirty bit one cycle after D. A miss to the same set
        two slots later took that way as a clean victim, and the store was lost
        without an evict.
      - high
      - Dirty and LRU bits are written in C, where the hit is known.
-     - ``+test=directed_review``
+     - ``+test=review``
    * - DR-6
      - ``rst_n`` asserted alone with L2 reads open. Ids and credits restart, L2
        still returns the old fill under a reused id, and its data is taken as a
@@ -71,7 +71,7 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
      - ``rst_n`` also resets the L2 end of the link, L2 drops fills in flight,
        and the L1 restarts with all its credits. Fills and credits are ignored
        during reset.
-     - ``+test=directed_reset``, ``model l2_link``
+     - ``+test=review_reset``, ``model l2_link``
    * - DR-7
      - A core reset clears the ``clk`` side of a register transfer that was
        already answered. ``reg_ack`` then rises with cleared data, falls while
@@ -80,7 +80,7 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
      - An answered transfer keeps its answer until ``reg_req`` falls. An
        unanswered one waits without acknowledge until the core reset ends, and
        is then performed once.
-     - ``+test=directed_reset``
+     - ``+test=review_reset``
    * - DR-8
      - With any number of candidates per port and one win per port, the bank
        grants chain through about 30 gate levels, over 1,100 ps at SS against
@@ -122,7 +122,7 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
      - The depth is set nearest the planned size, never below the smallest
        depth that meets the goal. Ready is computed from the occupancy after
        the grant, inside the grant loop.
-     - ``+test=workload``, run: workload at depth 4 and 3
+     - ``+test=workload``, run: workload at depths 2 to 6 (``runs/first-synthesis.rst``)
    * - R2-1
      - A load on port 0 and a store to the same word are accepted in one cycle.
        Port 0 offers an older replay entry that cycle, so the load sits only in
@@ -131,7 +131,7 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
      - high
      - Every valid port register counts in the same-word check, offered or
        not, and every port register not granted in G moves to the replay queue.
-     - ``model grant_pipeline``, ``+test=directed_review``, ``+test=random``
+     - ``model grant_pipeline``, ``+test=cases``, ``+test=random``
    * - R2-2
      - A bank's replay offer had no way to mark a store or an atomic as
        two-slot, so a replayed store was granted under the one-slot rule and
@@ -141,7 +141,7 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
      - The offer carries ``bkB_replay_two_slot`` in both revisions, set for a
        store and tied off for atomics in the base. When set, the offer gets a
        store's two-slot eligibility.
-     - ``model grant_pipeline``, ``+test=directed_review``
+     - ``model grant_pipeline``; the bench has no directed case of a replayed store against a reserved slot yet, so the model alone covers it
    * - R2-3
      - If a bank replay needed a credit, four misses could hold all four
        credits of a bank while their own replays waited for one, and the bank
@@ -150,7 +150,7 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
      - high
      - A bank replay needs and takes no credit, and its hit returns none. Only
        the entry's retirement returns the credit that the miss took.
-     - ``model grant_pipeline``, ``+test=directed_review``, ``+test=random``
+     - ``model grant_pipeline``, ``+test=cases``, ``+test=random``
    * - R2-4
      - ``rst_reg_n`` alone during a read clears the front end while the
        ``clk`` side still holds its answer for the old read. A new read started
@@ -159,4 +159,4 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
      - The specification defines what ``rst_reg_n`` alone does and the minimum
        reset lengths. The front end registers no new request until it has seen
        the answer low through its synchronizer, which has no reset.
-     - ``+test=directed_reset``
+     - ``+test=review_reset``

@@ -285,9 +285,18 @@ two-slot eligibility.
 
 A granted slot carries the ports it serves on ``bkB_req_load`` and their tags,
 offsets, sizes and signs. The scheduler keeps its own record of each slot,
-picks up ``bkB_line_data`` in cycle D when ``bkB_line_valid`` is high, and drops
-the record when it is low, since the request then waits in the bank's queue and
-comes back as a replay offer.
+picks up ``bkB_line_data``, which the bank registers at the end of D, in R when
+``bkB_line_valid`` is high, and drops the record when it is low, since the
+request then waits in the bank's queue and comes back as a replay offer.
+
+The scheduler is laid out with banks 0 to 3 on its west edge and 4 to 7 on its
+east edge, in rows of facing banks (3 and 5, 1 and 7, 0 and 6, 2 and 4 from the
+bottom). Each row has its own copy of the bank request fields, loaded from the
+grant, so every ``bkB_req_*`` pin is driven from beside it. In R each bank picks
+every port's 64-bit word from its own line bus beside its pins, and a chain of
+2:1 selects per port runs up the block, one row at a time, so that only 64-bit
+words cross the block's height. The R register sits after the chain and the X
+stage above it.
 
 Bank
 ----
@@ -423,6 +432,14 @@ What each reset does alone is this.
   synchronizer, which has no reset and samples continuously. That keeps a new
   read from being acknowledged with the old read's data while the ``clk`` side
   is still answering.
+
+  The Murphi model of the register crossing shows that this holds only while
+  ``clk`` is at least as fast as ``clk_reg`` and ``rst_reg_n`` lasts at least
+  four ``clk_reg`` edges. A request dropped by a shorter reset can still be
+  performed on the ``clk`` side, and its answer then acknowledges the next read
+  with the old data. Both modes keep ``clk`` at least as fast (1.25 ns against
+  5 ns, and 10 ns for both in shift), and the minimum length below is eight
+  edges.
 
 The minimum lengths follow from what each reset must clear, counted in cycles
 from the pin falling. The core reset covers its own distribution, the L2 end, and the ``clk``
@@ -864,14 +881,15 @@ Routing through the SRAM escape channels and over the partitions:
 These are counts before the power straps take their share of M6, so the inner
 slices are the place to watch at the top level.
 
-The first global routes do not yet close. The slice is left with 931 tracks of
-overflow (0.15% of demand), all from the crossing above, and would lose it if
-bank 0's L2 interface left the slice on its north edge or the slice's L2
-arbiter moved into the top. The scheduler's 33 um outline does not route at
-all (M3 at 144% and M5 at 148% of capacity), because the eight line buses and
-the bank request fields all converge on it from both sides. It needs about
-70 um, or per-side copies of the bank request registers and of the first word
-selection stage, and either choice widens the top by up to 36 um. The top
+The first global routes do not yet close. At depth 5 the slice is left with 91
+tracks of overflow, all from the crossing above, and would lose them if bank
+0's L2 interface left the slice on its north edge or the slice's L2 arbiter
+moved into the top. The scheduler's first 33 um outline did not route (M3 at
+142% and M5 at 151% of capacity), because the eight line buses and the shared
+bank request fields converged on it from both sides. With one copy of the
+request fields per row of facing banks and the word chain described under the
+scheduler, it needs 93.6% of its tracks at 36.1 um, and a 46 um outline reads
+72.8%. Its width is still open, and widens the top by up to 13 um. The top
 overflows where the four slices' L2 request data and the fill broadcast were
 routed along the 12 um south channel (268% at the west corner of ``u_slice2``),
 so that traffic belongs over the slices on M6 and M7, where M6 is now at 51%.
@@ -1079,10 +1097,12 @@ with ``make model``, outside CI. Each counterexample becomes a testbench case.
 
 The self-checking top-level testbench is written from the interface
 specification against a reference model that keeps one memory image. Its runs
-are ``+test=directed_review`` (the review cases), ``+test=directed_reset``
-(each reset alone and together, at the minimum lengths, in mid-traffic, in each
-cycle of a register transfer, and an access in the first cycle after),
-``+test=random`` and ``+test=workload``. The workload run prints
+are ``+test=review`` (DR-1 to DR-5), ``+test=review_reset`` (DR-6, DR-7
+and a register reset right after an answered read), ``+test=cases`` (register
+map, exact counter values and the second review's cases), ``+test=random``
+with six seeds, ``+test=resets`` with two seeds (each reset alone and both
+together, at the minimum lengths, in mid-traffic, in each cycle of a register
+transfer, and an access in the first cycle after) and ``+test=workload``. The workload run prints
 ``FIGURE loads_per_cycle``, ``FIGURE peak_loads_per_cycle`` and
 ``FIGURE load_latency_cycles`` and gives the activity for power.
 

@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS (0.63 V, 100 C)
+with the functional constraints: 35 ps setup uncertainty, 5% derates on
+cells and nets, 10% on the SRAMs, scan flops in, clock gates kept and ideal
+clocks. Overflow is the global router's total over every layer. SRAM timing
+rests on the kit's typical-only view, so every slack here is an estimate.
+No run has reached routing, so the DRC column is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - all
+     - synthesis, depth 4 to 6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``first-synthesis.rst``
+   * - 2
+     - ``l1d_slice``
+     - global route, depth 4, 14 floorplans
+     - +5.7
+     - 0
+     - +23.4
+     - 6,531 to 373
+     - \-
+     - 3,740
+     - ``slice-floorplan.rst``
+   * - 3
+     - ``l1d_slice``
+     - placement, depth 5
+     - +25.4
+     - 0
+     - +18.7
+     - 76
+     - \-
+     - 3,933
+     - ``first-placement.rst``
+   * - 3
+     - ``l1d_sched``
+     - placement, depth 4, shared request registers
+     - -6.8
+     - -136
+     - +18.7
+     - 246,412
+     - \-
+     - 4,124
+     - ``first-placement.rst``
+   * - 4
+     - ``l1d_sched``
+     - placement, request registers per row, word chain
+     - +3.1
+     - 0
+     - +17.9
+     - 77,942
+     - \-
+     - 4,531
+     - ``first-placement.rst``
+   * - 4
+     - ``diadem_l1d``
+     - placement, depth 5
+     - +63.8
+     - 0
+     - +18.9
+     - 248,950
+     - \-
+     - 4,087
+     - ``first-placement.rst``
