@@ -15,3 +15,7 @@ LAYOUT_RUN = LAYOUT_SETTINGS=$(ROOT)/tools/layout.tcl $(LAYOUT) -exit -no_splash
 # Equivalence of a netlist with the RTL: $(1) design, $(2) netlist
 equivalence_check = $(ROOT)/tools/eqcheck.sh $(1) $(2) $(BUILD)/$(1)/eqcheck $(BUILD)/$(1)/synth_stages \
 	"$(LIB_FILES_SS) $(MACRO_LIBS_$(1))" "$(RTL_FILES)"
+
+# Simulation of RTL, and of netlists with the kit's cell models and no timing
+SIM_RUN := $(SIMULATOR) sim
+GATE_SIM_RUN := $(SIMULATOR) sim -nospecify
