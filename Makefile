@@ -245,6 +245,74 @@ ci-early: $(foreach d,$(SIGNOFF_DESIGNS),early-$(d))
 # placed with its early sign-off and the floorplan check of each placed level.
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function ci-slice all
-	$(MAKE) --no-print-directory -j3 ci-early check-floorplan
+	$(MAKE) --no-print-directory -j3 ci-early check-floorplan check-scan check-scan-case check-reset-x check-reset-x-case
 
 test: ci
+
+# Scan shift and four-state reset checks
+# Scan shift runs every chain of each placed level; the top also runs its partitions' chains through their
+# netlists. The reset check runs the top's RTL, and each placed partition with the inputs that one of its
+# instances saw in that run. The case targets must fail.
+CHECKS_BUILD := $(BUILD)/checks
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_MODELS := $(wildcard $(ROOT)/tb/models/*.sv)
+
+scan_netlists_l1d_slice  := $(BUILD)/l1d_slice/place.v
+scan_netlists_l1d_sched  := $(BUILD)/l1d_sched/place.v
+scan_netlists_diadem_l1d := $(foreach d,diadem_l1d l1d_slice l1d_sched,$(BUILD)/$(d)/place.v)
+scan_chains_l1d_slice    := --chains 0:2
+scan_chains_l1d_sched    := --chains 0:4
+scan_chains_diadem_l1d   := --chains 12:4 --through 0-7:l1d_slice:2,8-11:l1d_sched:4
+
+scan_shift = python3 $(ROOT)/scripts/scan_shift.py --top $(1) --netlist $(2) $(scan_chains_$(1)) \
+	--models $(SIM_MODELS) --kit-models $(KIT_MODELS) --simulate "$(GATE_SIM_RUN)" --work $(CHECKS_BUILD)/$(3) \
+	--report $(CHECKS_BUILD)/$(3).rpt
+
+.PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
+
+check-scan: $(foreach d,$(SIGNOFF_DESIGNS),$(BUILD)/$(d)/place.v)
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; for d in $(SIGNOFF_DESIGNS); do \
+		case $$d in l1d_slice) n="$(scan_netlists_l1d_slice)";; l1d_sched) n="$(scan_netlists_l1d_sched)";; \
+			*) n="$(scan_netlists_diadem_l1d)";; esac; \
+		case $$d in l1d_slice) c="$(scan_chains_l1d_slice)";; l1d_sched) c="$(scan_chains_l1d_sched)";; \
+			*) c="$(scan_chains_diadem_l1d)";; esac; \
+		python3 $(ROOT)/scripts/scan_shift.py --top $$d --netlist $$n $$c --models $(SIM_MODELS) \
+			--kit-models $(KIT_MODELS) --simulate "$(GATE_SIM_RUN)" --work $(CHECKS_BUILD)/scan_$$d \
+			--report $(CHECKS_BUILD)/scan_$$d.rpt > /dev/null || status=1; \
+		tail -n 1 $(CHECKS_BUILD)/scan_$$d.rpt; grep '^FAIL' $(CHECKS_BUILD)/scan_$$d.rpt || true; \
+	done; exit $$status
+
+# A slice with one chain cut and one with two flops of different chains swapped; both must fail.
+check-scan-case: $(BUILD)/l1d_slice/place.v $(ROOT)/tests/cases/scan_faults.py
+	@mkdir -p $(CHECKS_BUILD)/scan_case
+	python3 $(ROOT)/tests/cases/scan_faults.py $< $(CHECKS_BUILD)/scan_case
+	@for fault in cut swap; do \
+		if $(call scan_shift,l1d_slice,$(CHECKS_BUILD)/scan_case/scan_$$fault.v,scan_case/$$fault) > /dev/null; then \
+			echo "scan shift check passed a slice with a $$fault chain"; exit 1; fi; \
+		grep -h '^FAIL\|^SCAN' $(CHECKS_BUILD)/scan_case/$$fault.rpt || { echo "scan shift check did not run"; exit 1; }; \
+	done; echo "scan shift check rejected both faults, as it must"
+
+reset_x_rtl = python3 $(ROOT)/scripts/reset_x.py --rtl $(RTL_FILES) --harness $(ROOT)/scripts/reset_x_harness.sv \
+	--models $(SIM_MODELS)
+
+check-reset-x: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/place.v)
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	$(reset_x_rtl) --simulate "$(SIM_RUN)" --work $(CHECKS_BUILD)/reset_x_rtl --report $(CHECKS_BUILD)/reset_x_rtl.rpt > /dev/null || status=1; \
+	tail -n 1 $(CHECKS_BUILD)/reset_x_rtl.rpt; \
+	for p in l1d_slice:u_slice0 l1d_sched:u_sched; do \
+		$(reset_x_rtl) --netlist $(BUILD)/$${p%%:*}/place.v --top $${p%%:*} --instance $${p##*:} \
+			--kit-models $(KIT_MODELS) --simulate "$(GATE_SIM_RUN)" --work $(CHECKS_BUILD)/reset_x_$${p%%:*} \
+			--report $(CHECKS_BUILD)/reset_x_$${p%%:*}.rpt > /dev/null || status=1; \
+		grep -m 3 'unknown .* at' $(CHECKS_BUILD)/reset_x_$${p%%:*}.rpt; tail -n 1 $(CHECKS_BUILD)/reset_x_$${p%%:*}.rpt; \
+	done; exit $$status
+
+# The RTL with the reset of the L2 credit count taken out must fail.
+check-reset-x-case: $(ROOT)/tests/cases/reset_x_lost_reset.patch
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(reset_x_rtl) --simulate "$(SIM_RUN)" --patch $< --work $(CHECKS_BUILD)/reset_x_case --report $(CHECKS_BUILD)/reset_x_case.rpt \
+		> /dev/null; then echo "reset check passed the RTL with a lost reset"; exit 1; fi
+	@grep -m 3 'unknown .* at' $(CHECKS_BUILD)/reset_x_case.rpt || { echo "reset check did not run"; exit 1; }
+	@tail -n 1 $(CHECKS_BUILD)/reset_x_case.rpt
+	@echo "reset check rejected the lost reset, as it must"

@@ -516,9 +516,11 @@ chains exist, and the top has sixteen chains.
 
 Clock gates are transparent in ``shift`` because their test enable is
 ``scan_en``. No chain ends on a synchronizer's first stage. Chains are balanced
-within a level, and the first stitching gave 3,035 flops per slice chain, 904
-or 905 per scheduler chain and 1,159 per top chain, so the slice chains set the
-shift time (about 30 us per load at 100 MHz).
+within a level. At depth 5 the stitching gives 3,237 flops per slice chain,
+1,015 or 1,016 per scheduler chain and 1,159 per top chain, so the slice chains
+set the shift time (about 32 us per load at 100 MHz). ``make check-scan``
+shifts zeros, ones and a random pattern through every chain of each placed
+level in the simulator and checks each chain's length and inversions.
 
 Floorplan
 ---------
