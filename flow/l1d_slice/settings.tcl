@@ -25,3 +25,31 @@ set scan_chains 2
 # The logic bands average about 35% density. A target close to that spreads the cells away from the
 # channel mouths, where the SRAM pins fan out.
 set place_density 0.45
+
+# clock tree
+# The sign-off limit on clock pin slew is 60 ps at the typical corner. We build the tree to that limit at
+# the slow corner, so the typical corner keeps some margin.
+set clock_wire_layer M5
+# LVT buffers keep the insertion delay, and with it the 5% derate on the clock paths, short.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 50
+set clock_max_sink_slew 60
+set clock_max_skew 25
+set sram_masters fakeram*
+set sram_clock_pin clk
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_leaf_window 10
+set setup_margin 10
+set hold_margin 12
+# The inputs have a minimum delay of 0 from the mean clock arrival, and the 5% clock derates leave most
+# input registers short of hold at the fast corner. They take about one hold buffer each.
+set hold_buffer_percent 40
+
+# route
+set route_adjustment 0.25
+set slew_margin 20
+set route_time_limit 3600
+
+# finish
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
