@@ -43,13 +43,14 @@ set data_height 42.0
 set tag_height 21.6
 
 # Escape channels take the width that the four data SRAMs leave.
-set channel [expr {($core_x1 - $core_x0 - 4 * $data_width) / 2.0}]
+set channel [expr {($core_x1 - $core_x0 - 4 * $data_width - $back_to_back_gap) / 2.0}]
 if {$channel < $escape_channel_min} {
   error "core too narrow: escape channel of $channel um"
 }
 set middle [snap [expr {($core_y0 + $core_y1) / 2.0}] $core_y0 $row_height]
 set pair_x [list $core_x0 [expr {$core_x0 + $data_width + $channel}] \
-  [expr {$core_x0 + 2 * $data_width + $channel}] [expr {$core_x0 + 3 * $data_width + 2 * $channel}]]
+  [expr {$core_x0 + 2 * $data_width + $channel + $back_to_back_gap}] \
+  [expr {$core_x0 + 3 * $data_width + 2 * $channel + $back_to_back_gap}]]
 
 # Data rows
 # The placement snaps each SRAM so that its pins sit on M4 tracks. A mirrored SRAM needs its origin half a

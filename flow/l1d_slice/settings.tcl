@@ -9,7 +9,10 @@ set min_row_width 14.0
 # Each escape channel carries the 282 pins of its two SRAMs. The 10.5 um that a 50% outline leaves
 # overflowed at the channel mouths in global routing, so the channels set the slice's width.
 set escape_channel_min 13.0
-set min_core_width [expr {4 * 16.72 + 2 * $escape_channel_min}]
+# The two middle SRAMs of a row stand back to back. Their M4 supply pins run to within 48 nm of the
+# outline, so they need a gap that a legal placement alone does not leave.
+set back_to_back_gap 0.54
+set min_core_width [expr {4 * 16.72 + 2 * $escape_channel_min + $back_to_back_gap}]
 set signal_layers M2-M5
 set clock_layers M2-M5
 set pin_layers_horizontal M4
