@@ -211,6 +211,9 @@ module diadem_tb;
   longint counter_base_high = 0;
   bit     counters_exact = 1;
 
+  // Lines that a store has reached since the last core reset
+  bit stored_lines [logic [26:0]];
+
   // Register model
   logic [15:0] way_lock_model = 0;
   logic [15:0] way_lock_other = 0;
@@ -223,7 +226,7 @@ module diadem_tb;
   int unsigned responses = 0;
   int          probe_latency_max = -1;
   int unsigned probe_count = 0;
-  logic [16:0] fresh_tag = 17'h1_0000;
+  logic [16:0] fresh_tag = 17'h1_8000;
   logic [575:0] ring_history [2] = '{default: '0};
 
   // Clock generation
@@ -399,6 +402,7 @@ module diadem_tb;
                    store.data, store.mask);
         end
         model.store(store.address, store.data, store.mask);
+        stored_lines[store.address[31:5]] = 1;
         void'(store_queue.pop_front());
         stores_accepted++;
       end
@@ -447,6 +451,17 @@ module diadem_tb;
       if (checks_on && cycle_now % 512 == 0) begin
         model.report_outstanding(cycle_now - LOAD_TIMEOUT);
       end
+    end
+  end
+
+  // A line that no store has reached is clean, so it must never be evicted
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      stored_lines.delete();
+    end else if (started && checks_on && l2_req_valid === 1'b1 && l2_req_write === 1'b1
+                 && !stored_lines.exists(l2_req_addr)) begin
+      bench_error($sformatf("evict of line %h (id %0d), which no store has reached since reset", l2_req_addr,
+                            l2_req_id));
     end
   end
 
@@ -1179,6 +1194,33 @@ module diadem_tb;
     $display("protocol errors counted: %0d", value);
   endtask
 
+  // Core reset while every fill buffer waits for its fill
+  task automatic case_reset_open_buffers();
+    logic [31:0] lines [$];
+    $display("case: core reset with both fill buffers of every bank waiting, then two misses a bank");
+    u_l2.hold_fills = 1;
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 2; k++) begin
+        push_load((2 * b + k) % 4, fresh_line(3'(b), 7'(40 + k)));
+      end
+    end
+    wait_held_reads(16);
+    core_reset(CORE_RESET_MIN);
+    u_l2.stop_holding();
+    wait_ready();
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < 2; k++) begin
+        lines.push_back(fresh_line(3'(b), 7'(50 + k)));
+        push_load((2 * b + k) % 4, lines[lines.size() - 1] + 32'(8 * k));
+      end
+    end
+    wait_quiet();
+    foreach (lines[i]) begin
+      check_line(i % 4, lines[i]);
+    end
+    wait_quiet();
+  endtask
+
   // Length in clk cycles of one register transfer, from request to the end of acknowledge
   int transfer_cycles = 48;
   int transfer_reg_cycles = 12;
@@ -1331,6 +1373,140 @@ module diadem_tb;
     end
   endtask
 
+  // A store must wait for an older load to its word that sits deep in the replay
+  // queue. Port q's oldest entry waits on bank 0, which has no credit, so the
+  // load behind it (entry 8 + q) is not a candidate when the store arrives.
+  // The bench cannot read the bank queue depth, so it measures it first.
+  task automatic case_deep_entry_same_word();
+    logic [31:0] stuck [$];
+    logic [31:0] resident [$];
+    logic [31:0] target;
+    longint      base;
+    int          waited;
+    int          depth;
+    logic [31:0] value;
+    $display("case: store and load to the word of an older load or store held deep in the replay queue");
+
+    // Bank queue depth: six held misses on one port, the excess enters the replay queue
+    register_write(8'h08, 32'h3);
+    u_l2.hold_fills = 1;
+    for (int k = 0; k < 6; k++) begin
+      push_load(0, fresh_line(3'd0, 7'(80 + k)));
+    end
+    wait_held_reads(2);
+    tick(40);
+    register_read(8'h4C, value);
+    depth = 6 - int'(value);
+    u_l2.stop_holding();
+    wait_quiet();
+    if (depth < 2 || depth > 6) begin
+      bench_error($sformatf("deep entry case: bank queue depth measured as %0d", depth));
+      return;
+    end
+
+    for (int q = 3; q >= 0; q--) begin
+      stuck.delete();
+      resident.delete();
+      resident.push_back(fresh_line(3'd0, 7'(100 + q)));
+      resident.push_back(fresh_line(3'd1, 7'(100 + q)));
+      resident.push_back(fresh_line(3'(2 + q), 7'(100 + q)));
+      make_resident(resident);
+      target = resident[2] + 32'(16 * (q % 2));
+
+      // Held misses in banks 0 and 1 take all their credits
+      u_l2.hold_fills = 1;
+      for (int b = 0; b < 2; b++) begin
+        for (int k = 0; k < depth; k++) begin
+          stuck.push_back(fresh_line(3'(b), 7'(2 + 8 * q + k)));
+          push_load(k % 4, stuck[stuck.size() - 1]);
+        end
+      end
+      wait_held_reads(4);
+      tick(20);
+
+      // Entries 0 to 7, then port q's load to the target word
+      base = cycle_now + 2;
+      for (int p = 0; p < 4; p++) begin
+        push_load(p, p == q ? resident[0] : resident[1], 2'd3, 0, 0, base);
+        push_load(p, resident[1] + 32'(8 * p), 2'd3, 0, 0, base + 1);
+      end
+      push_load(q, target, 2'd3, 0, 0, base + 2);
+      while (cycle_now < base + 3) begin
+        tick();
+      end
+      if (!queues_empty()) begin
+        bench_error("deep entry case: requests not accepted in the three planned cycles");
+      end
+
+      // Bank 1 drains, port q keeps its three entries
+      waited = 0;
+      while (waited < 60 || ld_req_ready[0] !== 1'b1 && waited < 400) begin
+        for (int k = depth; k < 2 * depth; k++) begin
+          u_l2.release_line(stuck[k][31:5], 1);
+        end
+        tick();
+        waited++;
+      end
+      base = cycle_now + 2;
+      push_store(target, ~model.word_value(target[31:3]), 8'hFF, base);
+      tick(40);
+      u_l2.stop_holding();
+      wait_quiet();
+    end
+
+    // The other way round: a load on port r must wait for an older store to its
+    // word in entry 11, behind a store entry that waits on bank 0
+    for (int r = 0; r < 4; r++) begin
+      stuck.delete();
+      resident.delete();
+      resident.push_back(fresh_line(3'd0, 7'(110 + r)));
+      resident.push_back(fresh_line(3'd1, 7'(110 + r)));
+      resident.push_back(fresh_line(3'(2 + r), 7'(110 + r)));
+      make_resident(resident);
+      target = resident[2] + 32'(16 * (r % 2));
+
+      u_l2.hold_fills = 1;
+      for (int b = 0; b < 2; b++) begin
+        for (int k = 0; k < depth; k++) begin
+          stuck.push_back(fresh_line(3'(b), 7'(40 + 8 * r + k)));
+          push_load(k % 4, stuck[stuck.size() - 1]);
+        end
+      end
+      wait_held_reads(4);
+      tick(20);
+
+      // Entries 0 to 6 with the store port's in entry 4, then the store to the target in entry 11
+      base = cycle_now + 2;
+      for (int p = 0; p < 4; p++) begin
+        push_load(p, resident[1] + 32'(8 * p), 2'd3, 0, 0, base);
+      end
+      push_store(resident[0] + 32'd8, rng.next64(), 8'hFF, base);
+      push_load(0, resident[1], 2'd3, 0, 0, base + 1);
+      push_load(1, resident[1] + 32'd8, 2'd3, 0, 0, base + 1);
+      push_store(target, ~model.word_value(target[31:3]), 8'hFF, base + 2);
+      while (cycle_now < base + 3) begin
+        tick();
+      end
+      if (!queues_empty()) begin
+        bench_error("deep store case: requests not accepted in the three planned cycles");
+      end
+
+      waited = 0;
+      while (waited < 60 || ld_req_ready[0] !== 1'b1 && waited < 400) begin
+        for (int k = depth; k < 2 * depth; k++) begin
+          u_l2.release_line(stuck[k][31:5], 1);
+        end
+        tick();
+        waited++;
+      end
+      base = cycle_now + 2;
+      push_load(r, target, 2'd3, 0, 0, base);
+      tick(40);
+      u_l2.stop_holding();
+      wait_quiet();
+    end
+  endtask
+
   task automatic case_ops_ignored();
     logic [31:0] line;
     $display("case 2: ldN_req_op and ldN_req_operand are ignored in the base revision");
@@ -1447,6 +1623,172 @@ module diadem_tb;
     expect_counter(8, 0, "two misses to fresh lines");
     expect_counter(9, 2, "two misses to fresh lines");
     expect_counter(12, 0, "two misses to fresh lines");
+
+    // Combining in every bank
+    for (int b = 0; b < 8; b++) begin
+      resident.delete();
+      resident.push_back(fresh_line(3'(b), 7'd70));
+      make_resident(resident);
+      register_write(8'h08, 32'h3);
+      base = cycle_now + 2;
+      push_load(0, resident[0], 2'd3, 0, 0, base);
+      push_load(1, resident[0] + 32'd8, 2'd3, 0, 0, base);
+      wait_quiet();
+      expect_counter(2, 2, $sformatf("two loads to one line of bank %0d in one cycle", b));
+    end
+  endtask
+
+  // Ready with eight requests in the queue and port registers and three grants
+  task automatic case_ready_after_grants();
+    logic [31:0] lines [$];
+    longint      base;
+    $display("case: ready stays high when the grants leave six replay entries or fewer");
+    for (int s = 0; s < 4; s++) begin
+      lines.push_back(fresh_line(3'd0, 7'(90 + s)));
+    end
+    for (int b = 1; b < 6; b++) begin
+      lines.push_back(fresh_line(3'(b), 7'd90));
+    end
+    make_resident(lines);
+
+    // Four loads to four lines of bank 0: one wins, three enter the queue
+    base = cycle_now + 2;
+    for (int p = 0; p < 4; p++) begin
+      push_load(p, lines[p], 2'd3, 0, 0, base);
+    end
+    // Next cycle: three entries and five port registers, and grants to banks 0, 1 and 2
+    push_load(0, lines[4], 2'd3, 0, 0, base + 1);
+    for (int p = 1; p < 4; p++) begin
+      push_load(p, lines[5 + p], 2'd3, 0, 0, base + 1);
+    end
+    push_store(lines[5] + 32'd8, rng.next64(), 8'hFF, base + 1);
+    while (cycle_now < base + 2) begin
+      tick();
+    end
+    if (!queues_empty()) begin
+      bench_error("ready case: requests not accepted in the two planned cycles");
+    end
+    wait_quiet();
+    if (last_ready_low >= base) begin
+      bench_error($sformatf("ready low in cycle %0d, with at most six replay entries in use after the grants",
+                            last_ready_low));
+    end
+  endtask
+
+  // Ready when the grants bring the occupancy back to exactly six. Ports
+  // outside the pattern park six requests on bank 1, which has no credit, and
+  // the pattern's ports win free banks in the last cycle. The five patterns
+  // between them give every comparator of the scheduler's grant count a pair
+  // of grants to sort.
+  task automatic case_ready_patterns();
+    logic [4:0]  patterns [5] = '{5'b00011, 5'b01100, 5'b00111, 5'b11100, 5'b01111};
+    logic [31:0] lines [$];
+    logic [31:0] value;
+    int          outside [$];
+    int          count [5];
+    int          depth;
+    int          left;
+    longint      base;
+    longint      first;
+    $display("case: ready with six replay entries left after two, three or four grants");
+
+    // Bank queue depth, as in the deep entry case
+    register_write(8'h08, 32'h3);
+    u_l2.hold_fills = 1;
+    for (int k = 0; k < 6; k++) begin
+      push_load(0, fresh_line(3'd1, 7'(80 + k)));
+    end
+    wait_held_reads(2);
+    tick(40);
+    register_read(8'h4C, value);
+    depth = 6 - int'(value);
+    u_l2.stop_holding();
+    wait_quiet();
+    if (depth < 2 || depth > 6) begin
+      bench_error($sformatf("ready case: bank queue depth measured as %0d", depth));
+      return;
+    end
+
+    foreach (patterns[i]) begin
+      lines.delete();
+      outside.delete();
+      for (int p = 0; p < 5; p++) begin
+        lines.push_back(fresh_line(3'(2 + p), 7'(120 + i)));
+      end
+      lines.push_back(fresh_line(3'd1, 7'(120 + i)));
+      lines.push_back(fresh_line(3'd1, 7'(125 + i)));
+      make_resident(lines);
+
+      // Bank 1 loses its credits to held misses
+      u_l2.hold_fills = 1;
+      for (int k = 0; k < depth; k++) begin
+        push_load(k % 4, fresh_line(3'd1, 7'(88 + 6 * i + k)));
+      end
+      wait_held_reads(2);
+      tick(20);
+
+      // Six requests to bank 1 from the ports outside the pattern, the last ones in cycle base
+      for (int p = 0; p < 5; p++) begin
+        count[p] = 0;
+        if (!patterns[i][p]) begin
+          outside.push_back(p);
+        end
+      end
+      left = 6;
+      while (left > 0) begin
+        foreach (outside[j]) begin
+          if (left > 0) begin
+            count[outside[j]]++;
+            left--;
+          end
+        end
+      end
+      base = cycle_now + 10;
+      first = base;
+      for (int p = 0; p < 5; p++) begin
+        for (int c = 0; c < count[p]; c++) begin
+          if (base - c < first) begin
+            first = base - c;
+          end
+          if (p == 4) begin
+            push_store(lines[6] + 32'(8 * (c % 4)), rng.next64(), 8'hFF, base - count[p] + 1 + c);
+          end else begin
+            push_load(p, lines[5] + 32'(8 * p), 2'd3, 0, 0, base - count[p] + 1 + c);
+          end
+        end
+        if (patterns[i][p]) begin
+          if (p == 4) begin
+            push_store(lines[p] + 32'd8, rng.next64(), 8'hFF, base);
+          end else begin
+            push_load(p, lines[p], 2'd3, 0, 0, base);
+          end
+        end
+      end
+      while (cycle_now < base + 3) begin
+        tick();
+      end
+      if (!queues_empty()) begin
+        bench_error($sformatf("ready pattern %b: requests not accepted in the planned cycles", patterns[i]));
+      end
+      u_l2.stop_holding();
+      wait_quiet();
+      if (last_ready_low >= first) begin
+        bench_error($sformatf("ready pattern %b: ready low in cycle %0d, with six replay entries left after the grants",
+                              patterns[i], last_ready_low));
+      end
+    end
+  endtask
+
+  // Clean lines replaced in set 1 of every bank, both ways
+  task automatic case_clean_evicts();
+    $display("case: lines that no store has reached are replaced without an evict");
+    register_write(8'h04, 32'd0);
+    for (int round = 0; round < 4; round++) begin
+      for (int b = 0; b < 8; b++) begin
+        push_load(b % 4, fresh_line(3'(b), 7'd1) + 32'(8 * round));
+      end
+      wait_quiet();
+    end
   endtask
 
   task automatic case_queue_merge();
@@ -1831,12 +2173,17 @@ module diadem_tb;
         case_dr7();
         case_reg_reset_cycles();
         case_reg_reset_after_answer();
+        case_reset_open_buffers();
         drain_and_compare();
       end
       "cases": begin
         max_cycles = 120000;
         case_registers();
         case_counters_exact();
+        case_ready_after_grants();
+        case_ready_patterns();
+        case_clean_evicts();
+        case_deep_entry_same_word();
         case_backlog_same_word();
         case_ops_ignored();
         case_bank_full_of_misses();
