@@ -6,7 +6,8 @@ with the functional constraints: 35 ps setup uncertainty, 5% derates on
 cells and nets, 10% on the SRAMs, scan flops in, clock gates kept and ideal
 clocks. Overflow is the global router's total over every layer. SRAM timing
 rests on the kit's typical-only view, so every slack here is an estimate.
-No run has reached routing, so the DRC column is empty.
+DRC is the router's violation count; the sign-off deck's result is in the
+record of the run.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +82,13 @@ No run has reached routing, so the DRC column is empty.
      - \-
      - 4,087
      - ``first-placement.rst``
+   * - 5
+     - ``l1d_slice``
+     - routed, whole sign-off
+     - +20.0
+     - 0
+     - +0.7 at FF
+     - 0 after routing
+     - 0
+     - 4,495
+     - ``slice-signoff.rst``
