@@ -635,9 +635,12 @@ the west slices on its west edge and those of the east slices on its east edge.
      - ``ring_out`` (576)
      - on M4 and M6
 
-The first placement groups each edge's ring pins into about 28 um in the
-middle of the edge, level with their ring stage, and spreading them along the
-edge is still open.
+Each ring bit has its own pin on M4, with ``ring_in[i]`` and ``ring_out[i]``
+at the same height, and the bits are spread evenly from 24 um above the south
+channel to the top of the core, about 0.33 um apart. The ring flops follow
+their pins. Packed into 55 um low on each edge, the ring's long segment had
+taken about 80% of M6 in the band where the L2 traffic climbs out of the south
+channel.
 
 The partitions route on M1 to M5 and have their supply pins on M5. The top
 routes on M1 to M7 in the channels and on M6 and M7 over the partitions. M6 is

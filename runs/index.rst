@@ -92,3 +92,13 @@ record of the run.
      - 0
      - 4,495
      - ``slice-signoff.rst``
+   * - 6
+     - ``diadem_l1d``
+     - placement, ring pins spread
+     - +103.1
+     - 0
+     - +19.2
+     - 29,282
+     - \-
+     - 3,440
+     - ``top-congestion.rst``

@@ -11,35 +11,38 @@ partition (`l1d_slice`, ten SRAMs each).
 
 ![Placed top level](runs/pictures/top_place.png)
 
-The design is **not signed off**. Every level is synthesized and placed at full
-size. Clock trees, routing, GDS and whole sign-off runs are not done yet, and
-every check that needs them stands in `signoff/pending`.
+The design is **not signed off**. The bank slice signs off on its own
+(SIGNOFF PASS, routed, `runs/slice-signoff.rst`). The scheduler and the top
+are synthesized and placed at full size; their clock trees, routing, GDS and
+whole sign-off runs are not done yet, and every check that needs them stands
+in `signoff/pending`.
 
 ## Targets
 
-Figures are from the runs recorded in `runs/` (first synthesis, first
-placement) and from the bench in CI, all at commit `e01c871` or its RTL.
-Timing is at placement with ideal clocks, and SRAM timing rests on the kit's
-typical-only view, so those slacks are estimates.
+Figures are from the runs recorded in `runs/` and from the bench in CI. The
+slice's figures come from its whole sign-off run on the layout of commit
+`bfe1212`; the scheduler's and the top's from placement with ideal clocks.
+SRAM timing rests on the kit's typical-only view, so every slack is an
+estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | setup WNS at placement: slice +25.4 ps, scheduler +3.1 ps, top +63.8 ps | first placement |
-| hold | at FF as well | not run (no FF timing yet) | open |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +20.0 ps after routing; at placement scheduler +3.1 ps, top +103.1 ps | slice sign-off, first placement, top congestion |
+| hold | at FF as well | slice +0.7 ps after routing; scheduler and top not run | slice sign-off |
 | register port clock | 200 MHz, asynchronous | constrained; met at the top's placement | first placement |
-| scan shift | 100 MHz | constrained; chains stitched (slice 2 x 3,237 flops, scheduler 4 x about 1,016, top's own 4); shift not yet timed or simulated | first placement |
+| scan shift | 100 MHz | slice in shift: setup +3,716 ps, hold +0.7 ps; every chain of every placed level shifts correctly in simulation (slice 2 x 3,237 flops, scheduler 4 x 1,015 or 1,016, all 16 top chains) | slice sign-off, `make check-scan` in CI |
 | uncertainty | 35 ps setup, 8 ps hold | in every SDC; early sign-off passes at every level | CI |
 | port budgets | 500/560 ps core, 680 ps L2, 625 ps ring, 2.0 ns register port | early sign-off passes at every level | CI |
 | load latency | at most 8 cycles | 7 | bench workload, CI |
 | loads per cycle | about 3 on a uniform random stream, peak 4 | 3.237, peak 4.0 | bench workload, CI |
 | size | about 109,000 cells, 40 SRAMs | 108,775 cells at first synthesis, 109,632 after the scheduler and bank changes; 40 SRAMs | first synthesis |
-| shape | about twice as wide as tall | die 487.8 x 236.0 um (2.07) | first placement |
+| shape | about twice as wide as tall | die 490.0 x 236.0 um (2.08) | top congestion |
 | partition utilization | 50% on the base netlist | slice 47.5% (width set by the SRAM escape channels), scheduler 50.0% | first placement |
 | top channels | at most 12 um | 12.0 um | floorplan check |
-| routing layers | partitions M1 to M5, top to M7 | set in the flow; not routed yet | open |
+| routing layers | partitions M1 to M5, top to M7 | slice routed on M1 to M5; others not routed | slice sign-off |
 | SLVT share | at most 25% of cells | 0% | first placement |
-| static IR drop | within 3% per rail | not run | open |
-| global route | no overflow | slice 76 tracks, scheduler 77,942, top 248,950 | first placement |
+| static IR drop | within 3% per rail (2% partitions, 1% top) | slice 0.21%; top not run | slice sign-off |
+| routing | no overflow, no violations | slice 0 router violations; global route overflow scheduler 77,942, top 29,282 tracks | slice sign-off, first placement, top congestion |
 
 ## Using it
 
@@ -50,9 +53,11 @@ protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed, with early sign-off and the floorplan check. This is the test command |
+| `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed, with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input. This is the test command |
 | `make` | synthesis, floorplan and placement of every level, with the partitions' abstracts and timing views |
 | `make slice-place`, `sched-place`, `top-place` | one level up to placement (also `-synth`, `-floorplan`, `-views`, `-congestion`, `-check`, `-picture`) |
+| `make slice-finish slice-gds slice-final-views` | the slice through clock tree, routing, fill, GDS and routed views |
+| `make check-scan`, `make check-reset-x` | scan shift simulation of every chain, and the four-state check that no control output is unknown after reset |
 | `make model` | the Murphi models of the L2 link and the grant pipeline (outside CI) |
 
 Build products go to `build/`, which is best made a link to a scratch folder.
@@ -74,12 +79,14 @@ Build products go to `build/`, which is best made a link to a scratch folder.
 
 ## Open items
 
-- DR-9: the slice's global route still overflows by 76 tracks, where bank 0's
-  L2 and fill traffic crosses the SRAM rows.
+- DR-9: the slice's global route overflows by 71 tracks at placement, where
+  bank 0's L2 and fill traffic crosses the SRAM rows; detailed routing closes
+  it with 0 violations.
 - The scheduler's outline does not route yet (93.6% of its tracks at 36.1 um);
   a scratch run at 46 um read 72.8%.
-- The top overflows in the south channel, where the L2 request data and the
-  fill broadcast run.
-- Clock trees, routing, GDS, hold at FF, IR drop, the scan shift simulation,
-  the four-state reset simulation and flat timing are not done.
+- The top overflows by 29,282 tracks in the south channel, where the L2 request
+  data and the fill broadcast run; the fix needs a slice pin or L2 link change.
+- Slice hold at FF is +0.7 ps, with no margin for flat timing at the top.
+- Clock trees, routing and sign-off of the scheduler and the top, flat timing
+  across the hierarchy and the top's IR drop are not done.
 - RTL freeze has not been declared.
