@@ -717,8 +717,9 @@ the scheduler. By this measure that brings the slice to about 51%, and we plan
 on about 54%, which leaves room for growth through scan, clock tree and
 repair.
 
-The first synthesis and placement, with ideal clocks and placement parasitics,
-compare as follows.
+Synthesis and placement at ``BANK_QUEUE_DEPTH`` = 5, with ideal clocks and
+placement parasitics, compare as follows (``runs/first-placement.rst`` and
+``runs/top-congestion.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -726,33 +727,29 @@ compare as follows.
 
    * - level
      - synthesized cells
-     - synthesized area
-     - placed cells and area
+     - synthesized area (um2)
+     - placed cells, area (um2)
      - base utilization
    * - slice
-     - 17,540
-     - 2,885
-     - 21,267, 3,727
-     - 47.3% in 94.9 x 212.0 um
+     - 18,922
+     - 2,921
+     - 22,170, 3,907
+     - 47.5% in 95.5 x 212.0 um
    * - scheduler
-     - 22,273
-     - 3,270
-     - 28,879, 4,124
-     - 49.9% in 33.3 x 212.0 um
+     - 24,401
+     - 3,566
+     - 32,067, 4,531
+     - 50.0% in 36.1 x 212.0 um
    * - top
-     - 9,550
-     - 1,787
-     - 21,452, 3,435
+     - 9,543
+     - not reported apart from the partitions
+     - 21,125, 3,440
      -
 
-The synthesized total is about 102,000 cells, against 109,000 planned. The
-slice sits below 50% because its escape channels, not its area, set its width.
-The top's placed count includes the buffers that repair added across the
-channels, and is close to the specification's ceiling of 24,000, so it needs
-watching. The top's busiest channel is the piece of the south channel between
-the scheduler and ``u_slice2`` at 51%, the rest of the south channel runs 3 to
-50%, the edge channels with the ring stages 14 to 15%, and the north channel
-under 12%.
+The synthesized total is 109,632 cells, against 109,000 planned. The slice
+sits below 50% because its escape channels, not its area, set its width. The
+top's placed count includes the buffers that repair added across the channels,
+against the specification's ceiling of 24,000 for its synthesized netlist.
 
 Tracks and pins
 ~~~~~~~~~~~~~~~
