@@ -102,3 +102,13 @@ record of the run.
      - \-
      - 3,440
      - ``top-congestion.rst``
+   * - 7
+     - ``l1d_sched``
+     - placement, pin bands (not kept)
+     - +19.2
+     - 0
+     - +16.8
+     - 50,869 (top 116,190)
+     - \-
+     - 4,531
+     - ``sched-pins.rst``
