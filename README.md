@@ -19,11 +19,13 @@ in `signoff/pending`.
 
 ## Targets
 
-Figures are from the runs recorded in `runs/` and from the bench in CI. The
-slice's figures come from its whole sign-off run on the layout of commit
-`bfe1212`; the scheduler's and the top's from placement with ideal clocks.
-SRAM timing rests on the kit's typical-only view, so every slack is an
-estimate.
+Figures are from the runs recorded in `runs/` (named in the last column) and
+from the bench in CI. The slice's figures come from its whole sign-off run on
+the layout of commit `bfe1212`; the scheduler's and the top's from placement
+with ideal clocks on the flow of commit `552b3a0`; the bench figures from CI
+on commit `aaf795b`. SRAM timing rests on the kit's typical-only view, so
+every slack is an estimate. Every miss stands in `signoff/pending` with its
+figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
