@@ -84,6 +84,11 @@ Notes from the run, which say what the checks left out::
     power   the power of fakeram_256x64, fakeram7_128x64 is only what Liberty
             and power.macro_mw state, so power and IR drop are estimates
 
+``pictures/slice_final.png`` is the routed slice, drawn by
+``flow/scripts/picture.tcl`` from ``final.def``. The vertical M5 wires that
+carry bank 0's L2 and fill traffic across the SRAM rows stand out over the
+middle.
+
 Weak points
 -----------
 
