@@ -44,7 +44,9 @@ set sram_clock_pin clk
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_leaf_window 10
 set setup_margin 10
-set hold_margin 12
+# The slice's hold is timed again flat inside the top, which reads a block's own paths a few picoseconds
+# worse than the block alone. A 12 ps margin here left +0.7 ps at sign-off.
+set hold_margin 20
 # The inputs have a minimum delay of 0 from the mean clock arrival, and the 5% clock derates leave most
 # input registers short of hold at the fast corner. They take about one hold buffer each.
 set hold_buffer_percent 40

@@ -168,6 +168,7 @@ source $::env(FLOW_DIR)/scripts/report.tcl
 
 # Setup at the slow corner
 repair_timing -setup -setup_margin $setup_margin
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 detailed_placement
 
 # Hold at the fast corner
@@ -175,7 +176,11 @@ detailed_placement
 # well. In shift every flop takes its scan input and every clock gate is open.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+# The kit's delay cells are barred with the other fractional sizes. Hold repair gets them back, because
+# one of them pads a short scan path where several buffers would be needed and the buffer cap runs out.
+unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $::env(DONT_USE)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement

@@ -30,6 +30,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 detailed_placement
 check_placement
 

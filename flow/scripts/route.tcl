@@ -45,8 +45,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $::env(DONT_USE)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
