@@ -104,6 +104,11 @@ names = ["ld*_req_op", "ld*_req_operand", "st_req_tag"]
 reason = "the base revision ties off the atomic operation and operand, and stores return no response, so their tag is accepted and not used"
 
 [[allow]]
+what = "unread_input"
+names = ["st_req_addr[0]", "st_req_addr[1]", "st_req_addr[2]"]
+reason = "a store writes bytes of one 64-bit word by its mask, so the byte offset within the word is ignored"
+
+[[allow]]
 what = "constant_output"
 names = ["bk*_req_op"]
 reason = "the base revision sends only loads and stores, so the operation code that the final revision adds stays 0"

@@ -2,7 +2,7 @@
 
 # floorplan
 set die_height 212.0
-set target_utilization 0.50
+set target_utilization 0.34
 set core_margin 1.0
 set macro_halo 2.0
 set min_row_width 14.0
@@ -12,7 +12,7 @@ set pin_layers_horizontal {M2 M4}
 set pin_layers_vertical {M3 M5}
 set supply_pin_layer M5
 set power_grid_script partition_grid.tcl
-set strap_pitch 5.4
+set strap_pitch 10.8
 set sync_first_stage {[./]stage1[[$]}
 set scan_first_port 0
 set scan_chains 4
