@@ -161,8 +161,8 @@ detailed_placement
 # Port delays count from the mean clock arrival at the registers, which the constraints take from the
 # built tree once this is set.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 set report_stage cts_tree
 source $::env(FLOW_DIR)/scripts/report.tcl
 

@@ -17,7 +17,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db $::env(BUILD_DIR)/route.odb
+read_db $::env(BUILD_DIR)/eco.odb
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
   source $::env(LAYOUT_SETTINGS)
 }
@@ -51,6 +51,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/final.spef
 read_spef -corner slow $::env(BUILD_DIR)/final.spef
 read_spef -corner fast $::env(BUILD_DIR)/final.spef
+read_sdc $::env(SDC_FILE)
 set report_stage final
 source $::env(FLOW_DIR)/scripts/report.tcl
 set summary [open $report_dir/final_corners.rpt w]

@@ -40,8 +40,10 @@ tee -file $report_dir/global_route.rpt [list global_route -verbose -allow_conges
 
 # Repair on global routes
 # Slew and load limits get a margin here, because the detailed routes come out longer than the global
-# ones and no repair follows them.
+# ones.
 estimate_parasitics -global_routing
+# The port delays count from the mean clock arrival, which needs the wires' parasitics to be right.
+read_sdc $::env(SDC_FILE)
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin

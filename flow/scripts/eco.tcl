@@ -1,0 +1,117 @@
+# Timing ECO on the routed layout
+# The routing stage repairs on global routes, and the detailed routes come out longer. This stage times
+# the routed layout on extracted wires and mends what is left: slew and load first, then setup, then
+# hold. Only the cells that it adds, resizes or moves are placed again, and only their nets routed again.
+
+source $::env(LEVEL_DIR)/settings.tcl
+foreach {name value} {setup_margin 10 hold_margin 10 hold_buffer_percent 20 route_adjustment 0.25
+    route_time_limit 3600 eco_slew_margin 10} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+set_thread_count $::env(NUM_CORES)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(BUILD_DIR)/route.odb
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report_dir $::env(BUILD_DIR)/reports
+set block [ord::get_db_block]
+
+# Extracted wires of the routed layout
+read_spef -corner slow $::env(BUILD_DIR)/route.spef
+read_spef -corner fast $::env(BUILD_DIR)/route.spef
+read_sdc $::env(SDC_FILE)
+set report_stage eco_before
+source $::env(FLOW_DIR)/scripts/report.tcl
+
+# Cells before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $setup_margin
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $::env(DONT_USE)
+set_case_analysis 0 [get_ports scan_en]
+
+# Placement of the changed cells
+# Every cell that the repair left alone is locked, so that legalization moves only new and resized ones.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# Wires of the changed nets
+# A net whose cells were added, resized or moved loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+write_db $::env(BUILD_DIR)/eco.odb
+write_def $::env(BUILD_DIR)/eco.def
+
+# Reports on extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(BUILD_DIR)/eco.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+read_sdc $::env(SDC_FILE)
+set report_stage eco
+source $::env(FLOW_DIR)/scripts/report.tcl
