@@ -96,12 +96,32 @@ if {[info exists channel_utilization_limit]} {
     lappend xs [$box xMin] [$box xMax]
     lappend ys [$box yMin] [$box yMax]
   }
-  set xs [lsort -integer -unique $xs]
-  set ys [lsort -integer -unique $ys]
-  set channel_cells [dict create]
+  # Edges less than a micron apart make one cut, because the partitions need not share one lower edge.
+  foreach axis {xs ys} {
+    set cuts {}
+    foreach value [lsort -integer -unique [set $axis]] {
+      if {[llength $cuts] > 0 && $value - [lindex $cuts end] < $dbu} {
+        continue
+      }
+      lappend cuts $value
+    }
+    set $axis $cuts
+  }
+  # Each cell counts in every tile by the area that it covers there.
+  set channel_area [dict create]
   foreach inst $cells {
-    lassign [$inst getLocation] x y
-    dict lappend channel_cells "[lsearch -bisect -integer $xs $x] [lsearch -bisect -integer $ys $y]" $inst
+    set box [$inst getBBox]
+    set i0 [lsearch -bisect -integer $xs [$box xMin]]
+    set i1 [lsearch -bisect -integer $xs [expr {[$box xMax] - 1}]]
+    set j0 [lsearch -bisect -integer $ys [$box yMin]]
+    set j1 [lsearch -bisect -integer $ys [expr {[$box yMax] - 1}]]
+    for {set i $i0} {$i <= $i1} {incr i} {
+      for {set j $j0} {$j <= $j1} {incr j} {
+        set dx [expr {min([$box xMax], [lindex $xs [expr {$i + 1}]]) - max([$box xMin], [lindex $xs $i])}]
+        set dy [expr {min([$box yMax], [lindex $ys [expr {$j + 1}]]) - max([$box yMin], [lindex $ys $j])}]
+        dict incr channel_area "$i $j" [expr {$dx * $dy}]
+      }
+    }
   }
   for {set i 0} {$i < [llength $xs] - 1} {incr i} {
     for {set j 0} {$j < [llength $ys] - 1} {incr j} {
@@ -112,14 +132,10 @@ if {[info exists channel_utilization_limit]} {
           set covered 1
         }
       }
-      if {$covered || ![dict exists $channel_cells "$i $j"]} {
+      if {$covered || ![dict exists $channel_area "$i $j"]} {
         continue
       }
-      set area 0.0
-      foreach inst [dict get $channel_cells "$i $j"] {
-        set master [$inst getMaster]
-        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-      }
+      set area [expr {[dict get $channel_area "$i $j"] / double($dbu) / $dbu}]
       set tile_area [expr {[um [$tile dx]] * [um [$tile dy]]}]
       set share [expr {$area / $tile_area}]
       lappend notes [format "channel %.1f,%.1f %.1f x %.1f um: %.1f%%" [um [$tile xMin]] [um [$tile yMin]] \

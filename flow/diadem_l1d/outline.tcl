@@ -8,8 +8,16 @@ set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set scheduler_width [expr {[$scheduler_master getWidth] / double($dbu)}]
 set partition_height [expr {[$slice_master getHeight] / double($dbu)}]
 
+# Partition heights
+# A partition's side pins must lie on the top's tracks. The slices' pins are on M4, whose tracks repeat
+# every 0.048 um, and the scheduler's on M2, whose tracks repeat with the rows every 0.27 um. Each sits as
+# high as its grid allows within the south channel, and the die ends one channel above the lower one.
+set m4_pitch 0.048
+set slice_y [expr {floor($channel_width / $m4_pitch + 1e-6) * $m4_pitch}]
+set scheduler_y [expr {floor($channel_width / $row_height + 1e-6) * $row_height}]
+
 set die_width [expr {4 * $slice_width + $scheduler_width + 6 * $channel_width}]
-set die_height [expr {$partition_height + 2 * $channel_width}]
+set die_height [expr {min($slice_y, $scheduler_y) + $partition_height + $channel_width}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_width [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]

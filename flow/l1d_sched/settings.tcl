@@ -8,7 +8,10 @@ set macro_halo 2.0
 set min_row_width 14.0
 set signal_layers M2-M5
 set clock_layers M2-M5
-set pin_layers_horizontal {M2 M4}
+# Side pins stay on M2, where place_pins packs a bank's 443 pins into about 34 um and the vertical wiring
+# stays short. On M4 alone they spread over the whole stretch, and global routing read 49,839 tracks over
+# against 984. The top places the block on the M2 rows' 0.27 um pattern, so that its router reaches them.
+set pin_layers_horizontal M2
 set pin_layers_vertical {M3 M5}
 set supply_pin_layer M5
 set power_grid_script partition_grid.tcl
