@@ -24,7 +24,7 @@ PARTITIONS    := l1d_slice l1d_sched
 $(foreach d,l1d_slice l1d_sched diadem_l1d,$(eval SDC_$(d) ?= $(ROOT)/constraints/$(d).func.sdc))
 
 .PHONY: all clean $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-place $(l)-views $(l)-picture $(l)-clean) \
-	$(foreach l,$(LEVELS),$(l)-cts $(l)-route $(l)-finish $(l)-gds $(l)-final-views) \
+	$(foreach l,$(LEVELS),$(l)-cts $(l)-route $(l)-eco $(l)-finish $(l)-gds $(l)-final-views) \
 	$(foreach l,$(LEVELS),$(l)-check $(l)-congestion) ci-slice ci-slice-checks check-floorplan check-floorplan-case
 
 all: $(foreach l,$(LEVELS),$(l)-place) slice-views sched-views
@@ -41,23 +41,27 @@ run_step = @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
 	( $(2) ) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || \
 	{ tail -n 40 $(BUILD)/$(1)/logs/$(3).log; echo "$(1) $(3) failed, see $(BUILD)/$(1)/logs/$(3).log"; exit 1; }
 
-# Partitions hold the SRAMs, and the top holds the partitions by their abstracts and timing views.
+# Partitions hold the SRAMs, and the top holds the partitions by their abstracts and timing views. These
+# are the routed partitions' views. PARTITION_VIEWS=place gives the placed ones, so that the top can be
+# placed before its partitions are routed, as CI does.
+PARTITION_VIEWS ?= final
+partition_view_dir = $(BUILD)/$(1)$(if $(filter final,$(PARTITION_VIEWS)),/views)
 MACRO_LEFS_l1d_slice  := $(SRAM_LEFS)
 MACRO_LIBS_l1d_slice  := $(SRAM_LIBS)
 MACRO_LEFS_l1d_sched  :=
 MACRO_LIBS_l1d_sched  :=
-MACRO_LEFS_diadem_l1d := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
-MACRO_LIBS_diadem_l1d := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_ss.lib)
+MACRO_LEFS_diadem_l1d := $(foreach p,$(PARTITIONS),$(call partition_view_dir,$(p))/$(p).lef)
+MACRO_LIBS_diadem_l1d := $(foreach p,$(PARTITIONS),$(call partition_view_dir,$(p))/$(p)_ss.lib)
 
 # Every layout stage reruns when a stage script or the layout settings change. The stages after placement
 # rerun for their own scripts alone, so that a change to routing leaves the placement standing.
-LATE_SCRIPTS   := $(addprefix $(ROOT)/flow/scripts/,cts.tcl route.tcl finish.tcl final_views.tcl)
+LATE_SCRIPTS   := $(addprefix $(ROOT)/flow/scripts/,cts.tcl route.tcl extract.tcl eco.tcl finish.tcl final_views.tcl)
 LAYOUT_SCRIPTS := $(filter-out $(LATE_SCRIPTS),$(wildcard $(ROOT)/flow/scripts/*.tcl)) $(ROOT)/tools/layout.tcl
 
 # Libraries at the fast corner, for hold repair and the final timing
 MACRO_LIBS_FAST_l1d_slice  := $(SRAM_LIBS)
 MACRO_LIBS_FAST_l1d_sched  :=
-MACRO_LIBS_FAST_diadem_l1d := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p)_ff.lib)
+MACRO_LIBS_FAST_diadem_l1d := $(foreach p,$(PARTITIONS),$(call partition_view_dir,$(p))/$(p)_ff.lib)
 
 # Cell layouts for the GDS, and the partitions' own at the top. The kit has no layout of the SRAMs, so
 # they stay empty cells.
@@ -86,6 +90,7 @@ $(1)-views: $(BUILD)/$(2)/$(2).lef $(foreach c,ss tt ff,$(BUILD)/$(2)/$(2)_$(c).
 $(1)-picture: $(ROOT)/runs/pictures/$(1)_place.png
 $(1)-cts: $(BUILD)/$(2)/cts.odb
 $(1)-route: $(BUILD)/$(2)/route.odb
+$(1)-eco: $(BUILD)/$(2)/eco.odb
 $(1)-finish: $(BUILD)/$(2)/final.odb
 $(1)-gds: $(BUILD)/$(2)/final.gds
 $(1)-final-views: $(BUILD)/$(2)/views/$(2).lef $(foreach c,ss tt ff,$(BUILD)/$(2)/views/$(2)_$(c).lib)
@@ -129,7 +134,15 @@ $(BUILD)/$(2)/route.odb: $(BUILD)/$(2)/cts.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/sc
 	$$(call run_step,$(2),$(call flow_env,$(2)) $(call corner_env,$(2)) \
 		$(LAYOUT_RUN) $(ROOT)/flow/scripts/route.tcl,route)
 
-$(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.def $(BUILD)/$(2)/final.v &: $(BUILD)/$(2)/route.odb $(LAYOUT_SCRIPTS) \
+$(BUILD)/$(2)/route.spef: $(BUILD)/$(2)/route.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/extract.tcl
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/extract.tcl,extract)
+
+$(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/route.odb $(BUILD)/$(2)/route.spef $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/eco.tcl
+	$$(call run_step,$(2),$(call flow_env,$(2)) $(call corner_env,$(2)) \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/eco.tcl,eco)
+
+$(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.def $(BUILD)/$(2)/final.v &: $(BUILD)/$(2)/eco.odb $(LAYOUT_SCRIPTS) \
 		$(ROOT)/flow/scripts/finish.tcl
 	$$(call run_step,$(2),$(call flow_env,$(2)) $(call corner_env,$(2)) \
 		$(LAYOUT_RUN) $(ROOT)/flow/scripts/finish.tcl,finish)
@@ -178,8 +191,7 @@ endef
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l),$($(l)_DESIGN))))
 
 # The top reads every partition's abstract and timing view.
-$(BUILD)/diadem_l1d/synth.v $(BUILD)/diadem_l1d/floorplan.odb: \
-	$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_ss.lib)
+$(BUILD)/diadem_l1d/synth.v $(BUILD)/diadem_l1d/floorplan.odb: $(MACRO_LEFS_diadem_l1d) $(MACRO_LIBS_diadem_l1d)
 
 # Floorplan check of the placed levels, and of a placed slice with faults put in, which it must reject
 check-floorplan: $(foreach l,$(LEVELS),$(l)-check)
@@ -244,10 +256,38 @@ ci-early: $(foreach d,$(SIGNOFF_DESIGNS),early-$(d))
 # Landing check: function on every level, the fast slice flow with its equivalence check, every level
 # placed with its early sign-off and the floorplan check of each placed level.
 ci:
-	$(MAKE) --no-print-directory -j3 ci-function ci-slice all
-	$(MAKE) --no-print-directory -j3 ci-early check-floorplan check-scan check-scan-case check-reset-x check-reset-x-case
+	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-function ci-slice all
+	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-early check-floorplan check-scan check-scan-case \
+		check-reset-x check-reset-x-case check-ir-levels-case
 
 test: ci
+
+# Whole sign-off
+# Every level is built to GDS from this checkout, the partitions with their routed views first, and the
+# sign-off command runs whole on each, partitions first because the top's run reads theirs. The project's
+# own checks then run on the final layouts. Every step runs, and the target fails at the end if any failed.
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+
+.PHONY: signoff signoff-layouts signoff-checks
+
+signoff-layouts:
+	$(MAKE) --no-print-directory slice-gds slice-final-views sched-gds sched-final-views
+	$(MAKE) --no-print-directory top-gds
+
+signoff-checks:
+	$(MAKE) --no-print-directory -k CHECK_STAGE=final check-scan check-reset-x check-layout check-layout-case \
+		check-flat-timing check-flat-timing-case check-ir-levels check-ir-levels-case
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-layouts || status=1; \
+	for design in $(SIGNOFF_DESIGNS); do \
+		signoff run signoff/$$design.toml > $(SIGNOFF_LOGS)/$$design.log 2>&1 || status=1; \
+		tail -n 1 $(SIGNOFF_LOGS)/$$design.log; \
+	done; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
 
 # Scan shift and four-state reset checks
 # Scan shift runs every chain of each placed level; the top also runs its partitions' chains through their
@@ -257,9 +297,11 @@ CHECKS_BUILD := $(BUILD)/checks
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MODELS := $(wildcard $(ROOT)/tb/models/*.sv)
 
-scan_netlists_l1d_slice  := $(BUILD)/l1d_slice/place.v
-scan_netlists_l1d_sched  := $(BUILD)/l1d_sched/place.v
-scan_netlists_diadem_l1d := $(foreach d,diadem_l1d l1d_slice l1d_sched,$(BUILD)/$(d)/place.v)
+# CI checks the placed netlists, and sign-off the final ones (CHECK_STAGE=final).
+CHECK_STAGE ?= place
+scan_netlists_l1d_slice  := $(BUILD)/l1d_slice/$(CHECK_STAGE).v
+scan_netlists_l1d_sched  := $(BUILD)/l1d_sched/$(CHECK_STAGE).v
+scan_netlists_diadem_l1d := $(foreach d,diadem_l1d l1d_slice l1d_sched,$(BUILD)/$(d)/$(CHECK_STAGE).v)
 scan_chains_l1d_slice    := --chains 0:2
 scan_chains_l1d_sched    := --chains 0:4
 scan_chains_diadem_l1d   := --chains 12:4 --through 0-7:l1d_slice:2,8-11:l1d_sched:4
@@ -270,7 +312,7 @@ scan_shift = python3 $(ROOT)/scripts/scan_shift.py --top $(1) --netlist $(2) $(s
 
 .PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
 
-check-scan: $(foreach d,$(SIGNOFF_DESIGNS),$(BUILD)/$(d)/place.v)
+check-scan: $(foreach d,$(SIGNOFF_DESIGNS),$(BUILD)/$(d)/$(CHECK_STAGE).v)
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; for d in $(SIGNOFF_DESIGNS); do \
 		case $$d in l1d_slice) n="$(scan_netlists_l1d_slice)";; l1d_sched) n="$(scan_netlists_l1d_sched)";; \
@@ -296,13 +338,13 @@ check-scan-case: $(BUILD)/l1d_slice/place.v $(ROOT)/tests/cases/scan_faults.py
 reset_x_rtl = python3 $(ROOT)/scripts/reset_x.py --rtl $(RTL_FILES) --harness $(ROOT)/scripts/reset_x_harness.sv \
 	--models $(SIM_MODELS)
 
-check-reset-x: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/place.v)
+check-reset-x: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(CHECK_STAGE).v)
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; \
 	$(reset_x_rtl) --simulate "$(SIM_RUN)" --work $(CHECKS_BUILD)/reset_x_rtl --report $(CHECKS_BUILD)/reset_x_rtl.rpt > /dev/null || status=1; \
 	tail -n 1 $(CHECKS_BUILD)/reset_x_rtl.rpt; \
 	for p in l1d_slice:u_slice0 l1d_sched:u_sched; do \
-		$(reset_x_rtl) --netlist $(BUILD)/$${p%%:*}/place.v --top $${p%%:*} --instance $${p##*:} \
+		$(reset_x_rtl) --netlist $(BUILD)/$${p%%:*}/$(CHECK_STAGE).v --top $${p%%:*} --instance $${p##*:} \
 			--kit-models $(KIT_MODELS) --simulate "$(GATE_SIM_RUN)" --work $(CHECKS_BUILD)/reset_x_$${p%%:*} \
 			--report $(CHECKS_BUILD)/reset_x_$${p%%:*}.rpt > /dev/null || status=1; \
 		grep -m 3 'unknown .* at' $(CHECKS_BUILD)/reset_x_$${p%%:*}.rpt; tail -n 1 $(CHECKS_BUILD)/reset_x_$${p%%:*}.rpt; \
@@ -316,3 +358,92 @@ check-reset-x-case: $(ROOT)/tests/cases/reset_x_lost_reset.patch
 	@grep -m 3 'unknown .* at' $(CHECKS_BUILD)/reset_x_case.rpt || { echo "reset check did not run"; exit 1; }
 	@tail -n 1 $(CHECKS_BUILD)/reset_x_case.rpt
 	@echo "reset check rejected the lost reset, as it must"
+
+# Layout, flat timing and IR checks of the finished levels
+# The layout check measures each level's clock tree at the fast corner first, and the slow corner's run
+# takes those figures into its report. Flat timing reads the top with every partition's netlist and
+# parasitics, in each mode, with setup at the slow corner and hold at the fast one. The IR check sums the
+# drops of the levels' sign-off runs, which IR_RUN_<design> can point elsewhere. The case targets must fail.
+IR_RUN_l1d_slice  ?= $(BUILD)/signoff/l1d_slice
+IR_RUN_l1d_sched  ?= $(BUILD)/signoff/l1d_sched
+IR_RUN_diadem_l1d ?= $(BUILD)/signoff/diadem_l1d
+FLAT_RUNS := func:ss shift:ss func:ff shift:ff
+
+.PHONY: check-layout check-layout-case check-flat-timing check-flat-timing-case check-ir-levels check-ir-levels-case
+
+# $(1): design, $(2): folder of reports and logs, $(3): more Liberty files, $(4): more settings
+layout_check = mkdir -p $(2) && rm -f $(2)/check_layout_ff.rpt && \
+	$(call flow_env,$(1)) LIB_FILES="$(LIB_FILES_FF) $(subst _SS_,_FF_,$(3))" MACRO_LIBS="$(MACRO_LIBS_FAST_$(1))" \
+	CORNER=ff REPORT_DIR=$(2) $(4) $(LAYOUT_RUN) $(ROOT)/scripts/check_layout.tcl > $(2)/check_layout_ff.log 2>&1; \
+	$(call flow_env,$(1)) LIB_FILES="$(LIB_FILES_SS) $(3)" CORNER=ss REPORT_DIR=$(2) $(4) \
+	$(LAYOUT_RUN) $(ROOT)/scripts/check_layout.tcl > $(2)/check_layout.log 2>&1
+
+layout_report = $(BUILD)/$(1)/reports/check_layout
+
+check-layout: $(foreach d,$(SIGNOFF_DESIGNS),$(BUILD)/$(d)/final.odb) $(ROOT)/scripts/check_layout.tcl
+	@status=0; $(foreach d,$(SIGNOFF_DESIGNS),$(call layout_check,$(d),$(BUILD)/$(d)/reports) || status=1; \
+		grep -h '^FAIL' $(call layout_report,$(d)).rpt; tail -n 1 $(call layout_report,$(d)).rpt || \
+		{ tail -n 5 $(call layout_report,$(d)).log; echo "$(d) layout check did not run"; };) exit $$status
+
+# A finished slice with a third of its cells on SLVT, a slow clock leaf and a core cut to 55%, and the placed
+# top with one slice moved 6 um east and a die 300 um tall. The slice case loads the SLVT cells as well.
+LAYOUT_CASE := $(CHECKS_BUILD)/layout_case
+LAYOUT_FAULTS := FAULTS=$(ROOT)/tests/cases/layout_faults.tcl
+LAYOUT_CASE_LIBS := $(subst _RVT_,_SLVT_,$(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz \
+	%_RVT_SS_nldm_220123.lib,$(LIB_FILES_SS)))
+
+check-layout-case: $(BUILD)/l1d_slice/final.odb $(BUILD)/diadem_l1d/place.odb $(ROOT)/scripts/check_layout.tcl \
+		$(ROOT)/tests/cases/layout_faults.tcl
+	@if $(call layout_check,l1d_slice,$(LAYOUT_CASE)/l1d_slice,$(LAYOUT_CASE_LIBS),$(LAYOUT_FAULTS)); then \
+		echo "layout check passed a slice with faults"; exit 1; fi
+	@for pattern in 'SLVT on' 'ss clk: clock skew' 'ff clk: clock skew' 'final revision would start'; do \
+		grep "^FAIL $$pattern" $(LAYOUT_CASE)/l1d_slice/check_layout.rpt || \
+			{ echo "layout check missed a slice fault: $$pattern"; exit 1; }; done
+	@mkdir -p $(LAYOUT_CASE)/diadem_l1d
+	@if $(call flow_env,diadem_l1d) LIB_FILES="$(LIB_FILES_SS)" OPEN_STAGE=place REPORT_DIR=$(LAYOUT_CASE)/diadem_l1d \
+		$(LAYOUT_FAULTS) $(LAYOUT_RUN) $(ROOT)/scripts/check_layout.tcl \
+		> $(LAYOUT_CASE)/diadem_l1d/check_layout.log 2>&1; then echo "layout check passed a top with faults"; exit 1; fi
+	@for pattern in 'aspect ratio' 'channel east of u_slice0' 'channel west of u_slice1'; do \
+		grep "^FAIL $$pattern" $(LAYOUT_CASE)/diadem_l1d/check_layout.rpt || \
+			{ echo "layout check missed a top fault: $$pattern"; exit 1; }; done
+	@echo "layout check rejected the faults, as it must"
+
+# $(1): mode, $(2): corner, $(3): folder of reports and logs, $(4): more settings
+flat_timing = mkdir -p $(3) && $(call flow_env,diadem_l1d) \
+	LIB_FILES="$(if $(filter ff,$(2)),$(LIB_FILES_FF),$(LIB_FILES_SS))" MACRO_LIBS="$(SRAM_LIBS)" \
+	PARTITION_DIRS="$(foreach p,$(PARTITIONS),$(BUILD)/$(p))" SDC_FILE=$(ROOT)/constraints/diadem_l1d.$(1).sdc \
+	MODE=$(1) CORNER=$(2) REPORT_DIR=$(3) $(4) $(LAYOUT_RUN) $(ROOT)/scripts/flat_timing.tcl \
+	> $(3)/flat_timing_$(1)_$(2).log 2>&1
+
+# $(1): mode:corner, $(2): folder of reports and logs, $(3): more settings
+flat_run = $(call flat_timing,$(firstword $(subst :, ,$(1))),$(lastword $(subst :, ,$(1))),$(2),$(3))
+flat_report = $(BUILD)/diadem_l1d/reports/flat_timing_$(subst :,_,$(1))
+
+check-flat-timing: $(foreach d,$(SIGNOFF_DESIGNS),$(BUILD)/$(d)/final.v) $(ROOT)/scripts/flat_timing.tcl
+	@status=0; $(foreach run,$(FLAT_RUNS),$(call flat_run,$(run),$(BUILD)/diadem_l1d/reports) || status=1; \
+		grep -h 'WNS\|partition boundary\|^FAIL' $(call flat_report,$(run)).rpt || \
+		{ tail -n 5 $(call flat_report,$(run)).log; echo "flat timing did not run"; };) exit $$status
+
+# 300 fF more on one wire from u_slice0 to the scheduler must show as a setup miss across a boundary.
+FLAT_CASE := $(CHECKS_BUILD)/flat_timing_case
+
+check-flat-timing-case: $(foreach d,$(SIGNOFF_DESIGNS),$(BUILD)/$(d)/final.v) $(ROOT)/scripts/flat_timing.tcl \
+		$(ROOT)/tests/cases/flat_timing_faults.tcl
+	@if $(call flat_timing,func,ss,$(FLAT_CASE),FAULTS=$(ROOT)/tests/cases/flat_timing_faults.tcl); then \
+		echo "flat timing passed a design with a fault"; exit 1; fi
+	@grep '^FAIL setup slack .* across a partition boundary' $(FLAT_CASE)/flat_timing_func_ss.rpt || \
+		{ tail -n 5 $(FLAT_CASE)/flat_timing_func_ss.log; echo "flat timing missed the fault"; exit 1; }
+	@echo "flat timing rejected the fault, as it must"
+
+check-ir-levels:
+	@python3 $(ROOT)/scripts/ir_levels.py --top diadem_l1d $(foreach d,$(SIGNOFF_DESIGNS),--level $(d)=$(IR_RUN_$(d))) \
+		--report $(CHECKS_BUILD)/ir_levels.rpt
+
+# Hand-written runs: the top and the slice together over 3% on VDD, and the scheduler's VSS figure lost
+check-ir-levels-case:
+	@if python3 $(ROOT)/scripts/ir_levels.py --top diadem_l1d \
+		$(foreach d,$(SIGNOFF_DESIGNS),--level $(d)=$(ROOT)/tests/cases/ir_levels/$(d)) \
+		--report $(CHECKS_BUILD)/ir_levels_case.rpt > /dev/null; then echo "IR check passed the faulty runs"; exit 1; fi
+	@grep '^FAIL VDD: .* over 3 %' $(CHECKS_BUILD)/ir_levels_case.rpt && grep '^FAIL l1d_sched VSS: no drop figure' \
+		$(CHECKS_BUILD)/ir_levels_case.rpt || { echo "IR check missed a fault"; exit 1; }
+	@echo "IR check rejected the faulty runs, as it must"

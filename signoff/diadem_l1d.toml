@@ -55,18 +55,18 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
-# Hardened partitions
+# Hardened partitions, by their routed views
 [[macro]]
 name = "l1d_sched"
-lef = "build/l1d_sched/l1d_sched.lef"
+lef = "build/l1d_sched/views/l1d_sched.lef"
 gds = "build/l1d_sched/final.gds"
-lib = { slow = "build/l1d_sched/l1d_sched_ss.lib", typical = "build/l1d_sched/l1d_sched_tt.lib", fast = "build/l1d_sched/l1d_sched_ff.lib" }
+lib = { slow = "build/l1d_sched/views/l1d_sched_ss.lib", typical = "build/l1d_sched/views/l1d_sched_tt.lib", fast = "build/l1d_sched/views/l1d_sched_ff.lib" }
 
 [[macro]]
 name = "l1d_slice"
-lef = "build/l1d_slice/l1d_slice.lef"
+lef = "build/l1d_slice/views/l1d_slice.lef"
 gds = "build/l1d_slice/final.gds"
-lib = { slow = "build/l1d_slice/l1d_slice_ss.lib", typical = "build/l1d_slice/l1d_slice_tt.lib", fast = "build/l1d_slice/l1d_slice_ff.lib" }
+lib = { slow = "build/l1d_slice/views/l1d_slice_ss.lib", typical = "build/l1d_slice/views/l1d_slice_tt.lib", fast = "build/l1d_slice/views/l1d_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

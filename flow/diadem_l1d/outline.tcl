@@ -16,7 +16,11 @@ set m4_pitch 0.048
 set slice_y [expr {floor($channel_width / $m4_pitch + 1e-6) * $m4_pitch}]
 set scheduler_y [expr {floor($channel_width / $row_height + 1e-6) * $row_height}]
 
-set die_width [expr {4 * $slice_width + $scheduler_width + 6 * $channel_width}]
+# Each partition also moves west by less than 0.144 um, the common multiple of the M3 and M5 pitches,
+# to put its north and south pins on the top's tracks (macros.tcl). The die gives up that much for each
+# of the five, so that the east channel stays within its width as well.
+set alignment_step 0.144
+set die_width [expr {4 * $slice_width + $scheduler_width + 6 * $channel_width - 5 * $alignment_step}]
 set die_height [expr {min($slice_y, $scheduler_y) + $partition_height + $channel_width}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]

@@ -18,3 +18,8 @@ set scan_first_port 12
 
 # place
 set place_density 0.55
+
+# route
+# The top's channels hold wires and a few flops, with little pin access to reserve for. At 0.25 global
+# routing read 29,282 tracks over in the south channel, and at 0.10 it read 46.
+set route_adjustment 0.10

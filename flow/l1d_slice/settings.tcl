@@ -16,7 +16,9 @@ set min_core_width [expr {4 * 16.72 + 2 * $escape_channel_min + $back_to_back_ga
 set signal_layers M2-M5
 set clock_layers M2-M5
 set pin_layers_horizontal M4
-set pin_layers_vertical {M3 M5}
+# Slices 2 and 3 are mirrored at the top. The kit's M3 and M5 tracks have offsets that no mirrored origin
+# meets together, so the south pins keep to M3, whose tracks a mirrored slice can meet.
+set pin_layers_vertical M3
 set supply_pin_layer M5
 set power_grid_script partition_grid.tcl
 set strap_pitch 5.4
