@@ -141,7 +141,7 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
      - The offer carries ``bkB_replay_two_slot`` in both revisions, set for a
        store and tied off for atomics in the base. When set, the offer gets a
        store's two-slot eligibility.
-     - ``model grant_pipeline``; the bench has no directed case of a replayed store against a reserved slot yet, so the model alone covers it
+     - ``model grant_pipeline``, ``+test=cases`` (replayed stores against fill writes and victim reads), ``+test=random``
    * - R2-3
      - If a bank replay needed a credit, four misses could hold all four
        credits of a bank while their own replays waited for one, and the bank

@@ -1821,6 +1821,112 @@ module diadem_tb;
     end
   endtask
 
+  // Stores that miss in a high bank come back as two-slot replay offers once
+  // their fill is written. The store port serves the lowest bank first, so
+  // store replays of lower banks can keep such an offer standing for several
+  // cycles. Each round moves the fill write of a second line, or a victim read,
+  // one cycle further across the offers. A store must wait for two free slots
+  // and still take effect in acceptance order.
+  task automatic replay_store_setup(logic [2:0] bank, int lower_banks, logic [6:0] set, logic [1:0] word,
+                                    longint base, output logic [31:0] lower [4], output logic [31:0] line_x);
+    for (int i = 0; i < 4; i++) begin
+      lower[i] = fresh_line(bank - 3'(4 - i), set);
+    end
+    line_x = fresh_line(bank, set);
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 4 - lower_banks; i < 4; i++) begin
+        push_store(lower[i] + 32'(8 * k), rng.next64(), random_mask(), base);
+      end
+      if (k == 0) begin
+        push_store(line_x + 32'(8 * word), rng.next64(), random_mask(), base);
+      end
+    end
+    push_load(1, line_x + 32'(8 * word), 2'd3, 0, 0, base + 6);
+  endtask
+
+  task automatic case_replay_store_reserved();
+    logic [31:0] lower [4];
+    logic [31:0] line_x;
+    logic [31:0] line_y;
+    logic [31:0] dirty [2];
+    logic [31:0] miss;
+    logic [2:0]  bank;
+    int          lower_banks;
+    logic [1:0]  word;
+    longint      base;
+    $display("case R2-2: replayed stores offered while a fill write holds a slot of their bank");
+    register_write(8'h04, 32'd0);
+
+    // Fill write of a second line in the bank
+    for (int round = 0; round < 32; round++) begin
+      bank = round < 16 ? 3'd7 : 3'd6;
+      lower_banks = round < 16 ? 1 : 4;
+      word = 2'(round % 4);
+      u_l2.hold_fills = 1;
+      base = cycle_now + 2;
+      replay_store_setup(bank, lower_banks, 7'(8 + round % 16), word, base, lower, line_x);
+      line_y = fresh_line(bank, 7'(24 + round % 16));
+      push_store(line_y + 32'(8 * (word ^ 2'd1)), rng.next64(), random_mask(), base);
+      // Same edge as the second store to the word, so it is ordered ahead of it
+      push_load(0, line_x + 32'(8 * word) + 32'((3 * round) % 8), 2'd0, 1, 0, base, 0, 0, 1);
+      push_store(line_x + 32'(8 * word), rng.next64(), random_mask(), base, 1);
+      push_load(2, line_x + 32'(8 * word) + 32'(4 * (round % 2)), 2'd2, 1, 0, base + 16);
+      push_load(3, line_y + 32'(8 * (word ^ 2'd1)), 2'd3, 0, 0, base + 16);
+      wait_held_reads(2 + lower_banks, 200, 0);
+      tick(10);
+      for (int i = 4 - lower_banks; i < 4; i++) begin
+        u_l2.release_line(lower[i][31:5], 1 + i);
+      end
+      u_l2.release_line(line_x[31:5], 5);
+      u_l2.release_line(line_y[31:5], 6 + round % 16);
+      u_l2.stop_holding();
+      wait_quiet();
+      for (int i = 4 - lower_banks; i < 4; i++) begin
+        check_line(i, lower[i]);
+      end
+      check_line(0, line_x);
+      check_line(1, line_y);
+      wait_quiet();
+    end
+
+    // Victim read of a dirty line for a miss in another set
+    $display("case R2-2: replayed stores offered while a victim read holds a slot of their bank");
+    for (int round = 0; round < 16; round++) begin
+      bank = round % 2 == 0 ? 3'd7 : 3'd6;
+      word = 2'(round % 4);
+      dirty[0] = fresh_line(bank, 7'(48 + round));
+      dirty[1] = fresh_line(bank, 7'(48 + round));
+      for (int k = 0; k < 2; k++) begin
+        push_store(dirty[k] + 32'(8 * k), rng.next64(), random_mask());
+        push_load(k, dirty[k] + 32'(8 * k));
+      end
+      wait_quiet();
+      miss = fresh_line(bank, 7'(48 + round));
+      u_l2.hold_fills = 1;
+      base = cycle_now + 2;
+      replay_store_setup(bank, 4, 7'(72 + round), word, base, lower, line_x);
+      push_store(line_x + 32'(8 * (word ^ 2'd2)), rng.next64(), random_mask(), base);
+      wait_held_reads(5, 200, 0);
+      tick(10);
+      base = cycle_now + 5;
+      for (int i = 0; i < 4; i++) begin
+        u_l2.release_line(lower[i][31:5], 1 + i);
+      end
+      u_l2.release_line(line_x[31:5], 5);
+      push_load(2, miss + 32'(8 * word), 2'd3, 0, 0, base + round - 2);
+      u_l2.stop_holding();
+      wait_quiet();
+      for (int i = 0; i < 4; i++) begin
+        check_line(i, lower[i]);
+      end
+      check_line(0, line_x);
+      check_line(1, dirty[0]);
+      check_line(2, dirty[1]);
+      check_line(3, miss);
+      wait_quiet();
+    end
+  endtask
+
   task automatic case_registers();
     logic [31:0] value;
     logic [31:0] again;
@@ -2188,6 +2294,7 @@ module diadem_tb;
         case_ops_ignored();
         case_bank_full_of_misses();
         case_queue_merge();
+        case_replay_store_reserved();
         drain_and_compare();
       end
       "random": begin
