@@ -17,13 +17,15 @@ set_case_analysis 0 [get_ports scan_en]
 #   receiver, input pin through logic        900 ps
 # An input then arrives 200 + 150 = 350 ps after the mean clock arrival, and an output is due 150 + 900 =
 # 1050 ps before the next one. Minimum delays are 0 on both sides, so the hold checks add up as well.
+# The scheduler's bank requests take 250 ps to leave it, so they arrive here at 400 ps.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set arrival 350
 set required 1050
+set bank_request_arrival 400
 
 # Scheduler interface
-set_input_delay {*}$core_clock -max $arrival $scheduler_inputs
+set_input_delay {*}$core_clock -max $bank_request_arrival $scheduler_inputs
 set_input_delay {*}$core_clock -min 0 $scheduler_inputs
 set_output_delay {*}$core_clock -max $required $scheduler_outputs
 set_output_delay {*}$core_clock -min 0 $scheduler_outputs

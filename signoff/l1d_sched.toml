@@ -38,7 +38,7 @@ load_ff = 5.0
 name = "bk*"
 modes = ["func"]
 input_ns = [0.0, 0.35]
-output_ns = [0.0, 1.05]
+output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

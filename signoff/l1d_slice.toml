@@ -20,7 +20,7 @@ sdc = ["constraints/l1d_slice.shift.sdc"]
 [[timing.port]]
 name = "bk*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.4]
 output_ns = [0.0, 1.05]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0

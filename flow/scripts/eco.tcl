@@ -50,7 +50,9 @@ foreach inst [$block getInsts] {
 # Repair
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 unset_case_analysis [get_ports scan_en]

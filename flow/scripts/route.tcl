@@ -45,7 +45,11 @@ estimate_parasitics -global_routing
 # The port delays count from the mean clock arrival, which needs the wires' parasitics to be right.
 read_sdc $::env(SDC_FILE)
 global_route -start_incremental
+# The scan enable is free here, because the constraints hold it at 0 and repair would leave its net alone,
+# while its slew is checked like any other.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 unset_case_analysis [get_ports scan_en]
