@@ -19,6 +19,13 @@ set scan_first_port 12
 # place
 set place_density 0.55
 
+# clock tree
+# The register port's clock tree is short next to the core clock's, and in shift mode both pins take the
+# tester's clock. Its root is slowed to the core clock's mean arrival, about 300 ps at the slow corner.
+set balanced_clocks {clk_reg clk}
+set balance_cell HB4xp67_ASAP7_75t_R
+set balance_cell_delay 60
+
 # route
 # The top's channels hold wires and a few flops, with little pin access to reserve for. At 0.25 global
 # routing read 29,282 tracks over in the south channel, and at 0.10 it read 46.

@@ -157,6 +157,40 @@ foreach entry $sram_clock_pins {
 global_connect
 detailed_placement
 
+# Clocks balanced for test
+# In shift mode the tester drives every clock pin in phase, so a chain or a path that passes between two
+# clock domains needs both trees to arrive together. The earlier tree's root gets delay cells ahead of it,
+# one at a time, until its mean arrival at the registers at the slow corner reaches the later tree's.
+proc mean_register_arrival {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+if {[info exists balanced_clocks]} {
+  lassign $balanced_clocks early_clock late_clock
+  set count 0
+  set step $balance_cell_delay
+  estimate_parasitics -placement
+  set gap [expr {[mean_register_arrival $late_clock] - [mean_register_arrival $early_clock]}]
+  while {$gap > $step / 2} {
+    set source_net [get_nets -of_objects [get_ports $early_clock]]
+    insert_buffer -buffer_cell $balance_cell -net [get_full_name $source_net] -buffer_name ${early_clock}_balance
+    incr count
+    estimate_parasitics -placement
+    set new_gap [expr {[mean_register_arrival $late_clock] - [mean_register_arrival $early_clock]}]
+    set step [expr {$gap - $new_gap}]
+    set gap $new_gap
+    if {$step <= 0 || $count >= 40} {
+      error "$early_clock: delay cells stopped moving its arrival ($count cells, $gap ps behind)"
+    }
+  }
+  puts [format "%s: %d delay cells, mean arrival %.1f ps behind %s" $early_clock $count $gap $late_clock]
+  detailed_placement
+}
+
 # Constraints after the tree
 # Port delays count from the mean clock arrival at the registers, which the constraints take from the
 # built tree once this is set.
