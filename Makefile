@@ -25,7 +25,7 @@ $(foreach d,l1d_slice l1d_sched diadem_l1d,$(eval SDC_$(d) ?= $(ROOT)/constraint
 
 .PHONY: all clean $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-place $(l)-views $(l)-picture $(l)-clean) \
 	$(foreach l,$(LEVELS),$(l)-cts $(l)-route $(l)-eco $(l)-finish $(l)-gds $(l)-final-views) \
-	$(foreach l,$(LEVELS),$(l)-check $(l)-congestion) ci-slice ci-slice-checks check-floorplan check-floorplan-case
+	$(foreach l,$(LEVELS),$(l)-check $(l)-congestion $(l)-final-picture) ci-slice ci-slice-checks check-floorplan check-floorplan-case
 
 all: $(foreach l,$(LEVELS),$(l)-place) slice-views sched-views
 
@@ -172,6 +172,12 @@ $(ROOT)/runs/pictures/$(1)_place.png: $(BUILD)/$(2)/place.odb $(ROOT)/flow/scrip
 	$$(call run_step,$(2),$(call flow_env,$(2)) DEF_FILE=$(BUILD)/$(2)/place.def IMAGE=$$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$(2)) \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(ROOT)/flow/scripts/picture.tcl && \
 		python3 $(ROOT)/flow/scripts/png_palette.py $$@,picture)
+
+$(1)-final-picture: $(BUILD)/$(2)/final.def $(ROOT)/flow/scripts/picture.tcl $(ROOT)/flow/scripts/png_palette.py
+	mkdir -p $(ROOT)/runs/pictures
+	$$(call run_step,$(2),$(call flow_env,$(2)) DEF_FILE=$(BUILD)/$(2)/final.def IMAGE=$(ROOT)/runs/pictures/$(1)_final.png \
+		IMAGE_WIDTH=$(IMAGE_WIDTH_$(2)) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(ROOT)/flow/scripts/picture.tcl && \
+		python3 $(ROOT)/flow/scripts/png_palette.py $(ROOT)/runs/pictures/$(1)_final.png,final_picture)
 
 $(1)-check: $(BUILD)/$(2)/place.odb $(ROOT)/scripts/check_floorplan.tcl
 	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" \

@@ -121,6 +121,12 @@ lappend notes [format "%s: %s WNS %.1f ps, TNS %.1f ps" $name $check $worst $tot
 if {$worst < 0} {
   lappend failures [format "%s WNS %.1f ps" $check $worst]
 }
+foreach end [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+  lappend notes [format "  %8.1f ps  %s -> %s" [get_property $end slack] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
+  > [file rootname $report_file]_worst.rpt
 
 # Paths across partition boundaries
 # A path that passes any pin of a partition instance crosses a boundary, into it, out of it or both.

@@ -1,6 +1,9 @@
 # Diadem-L1D top level with its hardened scheduler and four bank slices
 include = "signoff/diadem_l1d.limits.toml"
 design = "designs/diadem_l1d.json"
+# The top times about 2,600 ports with five hardened blocks, and the scheduler alone took over an hour
+# of port audit.
+patience = 3
 
 [files]
 synth = "build/diadem_l1d/synth.v"

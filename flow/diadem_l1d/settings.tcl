@@ -30,3 +30,9 @@ set balance_cell_delay 60
 # The top's channels hold wires and a few flops, with little pin access to reserve for. At 0.25 global
 # routing read 29,282 tracks over in the south channel, and at 0.10 it read 46.
 set route_adjustment 0.10
+# The top's detailed route does not close yet: from 188,749 violations it still had 63,811 after six
+# passes and 30 minutes. It stops after 20 minutes with the violations it has left.
+set route_time_limit 1200
+# With violations left, extraction finds shorts and keeps no parasitics unless told to, and the stages
+# after routing need them for their reports and repair. They are kept here, shorts and all.
+set extraction_options -allow_connection_faults

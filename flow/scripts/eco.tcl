@@ -5,7 +5,7 @@
 
 source $::env(LEVEL_DIR)/settings.tcl
 foreach {name value} {setup_margin 10 hold_margin 10 hold_buffer_percent 20 route_adjustment 0.25
-    route_time_limit 3600 eco_slew_margin 10} {
+    route_time_limit 3600 eco_slew_margin 10 extraction_options {}} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -109,7 +109,7 @@ write_db $::env(BUILD_DIR)/eco.odb
 write_def $::env(BUILD_DIR)/eco.def
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extraction_options
 set spef $::env(BUILD_DIR)/eco.spef
 write_spef $spef
 read_spef -corner slow $spef

@@ -5,6 +5,9 @@
 set open_stage route
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/open.tcl
+if {![info exists extraction_options]} {
+  set extraction_options {}
+}
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extraction_options
 write_spef $::env(BUILD_DIR)/route.spef

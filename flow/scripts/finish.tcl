@@ -5,6 +5,9 @@ source $::env(LEVEL_DIR)/settings.tcl
 if {![info exists filler_cells]} {
   set filler_cells {FILLER*}
 }
+if {![info exists extraction_options]} {
+  set extraction_options {}
+}
 set_thread_count $::env(NUM_CORES)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
@@ -47,7 +50,7 @@ report_wire_length -summary -detailed_route > $report_dir/final_wire_length.rpt
 
 # Timing on extracted wires
 # One set of extraction rules serves both corners.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extraction_options
 write_spef $::env(BUILD_DIR)/final.spef
 read_spef -corner slow $::env(BUILD_DIR)/final.spef
 read_spef -corner fast $::env(BUILD_DIR)/final.spef
