@@ -89,12 +89,67 @@ Notes from the run, which say what the checks left out::
 carry bank 0's L2 and fill traffic across the SRAM rows stand out over the
 middle.
 
+Second layout
+-------------
+
+The slice was built again with the changes that the scheduler and the top
+asked for, and signed off whole once more (``signoff run
+signoff/l1d_slice.toml --record`` on the layout of commit ``00327bd``, 13 min
+40 s, ``make slice-gds slice-final-views NUM_CORES=4`` about 8 minutes):
+
+- South pins on M3 alone, so that the mirrored slices meet the top's tracks
+  (the top's router had found no access point at 1,384 of them).
+- Hold margin 20 ps instead of 12, for flat timing at the top. Buffers alone
+  then hit their cap and ended at -0.6 ps in the flow, so hold repair may use
+  the kit's HB delay cells.
+- Bank request inputs at 400 ps instead of 350, since the scheduler's bank
+  requests get 50 ps more to leave it.
+- The timing ECO stage after routing, and port buffers put back after every
+  setup repair.
+
+It gives SIGNOFF PASS again, and ``slice-signoff-report.txt`` now holds this
+run's check lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first layout
+     - second layout
+   * - setup slack, SS / TT / FF (func)
+     - +20.0 / +57.4 / +75.0 ps
+     - +30.3 / +63.5 / +81.6 ps
+   * - hold slack, SS / TT / FF (func and shift)
+     - +9.6 / +5.8 / +0.7 ps
+     - +47.9 / +32.3 / +20.3 ps
+   * - clock latency at SS, skew, slew at TT
+     - 274 ps, 51.9 ps, 33.5 ps
+     - 298 ps, 40.2 ps, 33.6 ps
+   * - port skew
+     - 18.4 ps
+     - 21.9 ps
+   * - placed cells, utilization
+     - 29,235, 55.5%
+     - 31,347, 56.0%
+   * - router violations, wire length
+     - 0, 347,484 um
+     - 0, 367,046 um
+   * - power on the workload
+     - 46.6 mW
+     - 46.8 mW
+   * - static IR drop
+     - 0.21% (1.49 mV)
+     - 0.21% (1.49 mV)
+   * - global route overflow at placement
+     - 71 tracks
+     - 126 tracks
+
 Weak points
 -----------
 
-Hold at FF is +0.7 ps. Flat timing at the top is known to read hold inside a
-block 4 to 6 ps worse than the block alone, so the hold margin of the slice's
-repair must rise before the top is timed flat. Hold repair added about 4,850
-buffers, 25% of the cells, most of them on input paths whose minimum delay
-is 0 from the mean clock arrival. The flow's own setup figure (-10.6 ps at
-SS) reads about 30 ps worse than the sign-off command's.
+Hold repair adds thousands of cells, most of them on input paths whose minimum
+delay is 0 from the mean clock arrival. The flow's own setup figure at SS reads
+about 30 to 45 ps worse than the sign-off command's, because with both corners
+loaded the flow's constraints take another register as the mean clock arrival.
+The global route still overflows at placement over the SRAM rows (DR-9), and
+only the detailed router closes it.
