@@ -155,3 +155,67 @@ repair had taken the buffers out again. Each stage now puts a buffer back on
 any bare signal port after its setup repair (``flow/scripts/port_buffers.tcl``),
 13 ports after placement, 5 after the clock tree and 6 after global routing in
 this run.
+
+Later changes
+-------------
+
+The scheduler's first layout then changed three more times before its whole
+sign-off run:
+
+- Its side pins moved to M2 alone (they were mostly on M2, with 126 response
+  pins on M4), because the top places it on the M2 rows' pattern to reach
+  them (``top-route.rst``). Moving them all to M4 instead read 49,839 tracks
+  over at global route; on M2 alone it reads 984, and 731 after the next
+  change.
+- The first whole run failed ``slack`` on four bank request outputs by up to
+  3.8 ps and ``electrical`` on one slew (``rebuffer3/A``, 0.377 ns). The timing
+  ECO stage after routing took the slew, and a second run still missed three
+  outputs by up to 6.5 ps (``request_load_q[11]`` to ``bk2_req_load[3]``: clock
+  to output 73 ps, inverter 30 ps, port buffer 66 ps), and failed slew on two
+  clock gate SE pins of the scan enable net, which repair had left alone because
+  the constraints hold it at 0. The bank requests now get 250 ps to leave the
+  scheduler and arrive in the slice at 400 ps, where the slice's inputs had
+  kept about 120 ps, and routing and ECO repair the scan enable net free.
+- The flow's own setup figure at SS reads 40 to 50 ps worse than the sign-off
+  command's on the port paths: with both corners loaded, the constraints pick
+  another register as the mean clock arrival (297 ps against 349 ps).
+
+Sign-off
+--------
+
+The whole run on the layout of commit ``00327bd`` (``signoff run
+signoff/l1d_sched.toml --record``, 65 minutes, most of it in the port audit of
+the timing checks, which takes each of the 4,404 ports in turn) ends::
+
+    SIGNOFF PASS l1d_sched: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+
+``sched-signoff-report.txt`` holds its check lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS / TT / FF (func)
+     - +19.7 / +71.2 / +90.0 ps
+   * - hold slack, SS / TT / FF (func and shift)
+     - +24.1 / +19.1 / +11.6 ps
+   * - clock latency at SS, skew, slew at TT
+     - 303 ps, 33.5 ps, 41.5 ps
+   * - port skew
+     - 13.5 ps
+   * - placed cells, utilization
+     - 36,043, 46.9%
+   * - router violations, wire length
+     - 0, 474,850 um
+   * - power on the workload
+     - 10.1 mW
+   * - static IR drop
+     - 0.38% (2.67 mV), limit 2%
+   * - die
+     - 52.06 x 211.95 um
+
+The flow's own report reads the scheduler's clock skew as 55.0 ps at SS
+(``make check-layout``, over the flow's 25 ps aim), where the sign-off command
+reads 33.5 ps at TT.
