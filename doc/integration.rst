@@ -2,9 +2,8 @@ Diadem-L1D integration notes
 ============================
 
 Diadem-L1D is delivered as one hard block, closed in ASAP7 at 800 MHz at SS
-(0.63 V, 100 C), with hold met at FF. Its first floorplan is 485 x 236 um, and
-the outline can still grow by up to 36 um in width while the scheduler's
-routing is settled. The core connects
+(0.63 V, 100 C), with hold met at FF. Its outline at RTL freeze is
+505.2 x 235.8 um. The core connects
 on the north edge, L2 and the register host on the south edge, and the
 cluster's packet-data ring enters on the west edge and leaves on the east. Port
 behaviour is specified in the interface specification (``doc/interface.rst``).
@@ -15,7 +14,11 @@ Views
 
 The block and each of its hardened partitions are delivered with a netlist,
 routed database, GDS, LEF, SPEF, SDC and Liberty for the slow and fast corners,
-for both the base and the final revision. The two revisions share the outline,
+for both the base and the final revision. The partitions' views exist for the
+base revision (``make slice-final-views sched-final-views`` writes
+``build/PARTITION/views/``: the abstract LEF, and Liberty and SPEF at SS, TT and
+FF, beside ``final.v``, ``final.gds`` and ``final.odb``, with the SDC in
+``constraints/``). The top's own views wait for a layout that routes. The two revisions share the outline,
 pins, partition shapes, macro placement and power grid, so one floorplan serves
 both.
 

@@ -525,12 +525,11 @@ level in the simulator and checks each chain's length and inversions.
 Floorplan
 ---------
 
-The die is about 480 x 236 um (482 um from the parts below), with 12 um
-channels along every edge and between partitions, and every partition spans the
-full core height of 212 um. The floorplan derives each partition's width from
-its synthesized area at 50% utilization, so the widths below are planned. The
-first floorplan came out at 485 x 236 um, with the partitions at x 12, 118.9,
-225.9, 271.1 and 378.1 um. From west to east:
+The die is 505.2 x 235.8 um, with channels of at most 12 um along every edge
+and between partitions, and every partition spans the full core height of
+212 um. A slice is 95.5 um wide, set by its SRAM escape channels, and the
+scheduler 52.1 um, set by its wiring (``runs/sched-route.rst``), so neither
+starts at 50% utilization. From west to east:
 
 .. list-table::
    :header-rows: 1
@@ -539,27 +538,36 @@ first floorplan came out at 485 x 236 um, with the partitions at x 12, 118.9,
    * - x (um)
      - part
      - holds
-   * - 0 to 12
+   * - 0 to 12.0
      - west edge channel
      - ``ring_in`` pins, ``u_ring_stage1``
-   * - 12 to 106
+   * - 12.0 to 107.5
      - ``u_slice0``
      - banks 0 and 1
-   * - 118 to 212
+   * - 119.4 to 214.9
      - ``u_slice1``
      - banks 2 and 3
-   * - 224 to 258
+   * - 226.8 to 278.9
      - ``u_sched``
      - scheduler and crossbar
-   * - 270 to 364
+   * - 290.8 to 386.3
      - ``u_slice2``, mirrored
      - banks 4 and 5
-   * - 376 to 470
+   * - 398.3 to 493.8
      - ``u_slice3``, mirrored
      - banks 6 and 7
-   * - 470 to 482
+   * - 493.8 to 505.2
      - east edge channel
      - ``u_ring_stage2``, ``ring_out`` pins
+
+The top's router reaches a partition's pin only where a track of the pin's
+layer runs through its middle, and the kit's tracks have a different offset on
+each layer. Each partition therefore moves west and down from its nominal place
+by less than 0.15 um, to where the top's tracks meet all of its pins in its own
+orientation (``flow/diadem_l1d/macros.tcl`` checks every pin). The slices stand
+at y = 12.0 um, on the M4 grid of their side pins, and the scheduler at
+11.88 um, on the 0.27 um row pattern of its M2 side pins. No mirrored origin
+meets both the M3 and the M5 tracks, so the slices' south pins are on M3 alone.
 
 The south channel holds ``u_l2_link``, ``u_reg_port`` and the counters along
 the whole die, and the north channel takes the core ports down into the
@@ -651,12 +659,12 @@ it the main routing risk at the top (see the track counts below).
 Power grid
 ----------
 
-Each partition has M1 rails under its rows and its own straps up to M5 at a
-5.4 um pitch, which also cross the SRAM rows and meet the SRAMs' M4 supply
-pins, and its supply pins are its M5 straps. The top straps M6 and M7 at a
+Each partition has M1 rails under its rows and its own M5 straps, 5.4 um apart
+in a slice, where they also cross the SRAM rows and meet the SRAMs' M4 supply
+pins, and 10.8 um apart in the scheduler, whose vertical wiring needs the
+tracks. Its supply pins are its M5 straps. The top straps M6 and M7 at a
 10.8 um pitch over the whole die, lands them on the partitions' M5 pins and on
-the rails of its own channel cells, and is fed from its own M7 pins. No IR
-analysis has been run yet. Drops at the two levels add, so the 3% static IR budget per rail
+the rails of its own channel cells, and is fed from its own M7 pins. Drops at the two levels add, so the 3% static IR budget per rail
 is split into 2% for each partition (12.6 mV at 0.63 V) and 1% for the top grid
 (6.3 mV), measured from the top's M7 pins to the partitions' M5 pins.
 
@@ -717,39 +725,46 @@ the scheduler. By this measure that brings the slice to about 51%, and we plan
 on about 54%, which leaves room for growth through scan, clock tree and
 repair.
 
-Synthesis and placement at ``BANK_QUEUE_DEPTH`` = 5, with ideal clocks and
-placement parasitics, compare as follows (``runs/first-placement.rst`` and
-``runs/top-congestion.rst``).
+Synthesis and the routed layouts at ``BANK_QUEUE_DEPTH`` = 5 compare as
+follows (``runs/slice-signoff.rst``, ``runs/sched-route.rst`` and
+``runs/top-route.rst``). Start utilization is the synthesized cells and SRAMs
+over the core, final utilization the routed cells and taps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 18 18 32
+   :widths: 16 14 14 16 20 20
 
    * - level
      - synthesized cells
-     - synthesized area (um2)
-     - placed cells, area (um2)
-     - base utilization
+     - synthesized logic area (um2)
+     - routed cells
+     - outline (um)
+     - start, final utilization
    * - slice
-     - 18,922
-     - 2,921
-     - 22,170, 3,907
-     - 47.5% in 95.5 x 212.0 um
+     - 18,942
+     - 2,924
+     - 31,347
+     - 95.5 x 212.0
+     - 48.0%, 56.0%
    * - scheduler
      - 24,401
      - 3,566
-     - 32,067, 4,531
-     - 50.0% in 36.1 x 212.0 um
+     - 36,043
+     - 52.1 x 212.0
+     - 34.0%, 46.9%
    * - top
-     - 9,543
-     - not reported apart from the partitions
-     - 21,125, 3,440
+     - 9,568
+     - about 1,790 in the channels
+     - 39,937
+     - 505.2 x 235.8
      -
 
-The synthesized total is 109,632 cells, against 109,000 planned. The slice
-sits below 50% because its escape channels, not its area, set its width. The
-top's placed count includes the buffers that repair added across the channels,
-against the specification's ceiling of 24,000 for its synthesized netlist.
+The synthesized total is 109,737 cells, against 109,000 planned. The slice
+sits below 50% because its escape channels, not its area, set its width, and
+the scheduler because its wiring does. Hold repair and the port buffers add
+most of the cells between synthesis and routing, at the top about 11,000 hold
+buffers on input paths whose minimum delay is 0. The specification's ceiling of
+24,000 cells at the top applies to its synthesized netlist.
 
 Tracks and pins
 ~~~~~~~~~~~~~~~
@@ -819,19 +834,19 @@ clock, reset and scan, 4,404 in all. The top has 2,648.
      - 67%
    * - slice south edge
      - 554
-     - M3 and M5, 94 um
-     - 2,280
-     - 24%
+     - M3, 95.5 um
+     - 1,327
+     - 42%
    * - scheduler north edge
      - about 420
-     - M3 and M5, 34 um
-     - 826
-     - 51%
+     - M3 and M5, 52 um
+     - 1,264
+     - 33%
    * - scheduler side edge, each
      - about 1,980
-     - M2 and M4, 212 um
-     - 4,950
-     - 40% (90% on M4 alone)
+     - M2, 212 um
+     - 2,756
+     - 72%
    * - top north edge
      - 834
      - M5 and M7, 120 um
@@ -849,8 +864,10 @@ clock, reset and scan, 4,404 in all. The top has 2,648.
      - 15%
 
 The slice's bank pins fit on M4 alone, at two thirds of its slots, which keeps
-M2 free for the cells. The scheduler's side edges need both M2 and M4, and its
-core ports do not fit on its 34 um north edge alone.
+M2 free for the cells. The scheduler's side pins are on M2 alone, where each
+bank's 443 pins pack into about 34 um of edge. Spread over M4 they took the
+whole stretch of each bank, and the scheduler's global route read 49,839
+tracks over instead of 984.
 
 Routing through the SRAM escape channels and over the partitions:
 
@@ -883,18 +900,19 @@ Routing through the SRAM escape channels and over the partitions:
 These are counts before the power straps take their share of M6, so the inner
 slices are the place to watch at the top level.
 
-The first global routes do not yet close. At depth 5 the slice is left with 91
-tracks of overflow, all from the crossing above, and would lose them if bank
-0's L2 interface left the slice on its north edge or the slice's L2 arbiter
-moved into the top. The scheduler's first 33 um outline did not route (M3 at
-142% and M5 at 151% of capacity), because the eight line buses and the shared
-bank request fields converged on it from both sides. With one copy of the
-request fields per row of facing banks and the word chain described under the
-scheduler, it needs 93.6% of its tracks at 36.1 um, and a 46 um outline reads
-72.8%. Its width is still open, and widens the top by up to 13 um. The top
-overflows where the four slices' L2 request data and the fill broadcast were
-routed along the 12 um south channel (268% at the west corner of ``u_slice2``),
-so that traffic belongs over the slices on M6 and M7, where M6 is now at 51%.
+The slice's global route is left with 126 tracks of overflow at placement,
+all from the crossing above, and its detailed route ends clean. It would lose
+them if bank 0's L2 interface left the slice on its north edge or the slice's
+L2 arbiter moved into the top. The scheduler's first 33 um outline did not
+route (M3 at 142% and M5 at 151% of capacity), because the eight line buses
+and the shared bank request fields converged on it from both sides. With one
+copy of the request fields per row of facing banks and the word chain described
+under the scheduler, it still needed 93.6% of its tracks at 36.1 um. At
+52.1 um, with its M5 straps 10.8 um apart, it reads 731 tracks over at
+placement and routes clean. The top read 29,282 tracks over in its south
+channel at the flow's usual 0.25 layer adjustment, where the four slices' L2
+request data and the fill broadcast run, and a few thousand at 0.10, which its
+router takes because the channels hold few cells.
 
 Port timing budgets
 ~~~~~~~~~~~~~~~~~~~
@@ -947,12 +965,18 @@ layer resistance and capacitance).
      - 2,965
      -
      -
-   * - partition to partition
+   * - slice to scheduler
      -
      - 1,250
      - 150
      - 200 at the source, 900 at the destination
      - input delay 350, output delay 1,050
+   * - scheduler to slice (bank requests)
+     -
+     - 1,250
+     - 150
+     - 250 at the source, 850 at the destination
+     - input delay 400, output delay 1,000
 
 Between partitions the whole period is split, and each level keeps its own
 35 ps of uncertainty on top. The top's 150 ps covers the longest crossing, from
@@ -961,10 +985,13 @@ in the channel. The ring's middle segment crosses the die, about 460 um, in
 about 460 ps of its 1,095 ps, and its in and out segments are a few micrometres
 inside budgets of over 500 ps.
 
-At the first placement the slice's outputs meet the 165 ps left to them after
-uncertainty by 2 ps. The scheduler misses by 7 ps because one bank request
-register drives the matching outputs of all eight banks, on both side edges,
-and it needs a copy per side.
+At the first placement the slice's outputs met the 165 ps left to them after
+uncertainty by 2 ps. The scheduler missed by 7 ps because one bank request
+register drove the matching outputs of all eight banks, on both side edges,
+and now has a copy per row of facing banks. Routed, its bank requests still
+missed their 200 ps by 6.5 ps (register, inverter and port buffer), while the
+slice's inputs behind them kept about 120 ps, so that crossing gives the
+scheduler 50 ps more.
 
 Grant loop depth
 ~~~~~~~~~~~~~~~~

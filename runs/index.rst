@@ -3,8 +3,10 @@ Runs
 
 Each row is a run that decided something. Timing is at SS (0.63 V, 100 C)
 with the functional constraints: 35 ps setup uncertainty, 5% derates on
-cells and nets, 10% on the SRAMs, scan flops in, clock gates kept and ideal
-clocks. Overflow is the global router's total over every layer. SRAM timing
+cells and nets, 10% on the SRAMs, scan flops in and clock gates kept. Clocks
+are ideal at placement and propagated after the tree, and the routed runs give
+the sign-off command's figures (hold at FF), or flat timing for the top.
+Overflow is the global router's total over every layer. SRAM timing
 rests on the kit's typical-only view, so every slack here is an estimate.
 DRC is the router's violation count; the sign-off deck's result is in the
 record of the run.
@@ -112,3 +114,43 @@ record of the run.
      - \-
      - 4,531
      - ``sched-pins.rst``
+   * - 8
+     - ``l1d_sched``
+     - global route, eleven outlines and strap pitches
+     - +2.2 at 34%
+     - 0
+     - +22.7
+     - 77,942 to 716
+     - \-
+     - 4,529
+     - ``sched-route.rst``
+   * - 9
+     - ``l1d_slice``
+     - routed, second whole sign-off
+     - +30.3
+     - 0
+     - +20.3 at FF
+     - 126 at placement
+     - 0
+     - 4,596
+     - ``slice-signoff.rst``
+   * - 10
+     - ``l1d_sched``
+     - routed, whole sign-off
+     - +19.7
+     - 0
+     - +11.6 at FF
+     - 731 at placement
+     - 0
+     - 4,860
+     - ``sched-route.rst``
+   * - 11
+     - ``diadem_l1d``
+     - routed with violations, whole sign-off
+     - -128.6 flat
+     - -511.7 flat
+     - +11.5 func, -66.1 shift at FF, flat
+     - 6,380 at placement (0.10)
+     - 44,492
+     - 5,077
+     - ``top-route.rst``
