@@ -128,11 +128,135 @@ The worst setup paths after the ECO run from ``u_slice3``'s L2 request pins
 to the L2 link's FIFO beside the scheduler (-130.3 ps) and along the fill
 broadcast to the outer slices (-67.5 ps).
 
+Study of the violations
+-----------------------
+
+A scratch build of the same flow mapped the violations of the router's first
+passes by layer, place and net, and tried one change at a time, each judged at
+global route and after three router passes (single placements, which move the
+count by up to half between runs that differ in five cells). In the channels
+beside the scheduler about 60% of the violations' nets belong to the L2 link
+and the fill broadcast, 20% to the outer slices' bank 1 buses, which climb
+35 to 45 um there to their scheduler pins, 8% to the ring and 5% to banks 3
+and 5. The scheduler's M2 pin bands are not the cause. The L2 link's FIFOs
+(4 x 2 x 283 bits), the fill register and their buffers do not fit in the
+south channel near the middle of the die, so the placer spreads them up both
+side channels, about 550 of their cells above y = 72 um in each. Of the top's
+11,874 hold buffers, 3,544 sit on the L2 link's scan paths, 2,967 on the
+slices' L2 request data into the FIFOs and 2,789 on the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - global route, first pass
+     - router, third pass
+     - setup at global route (ps)
+   * - none
+     - 7,630
+     - 82,434
+     - -82.9
+   * - hard blockage over both side channels
+     - 64,121
+     - not run
+     - -458.1
+   * - cell density capped at 25% in the side channels, y 24 to 110 um
+     - 2,054
+     - 81,509
+     - -75.3
+   * - the same with M6 at a 0.30 adjustment
+     - 20,615
+     - 48,009
+     - -312.5
+   * - density cap up to the top of the outer bank 1 pin bands
+     - 89
+     - 59,201
+     - -276.6
+   * - router settings (``-spread_off_track``, another seed)
+     - 7,630
+     - as without
+     -
+
+With the last cap the whole routing stage ended at 32,430 violations, of which
+21,473 are in the south channel and 8,416 on the lowest M6 tracks over the
+partitions, nearly all of them L2 nets. No floorplan or router setting closed
+the route. The cap is not in the flow, because it does not close the route
+and its timing at global route was worse.
+
+Sign-off
+--------
+
+The whole run on this layout (``signoff run signoff/diadem_l1d.toml``, 50
+minutes, half of it in DRC) ends::
+
+    SIGNOFF FAIL diadem_l1d (not signed off): 21 passed; failed: structure,
+    crossings, routing, ir, drc, lvs, slack, electrical, record
+
+``top-signoff-report.txt`` holds its check lines. The partitions pass the
+``levels`` check, which reads their own whole runs on the same GDS and RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -120.5 ps at SS, ``u_slice3/l2_req_data[100]`` into its FIFO
+       (6 endpoints); hold +12.8 ps at FF in func, -51.8 ps in shift (24
+       endpoints: ``rst_n`` into the reset synchronizers and ``clk_reg`` to
+       ``clk`` in the register port)
+   * - routing, lvs, drc
+     - 47,560 router violations, 323 shorts, 9,528 markers in 9 rules, all
+       from the unfinished route
+   * - electrical
+     - slew over 0.32 ns at 72 pins at SS, on the same shorted nets
+   * - ir
+     - VDD 2.41% (16.8 mV), VSS 2.20% at ``u_slice2``, against the top's 1%
+   * - structure
+     - 18 unread inputs not listed (``reg_addr[1:0]``, ``reg_wdata[31:16]``,
+       which the interface leaves unused); listed since, not run again
+   * - crossings
+     - scan chain 15 ends on ``u_reg_port.u_front.reg_rdata[23]`` (``clk_reg``)
+       at ``scan_out[15]``, timed on ``clk``; the ``rst_n`` entry matches no
+       crossing of the final netlist
+   * - record
+     - no top row in ``runs/signoff.csv``
+   * - clocks, sdc, constrained, exceptions, equiv, rtl, bench, coverage,
+       mutants, gatesim, power, macros, levels, goals
+     - pass; clock latency 609 ps, skew 72.7 ps, port skew 38.9 ps, 210.9 mW
+       on the workload
+
+The project's own checks on the final layouts (``make check-layout
+check-flat-timing check-ir-levels check-scan check-reset-x CHECK_STAGE=final``)
+add:
+
+- Flat timing across the hierarchy, each partition's netlist and SPEF at its
+  instance: setup -128.6 ps at SS in func (the same L2 request paths), hold
+  +11.5 ps at FF in func, where the worst path across a partition boundary is
+  ``ld0_req_addr[29]`` into ``u_sched``, and -66.1 ps in shift. 240 of the top's
+  drivers have no parasitics, because the extraction with faults leaves them
+  out.
+- Static IR over the levels: VDD 2.71% and VSS 2.58%, within the 3% of the
+  specification, but the top's own share is 2.4% of its 1%.
+- Clock skew over the flow's 25 ps aim at every level: slice 47.6 ps,
+  scheduler 55.0 ps, top 110.0 ps on ``clk`` at SS.
+- Scan shift through all 16 top chains and every partition chain of the final
+  netlists, and the four-state reset check, pass.
+- SLVT 0% at every level, channels 10.4 to 12.0 um, aspect ratio 2.14.
+
 What is open
 ------------
 
-- The top does not route. The cause lies in the band beside the scheduler, and
-  the cure needs fewer cells and wires there: the L2 link's FIFOs and hold
-  buffers out of the vertical channels, the outer slices' buses and the L2
-  traffic kept apart, or a per-slice request path in the L2 link.
+- The top does not route. The L2 link has to leave the middle of the south
+  channel, which is an RTL or partition pin change: a head select per slice so
+  that each slice's FIFO can stand under its own slice, fill registers per pair
+  of slices, or part of the slices' L2 pins moved off the south edge.
+- About 12,000 hold buffers at the top, on the ring, the L2 request data and
+  the L2 link's scan paths, take room in every channel.
 - The top's timing, IR and power figures rest on a layout with shorts.
+- Shift-mode hold at the top: the flow repairs hold under the functional
+  constraints only, where ``rst_n`` and the ``clk_reg`` to ``clk`` paths are
+  cut.
+- The top's grid drops 2.4% against its 1% share.
+- Scan chain 15 ends on a ``clk_reg`` flop; the stitch should end every top
+  chain on a ``clk`` flop.

@@ -71,6 +71,16 @@ lef = "build/l1d_slice/views/l1d_slice.lef"
 gds = "build/l1d_slice/final.gds"
 lib = { slow = "build/l1d_slice/views/l1d_slice_ss.lib", typical = "build/l1d_slice/views/l1d_slice_tt.lib", fast = "build/l1d_slice/views/l1d_slice_ff.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words addressed by reg_addr[7:2], so the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register is wider than 16 bits"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
