@@ -435,10 +435,21 @@ FLAT_CASE := $(CHECKS_BUILD)/flat_timing_case
 
 check-flat-timing-case: $(foreach d,$(SIGNOFF_DESIGNS),$(BUILD)/$(d)/final.v) $(ROOT)/scripts/flat_timing.tcl \
 		$(ROOT)/tests/cases/flat_timing_faults.tcl
+	@rm -rf $(FLAT_CASE)
 	@if $(call flat_timing,func,ss,$(FLAT_CASE),FAULTS=$(ROOT)/tests/cases/flat_timing_faults.tcl); then \
 		echo "flat timing passed a design with a fault"; exit 1; fi
 	@grep '^FAIL setup slack .* across a partition boundary' $(FLAT_CASE)/flat_timing_func_ss.rpt || \
 		{ tail -n 5 $(FLAT_CASE)/flat_timing_func_ss.log; echo "flat timing missed the fault"; exit 1; }
+	@# The design may miss across a boundary without the fault too, so the fault must also add failing
+	@# endpoints over a run without it.
+	-@$(call flat_timing,func,ss,$(FLAT_CASE)/without)
+	@without=$$(sed -n 's/.*across a partition boundary .* ps, \([0-9]*\) endpoints below 0/\1/p' \
+		$(FLAT_CASE)/without/flat_timing_func_ss.rpt); \
+	with=$$(sed -n 's/.*across a partition boundary .* ps, \([0-9]*\) endpoints below 0/\1/p' \
+		$(FLAT_CASE)/flat_timing_func_ss.rpt); \
+	echo "crossing endpoints below 0: $$without without the fault, $$with with it"; \
+	test -n "$$without" && test -n "$$with" && test "$$with" -gt "$$without" || \
+		{ echo "flat timing missed the fault"; exit 1; }
 	@echo "flat timing rejected the fault, as it must"
 
 check-ir-levels:
