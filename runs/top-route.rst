@@ -3,10 +3,12 @@ Top level: first route
 
 The top was taken through its clock tree, routing, the timing ECO, fill and
 GDS on the routed partitions' views (``make top-gds NUM_CORES=8`` on the flow
-of this record's commit; floorplan to routing about 30 minutes, ECO, fill and
+of commit ``756fd94``; floorplan to routing about 30 minutes, ECO, fill and
 GDS about 10). It does not route: the detailed router stops with 42,420
 violations and the final layout has 44,492. Every later stage ran on that
 layout, so that the sign-off run and the project's checks could see the rest.
+The top ran on 8 threads, so ``make signoff`` at its default of 4 does not
+repeat it exactly.
 
 Pin access
 ----------
