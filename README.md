@@ -18,7 +18,8 @@ whole sign-off runs on their own: the bank slice (SIGNOFF PASS,
 ECO, fill and GDS, but its detailed route does not close (44,492 violations
 left beside the scheduler, `runs/top-route.rst`), and its whole sign-off run
 fails (SIGNOFF FAIL on structure, crossings, routing, IR, DRC, LVS, slack,
-electrical and record, `runs/top-signoff-report.txt`). Every miss stands in `signoff/pending` with its figure.
+electrical and record, `runs/top-signoff-report.txt`). Every miss stands in
+`signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -46,7 +47,7 @@ every slack is an estimate. The top's timing rests on a layout with shorts.
 | register port clock | 200 MHz, asynchronous | constrained; its tree is delayed to the core clock's arrival for shift | `runs/top-route.rst` |
 | scan shift | 100 MHz | every chain of every final netlist shifts correctly in simulation (slice 2, scheduler 4, top 16 chains) | `make check-scan CHECK_STAGE=final` |
 | uncertainty | 35 ps setup, 8 ps hold | in every SDC | sign-off `sdc` |
-| port budgets | 500/560 ps core, 680 ps L2, 625 ps ring, 2.0 ns register port | partitions pass their own budgets | sign-off `slack` |
+| port budgets | 500/560 ps core, 680 ps L2, 625 ps ring, 2.0 ns register port | partitions pass their own budgets; at the top the output budgets pass (ring +131 ps at SS), and its 6 setup misses lie inside, between the slices and the L2 link | sign-off `slack` |
 | load latency | at most 8 cycles | 7 | bench workload, CI |
 | loads per cycle | about 3 on a uniform random stream, peak 4 | 3.237, peak 4.0 | bench workload, CI |
 | size | about 109,000 cells, 40 SRAMs | 109,737 synthesized (4 x 18,942 slice, 24,401 scheduler, 9,568 top); 40 SRAMs | sign-off `size` |
@@ -68,7 +69,7 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 | command | what it does |
 |---|---|
 | `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed (the top on placed partition views), with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input, and the IR sum's bad-input case. This is the test command |
-| `make signoff` | every level from this checkout to GDS and routed views, the sign-off command whole on each level, then the project's own checks on the final layouts (scan shift, four-state reset, layout, flat timing, IR over the levels) and their bad-input cases |
+| `make signoff` | every level from this checkout to GDS and routed views, the sign-off command whole on each level, then the project's own checks on the final layouts (scan shift, four-state reset, layout, flat timing, IR over the levels) and their bad-input cases. Its parts have been run one by one, not yet as one run |
 | `make slice-gds slice-final-views` | one partition through clock tree, routing, ECO, fill, GDS and its routed views (also `sched-`) |
 | `make top-gds` | the top on the routed partitions' views (`PARTITION_VIEWS=place` uses the placed ones) |
 | `make slice-place`, `sched-place`, `top-place` | one level up to placement (also `-synth`, `-floorplan`, `-views`, `-congestion`, `-check`, `-picture`, `-cts`, `-route`, `-eco`, `-finish`, `-final-picture`) |
@@ -97,7 +98,11 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
 
 - The top's detailed route does not close: 94% of its violations lie beside
   the scheduler below y = 72 um, where the lower banks' buses, the L2 request
-  and fill wires and about 4,000 top cells per channel meet.
+  and fill wires and about 4,000 top cells per channel meet. The L2 link's
+  FIFOs do not fit in the middle of the south channel, and no floorplan or
+  router setting closed the route (`runs/top-route.rst`), so the cure is an L2
+  link or slice pin change.
+- The top's grid drops 2.41% against its 1% share.
 - Top timing: setup -128.6 ps on the L2 request from `u_slice3` and the fill
   broadcast; shift-mode hold at FF -66.1 ps on the reset synchronizers' inputs
   and -45.9 ps from `clk_reg` to `clk`, because the flow repairs hold under the
