@@ -37,7 +37,7 @@ freeze, from the routed layouts:
 
 Figures come from the runs recorded in `runs/` (named in the last column), on
 the layouts of commit `00327bd` for the partitions and `756fd94` for the top,
-and from the bench in CI. SRAM timing rests on the kit's typical-only view, so
+and from the bench in CI on commit `5370806` (and in every whole run). SRAM timing rests on the kit's typical-only view, so
 every slack is an estimate. The top's timing rests on a layout with shorts.
 
 | target | specification | measured | run |
