@@ -244,9 +244,9 @@ include formal/murphi/model.mk
 # Each run of the sign-off command gets its own output folder, because a run empties it first.
 SIGNOFF_DESIGNS := l1d_slice l1d_sched diadem_l1d
 SIGNOFF_OUT     := $(BUILD)/signoff-runs
-FUNCTION_CHECKS := lock,design,bench,coverage,mutants,goals
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early test $(foreach d,$(SIGNOFF_DESIGNS),function-$(d) early-$(d))
+.PHONY: ci ci-function ci-early ci-goals test $(foreach d,$(SIGNOFF_DESIGNS),function-$(d) early-$(d) goals-$(d))
 
 $(foreach d,$(SIGNOFF_DESIGNS),function-$(d)):
 	signoff run signoff/$(@:function-%=%).toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(@:function-%=%)-function
@@ -257,13 +257,22 @@ $(foreach d,$(SIGNOFF_DESIGNS),early-$(d)): early-%: $(BUILD)/%/place.def
 
 ci-function: $(foreach d,$(SIGNOFF_DESIGNS),function-$(d))
 
+# Goals on the placed outline, and the top's bench figures, which its goals also name
+GOAL_CHECKS = goals,placement$(if $(filter diadem_l1d,$(1)),$(comma)bench)
+comma := ,
+
+$(foreach d,$(SIGNOFF_DESIGNS),goals-$(d)): goals-%: $(BUILD)/%/place.def
+	signoff run signoff/$*.toml -D stage=place --only $(call GOAL_CHECKS,$*) --out $(SIGNOFF_OUT)/$*-goals
+
+ci-goals: $(foreach d,$(SIGNOFF_DESIGNS),goals-$(d))
+
 ci-early: $(foreach d,$(SIGNOFF_DESIGNS),early-$(d))
 
 # Landing check: function on every level, the fast slice flow with its equivalence check, every level
 # placed with its early sign-off and the floorplan check of each placed level.
 ci:
 	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-function ci-slice all
-	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-early check-floorplan check-scan check-scan-case \
+	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-early ci-goals check-floorplan check-scan check-scan-case \
 		check-reset-x check-reset-x-case check-ir-levels-case
 
 test: ci

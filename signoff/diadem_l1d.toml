@@ -5,9 +5,13 @@ design = "designs/diadem_l1d.json"
 # of port audit.
 patience = 3
 
+# The landing check reads the placed layout (-D stage=place) for its area goals.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/diadem_l1d/synth.v"
-def = "build/diadem_l1d/final.def"
+def = "build/diadem_l1d/$stage.def"
 gds = "build/diadem_l1d/final.gds"
 
 [[mode]]

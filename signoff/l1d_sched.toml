@@ -2,9 +2,13 @@
 include = "signoff/l1d_sched.limits.toml"
 design = "designs/l1d_sched.json"
 
+# The landing check reads the placed layout (-D stage=place) for its area goals.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/l1d_sched/synth.v"
-def = "build/l1d_sched/final.def"
+def = "build/l1d_sched/$stage.def"
 gds = "build/l1d_sched/final.gds"
 
 [[mode]]

@@ -2,9 +2,13 @@
 include = "signoff/l1d_slice.limits.toml"
 design = "designs/l1d_slice.json"
 
+# The landing check reads the placed layout (-D stage=place) for its area goals.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/l1d_slice/synth.v"
-def = "build/l1d_slice/final.def"
+def = "build/l1d_slice/$stage.def"
 gds = "build/l1d_slice/final.gds"
 
 [[mode]]
