@@ -371,9 +371,9 @@ module diadem_l1d (
   logic [3:0]    slice_req_buffer;
   logic [1023:0] slice_req_data;
   logic [3:0]    fill_valid;
-  logic          fill_bank;
-  logic          fill_buffer;
-  logic [255:0]  fill_data;
+  logic [1:0]    fill_bank;
+  logic [1:0]    fill_buffer;
+  logic [511:0]  fill_data;
   logic [15:0]   way_lock;
 
   // Scheduler
@@ -708,9 +708,9 @@ module diadem_l1d (
     .l2_req_buffer       (slice_req_buffer[0]),
     .l2_req_data         (slice_req_data[255:0]),
     .fill_valid          (fill_valid[0]),
-    .fill_bank           (fill_bank),
-    .fill_buffer         (fill_buffer),
-    .fill_data           (fill_data),
+    .fill_bank           (fill_bank[0]),
+    .fill_buffer         (fill_buffer[0]),
+    .fill_data           (fill_data[255:0]),
     .ev_miss             (ev_miss[1:0])
   );
 
@@ -779,9 +779,9 @@ module diadem_l1d (
     .l2_req_buffer       (slice_req_buffer[1]),
     .l2_req_data         (slice_req_data[511:256]),
     .fill_valid          (fill_valid[1]),
-    .fill_bank           (fill_bank),
-    .fill_buffer         (fill_buffer),
-    .fill_data           (fill_data),
+    .fill_bank           (fill_bank[0]),
+    .fill_buffer         (fill_buffer[0]),
+    .fill_data           (fill_data[255:0]),
     .ev_miss             (ev_miss[3:2])
   );
 
@@ -850,9 +850,9 @@ module diadem_l1d (
     .l2_req_buffer       (slice_req_buffer[2]),
     .l2_req_data         (slice_req_data[767:512]),
     .fill_valid          (fill_valid[2]),
-    .fill_bank           (fill_bank),
-    .fill_buffer         (fill_buffer),
-    .fill_data           (fill_data),
+    .fill_bank           (fill_bank[1]),
+    .fill_buffer         (fill_buffer[1]),
+    .fill_data           (fill_data[511:256]),
     .ev_miss             (ev_miss[5:4])
   );
 
@@ -921,9 +921,9 @@ module diadem_l1d (
     .l2_req_buffer       (slice_req_buffer[3]),
     .l2_req_data         (slice_req_data[1023:768]),
     .fill_valid          (fill_valid[3]),
-    .fill_bank           (fill_bank),
-    .fill_buffer         (fill_buffer),
-    .fill_data           (fill_data),
+    .fill_bank           (fill_bank[1]),
+    .fill_buffer         (fill_buffer[1]),
+    .fill_data           (fill_data[511:256]),
     .ev_miss             (ev_miss[7:6])
   );
 

@@ -2,8 +2,12 @@
 //
 // Each slice pushes its L2 requests into its own FIFO, and a round-robin
 // arbiter sends one head per cycle while a credit is left, so every slice keeps
-// its issue order. A read marks its id outstanding until the fill returns, and
-// a fill for an id with no read outstanding is dropped and counted as an error.
+// its issue order. The heads reach the request register through a chain of
+// 2:1 selects, west (slices 0 and 1) and east (slices 3 and 2), so that the
+// south channel carries one request bus at any point. A read marks its id
+// outstanding until the fill returns, and a fill for an id with no read
+// outstanding is dropped and counted as an error. Each pair of slices has its
+// own fill register.
 module l1d_l2_link
   import l1d_pkg::*;
 (
@@ -20,11 +24,11 @@ module l1d_l2_link
   input  logic [3:0]    slice_req_buffer,
   input  logic [1023:0] slice_req_data,
 
-  // fill broadcast
+  // fill broadcast, pair p (slices 2p and 2p+1) in field p
   output logic [3:0]    fill_valid,
-  output logic          fill_bank,
-  output logic          fill_buffer,
-  output logic [255:0]  fill_data,
+  output logic [1:0]    fill_bank,
+  output logic [1:0]    fill_buffer,
+  output logic [511:0]  fill_data,
 
   // L2 pins
   output logic          l2_req_valid,
@@ -118,27 +122,26 @@ module l1d_l2_link
   end
 
   // Request selection
+  // The select chain follows the slices' order along the south channel. A
+  // read sends zero data.
+  logic [ENTRY_WIDTH-1:0] west_entry;
+  logic [ENTRY_WIDTH-1:0] east_entry;
+  logic [ENTRY_WIDTH-1:0] send_entry;
   logic         send_write;
   logic [23:0]  send_line;
   logic         send_bank;
   logic         send_buffer;
   logic [255:0] send_data;
 
-  always_comb begin
-    send_write = 1'b0;
-    send_line = '0;
-    send_bank = 1'b0;
-    send_buffer = 1'b0;
-    send_data = '0;
-    for (int s = 0; s < 4; s++) begin
-      send_write = send_write | (grant[s] & head_write[s]);
-      send_line = send_line | ({24{grant[s]}} & head_line[s]);
-      send_bank = send_bank | (grant[s] & head_bank[s]);
-      send_buffer = send_buffer | (grant[s] & head_buffer[s]);
-      // A read selects no data, so its request carries zeros.
-      send_data = send_data | ({256{grant[s] & head_write[s]}} & head_data[s]);
-    end
-  end
+  assign west_entry = grant[1] ? head_entry[1] : head_entry[0];
+  assign east_entry = grant[2] ? head_entry[2] : head_entry[3];
+  assign send_entry = grant_slice[1] ? east_entry : west_entry;
+
+  assign send_write = send_entry[282];
+  assign send_line = send_entry[281:258];
+  assign send_bank = send_entry[257];
+  assign send_buffer = send_entry[256];
+  assign send_data = {256{send_write}} & send_entry[255:0];
 
   // Request register
   logic request_clk;
@@ -213,20 +216,25 @@ module l1d_l2_link
     end
   end
 
-  // Fill registers
-  logic fill_clk;
+  // Fill registers, one per pair of slices
+  for (genvar p = 0; p < 2; p++) begin : gen_pair
+    logic pair_fill;
+    logic fill_clk;
 
-  l1d_clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (l2_fill_valid),
-    .test_enable (scan_en),
-    .gated_clk   (fill_clk)
-  );
+    assign pair_fill = l2_fill_valid & (l2_fill_id[3] == 1'(p));
 
-  always_ff @(posedge fill_clk) begin
-    fill_bank <= l2_fill_id[1];
-    fill_buffer <= l2_fill_id[0];
-    fill_data <= l2_fill_data;
+    l1d_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (pair_fill),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      fill_bank[p] <= l2_fill_id[1];
+      fill_buffer[p] <= l2_fill_id[0];
+      fill_data[256*p+255:256*p] <= l2_fill_data;
+    end
   end
 
   always_ff @(posedge clk) begin
