@@ -5,7 +5,11 @@ The plan was reviewed before any design work, against the requirements alone, by
 working concrete cases through it. Each fault below was shown with a failing case,
 and the plan was corrected before the units were written. A second review covered
 the scheduler and bank pin rules once they were fixed, and its four cases follow
-the first twelve. Bench runs are named by their ``+test`` argument, and runs in
+the first twelve. A third review (R3) covered the closure changes after the first
+full layout pass, against the requirements and the plan with the change written
+out: the L2 link's chain of selects, request fields shared by the banks of a slice,
+and three changes already made (the scheduler's wider outline, the 250/850 ps
+split of the bank request crossing and the partitions' track-grid placement). Bench runs are named by their ``+test`` argument, and runs in
 ``runs/`` by what they measure.
 
 .. list-table::
@@ -160,3 +164,84 @@ the first twelve. Bench runs are named by their ``+test`` argument, and runs in
        reset lengths. The front end registers no new request until it has seen
        the answer low through its synchronizer, which has no reset.
      - ``+test=review_reset``
+   * - R3-1
+     - At 36.3 um the scheduler has about 1,230 usable vertical tracks. Sharing
+       the request fields removes at most 130 crossings, and only below mid
+       height, and moving the replay queue's store fields at most 72 more, so
+       the worst cut still holds about 1,548 nets (126%).
+     - high
+     - The outline is set from a measured crossing count. The count by group
+       was taken at 36 um, and the narrowest outline that routes was searched
+       with the line-bus bit order shared by slice and scheduler. The 7,700 um2
+       goal stays a listed miss until an outline at it routes.
+     - run: scheduler crossing study and widths (``runs/sched-route.rst``)
+   * - R3-2
+     - One store-data bus shared by all banks allows one store or atomic per
+       cycle. In the final revision two atomics and a store to banks 0, 4 and 6
+       accepted at one edge are then refused across banks, which puts at least
+       three logic levels into the grant loop after the bank pins (about -43 ps
+       planned) and makes one bank's grant depend on another's.
+     - high
+     - Not made. Data, mask and word stay per bank, so no cross-bank rule is
+       needed and the grant loop is unchanged.
+     - none needed (the change was not made)
+   * - R3-3
+     - Request fields shared by a slice's two banks must cross the slice's SRAM
+       rows to reach both bands, adding at least 130 nets to M5 there, which is
+       already at about 94% (126 tracks over at placement).
+     - high
+     - Not made. The slice keeps its per-bank request pins. The crossing study
+       also found no overflow gain from sharing (69,921 tracks over against
+       67,649 at 36 um).
+     - run: scheduler crossing study (``runs/sched-route.rst``)
+   * - R3-4
+     - Stores to the two banks of one slice granted at t and t+1. With fields
+       valid for one cycle only, a bank that read data or mask after T would
+       write the second store's bytes with the first's address.
+     - medium
+     - No change: the bank registers every request field in T (its entry
+       payload and its C stage registers), and the fields stay per bank.
+     - ``+test=random`` (back-to-back stores across banks)
+   * - R3-5
+     - ``u_slice0``'s bank pins to the scheduler's rows span about 116 um
+       across plus up to 53 um of vertical jog, about 169 ps against the top's
+       150 ps share of the crossing.
+     - medium
+     - Open. The crossing is judged by flat timing across the hierarchy on the
+       routed top, which on the last layout found its worst paths in the L2
+       link instead. A pin rule packing the outer slices' groups toward the
+       SRAM rows is the fix if it misses.
+     - ``make check-flat-timing``
+   * - R3-6
+     - Under ``u_slice1`` the south channel carries a request bus, the fill
+       bus and control, about 560 wires, against about 388 tracks on M4 and M6
+       once the channel's cells take M2.
+     - medium
+     - The buses may use M6 over the slices' south bands. Placed and globally
+       routed, the chain of selects left 667 tracks over at the top, against
+       6,380 with the old link.
+     - run: top global route with the new link (``runs/top-route.rst``)
+   * - R3-7
+     - All 551 L2 pins within 40 um under the scheduler use 76% of the slots,
+       and the request and fill registers beside them fill about 80% of the
+       channel there, as in the first pass.
+     - medium
+     - The L2 pins stay spread along the south edge. With them within 120 um
+       of the scheduler's middle, global routing read 15,818 tracks over,
+       mostly in the channels beside the scheduler.
+     - run: top global route with the new link (``runs/top-route.rst``)
+   * - R3-8
+     - The link's arbiter, select chain and pop-to-ready loop take about 790 ps
+       and 775 ps, not the 300 ps of wire that the change quoted.
+     - low
+     - No change needed: the paths pass with 200 to 385 ps at SS. They are
+       timed at the top in every run.
+     - sign-off ``slack`` at the top, ``make check-flat-timing``
+   * - R3-9
+     - The change's figures did not add up: the request fields are 163 bits,
+       92.0 x 212 um is 19,504 um2, and 474 x 236 um with 12 um channels is
+       476.3 um wide.
+     - low
+     - Outlines are taken from the goals in um2: a slice of 91.746 x 211.950 um
+       (19,446 um2).
+     - sign-off ``goals`` on each placed outline in CI
