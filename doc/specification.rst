@@ -348,16 +348,21 @@ L2 link
 ``u_l2_link`` in the top serves the four slices. Each slice arbitrates its two
 banks onto one valid and ready request channel toward the top, whose valid is
 registered in the slice and whose ready is registered in the top. The top keeps
-a request FIFO per slice, arbitrates among the slices, spends the credits, and
-sends one request per cycle at most. Because each FIFO is in order and each slice keeps its banks'
+a request FIFO per slice, arbitrates among the slices round robin, spends the
+credits, and sends one request per cycle at most. The winning head reaches the
+request register through a chain of 2:1 selects along the south channel (slice
+1's or slice 0's head under slice 1, slice 2's or slice 3's under slice 2, then
+west or east beside the register), so the channel carries one request bus at
+any point instead of four converging on the middle. Because each FIFO is in order and each slice keeps its banks'
 order, every bank's requests reach L2 in issue order. The top forms
 ``l2_req_addr`` as {line, slice, bank} and ``l2_req_id`` as {slice, bank,
 buffer}.
 
 An outstanding-read table with one bit per id tracks the 16 fill buffers. A
 fill whose id is outstanding is decoded to its slice and broadcast on
-``fill_data``, shared by the four slices, with ``fill_valid`` for that slice
-alone. A fill with no outstanding read and a credit beyond eight are protocol
+``fill_data`` to its pair of slices (0 and 1, or 2 and 3), with ``fill_valid``
+for that slice alone. Each pair has its own fill register, loaded only by fills
+to that pair. A fill with no outstanding read and a credit beyond eight are protocol
 errors, counted and dropped. Fills need no credit because each read owns its
 fill buffer.
 
