@@ -246,6 +246,54 @@ add:
   netlists, and the four-state reset check, pass.
 - SLVT 0% at every level, channels 10.4 to 12.0 um, aspect ratio 2.14.
 
+The L2 link's select chain
+--------------------------
+
+The link was changed as the study above asked (commit ``96a2dd8``, design review
+R3): the arbitration stays, but the winning head reaches the request register
+through a chain of 2:1 selects along the south channel, and each pair of slices
+has its own fill register. The top was placed and globally routed on the
+partitions' routed views of ``00327bd`` (``make top-place top-congestion
+NUM_CORES=4``), three ways. Overflow is at the top's 0.10 layer adjustment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tracks over
+     - where
+   * - old link, L2 pins along the south edge (``756fd94``)
+     - 6,380
+     - channels beside the scheduler and the south channel near them
+   * - chain, L2 pins within 60 um of the scheduler's middle
+     - 15,818
+     - the link's registers and FIFOs spill into the channels beside the
+       scheduler, below y = 80 um
+   * - chain, the same, with the slices' L2 nets weighted 4
+     - 79,965
+     - FIFOs under their slices, the south channel full from x = 150 to 400 um
+   * - chain, L2 pins along the south edge
+     - 667
+     - south channel near the scheduler
+
+The last was taken to GDS (``make top-gds NUM_CORES=4``, 14 minutes). Its
+detailed route does not close either, and fails worse than the old link's::
+
+    [WARNING DRT-9910] 96735 violations are left after 3 rounds; this layout does not close.
+    Violations left: 30293 Short on M6, 14837 Short on M7, 11188 Cut Spacing on V6, ...
+
+All but 30 of the violations lie below y = 80 um between x = 100 and 400 um:
+in the south channel and on M6 and M7 over the slices' south bands. The 0.10
+adjustment hides how full the channel is. Its cell area there reaches 50 to
+75% in every 50 um from x = 100 to 350 um, and of the 24,000 cells in it,
+5,978 are hold buffers and 3,271 rebuffers, against 1,459 FIFO flops. Before
+hold repair at global route the top read -90.8 ps of hold (TNS -67,859 ps),
+most of it on the scan inputs of the link's flops and on the slices' L2 request
+outputs, whose launch inside the slice and capture at the top differ by the
+clock trees' latencies. So the next fix is the top's clock tree, balanced to
+the partitions' insertion delays, and shift-mode hold repair on chains ordered
+by clock leaf, not a further change of the link.
+
 What is open
 ------------
 
