@@ -287,12 +287,13 @@ in the south channel and on M6 and M7 over the slices' south bands. The 0.10
 adjustment hides how full the channel is. Its cell area there reaches 50 to
 75% in every 50 um from x = 100 to 350 um, and of the 24,000 cells in it,
 5,978 are hold buffers and 3,271 rebuffers, against 1,459 FIFO flops. Before
-hold repair at global route the top read -90.8 ps of hold (TNS -67,859 ps),
-most of it on the scan inputs of the link's flops and on the slices' L2 request
-outputs, whose launch inside the slice and capture at the top differ by the
-clock trees' latencies. So the next fix is the top's clock tree, balanced to
-the partitions' insertion delays, and shift-mode hold repair on chains ordered
-by clock leaf, not a further change of the link.
+hold repair at global route the top read -90.8 ps of hold (TNS -67,859 ps).
+The stage reports list only the worst endpoints: the fill registers' and the
+register port's data inputs after the tree, and the scan inputs of the link's
+FIFO flops after repair, which were not broken down further. The next fix is
+therefore the hold that the buffers repair (the top's clock tree against the
+partitions' insertion delays, chain order against the tree's leaves), not a
+further change of the link.
 
 What is open
 ------------
