@@ -662,11 +662,22 @@ Power grid
 Each partition has M1 rails under its rows and its own M5 straps, 5.4 um apart
 in a slice, where they also cross the SRAM rows and meet the SRAMs' M4 supply
 pins, and 10.8 um apart in the scheduler, whose vertical wiring needs the
-tracks. Its supply pins are its M5 straps. The top straps M6 and M7 at a
-10.8 um pitch over the whole die, lands them on the partitions' M5 pins and on
-the rails of its own channel cells, and is fed from its own M7 pins. Drops at the two levels add, so the 3% static IR budget per rail
-is split into 2% for each partition (12.6 mV at 0.63 V) and 1% for the top grid
-(6.3 mV), measured from the top's M7 pins to the partitions' M5 pins.
+tracks. Its supply pins are its M5 straps.
+
+The top straps M7 at a 10.8 um pitch over the whole die, and its M7 supply
+pins run the full length of those straps. Its M6 straps come in VDD and VSS
+pairs, nine over the partitions' height (26.4 um apart): one just inside the
+bottom and top edges, one at mid-height and the rest evenly between. They land
+on the partitions' M5 pins and on the M5 straps of the channel cells. The IR
+analysis takes a partition's current at the middle and at both ends of each of
+its M5 pins, so a via stands at each of those points. With the earlier pairs
+every 10.8 um those points lay up to 4.5 um along a 0.12 um pin from the
+nearest via, and that stretch of pin held about two thirds of the top's drop.
+The nine pairs take half the M6 tracks that the earlier 22 did.
+
+Drops at the two levels add, so the 3% static IR budget per rail is split into
+1% for each partition (6.3 mV at 0.63 V) and 2% for the top grid (12.6 mV),
+measured from the top's M7 pins to the partitions' M5 pins.
 
 The SRAMs alone draw 18.4 mW per slice (8 x 2.0 mW + 2 x 1.2 mW), about 29 mA,
 and 73.6 mW for the die, about 117 mA, before the logic's share from the

@@ -12,6 +12,10 @@ set pin_layers_vertical {M5 M7}
 set supply_pin_layer M7
 set power_grid_script top_grid.tcl
 set strap_pitch 5.4
+# M6 pairs from a partition's bottom edge to its top edge, an odd number so that one lies at mid-height,
+# each kept 56 nm inside the edge so that its outer strap lies wholly over the partition's pins
+set partition_strap_pairs 9
+set pair_inset 0.056
 set sync_first_stage {[./]stage1[[$]}
 set scan_chains 4
 set scan_first_port 12
