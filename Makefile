@@ -230,8 +230,8 @@ ci-slice-checks:
 	$(call run_step,l1d_slice,$(call flow_env,l1d_slice) LIB_FILES="$(LIB_FILES_SS)" OPEN_STAGE=global_place \
 		$(LAYOUT_RUN) $(ROOT)/scripts/check_floorplan.tcl,check_floorplan)
 	@tail -n 1 $(BUILD)/l1d_slice/reports/check_floorplan.rpt
-	$(call run_step,l1d_slice,$(call equivalence_check,l1d_slice,$(BUILD)/l1d_slice/global_place.v),eqcheck)
-	@tail -n 3 $(BUILD)/l1d_slice/logs/eqcheck.log
+	$(call run_step,l1d_slice,$(call equivalence_check,l1d_slice,$(BUILD)/l1d_slice/global_place.v),equivalence)
+	@tail -n 3 $(BUILD)/l1d_slice/logs/equivalence.log
 
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$($(l)_DESIGN)) $(BUILD)/ci
