@@ -4,6 +4,7 @@ SYNTHESIS := gatesyn
 LAYOUT    := laypnr
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
+export SIMULATOR
 
 # Synthesis runs the script beside this file, which reads its inputs from the environment.
 SYNTH_RUN = $(SYNTHESIS) $(ROOT)/tools/synth.tcl
@@ -17,5 +18,6 @@ equivalence_check = $(ROOT)/tools/eqcheck.sh $(1) $(2) $(BUILD)/$(1)/eqcheck $(B
 	"$(LIB_FILES_SS) $(MACRO_LIBS_$(1))" "$(RTL_FILES)"
 
 # Simulation of RTL, and of netlists with the kit's cell models and no timing
-SIM_RUN := $(SIMULATOR) sim
-GATE_SIM_RUN := $(SIMULATOR) sim -nospecify
+# Both take a file list, a seed and one or more top modules, in that order.
+SIM_RUN := $(ROOT)/tools/simulate.sh rtl
+GATE_SIM_RUN := $(ROOT)/tools/simulate.sh gates
