@@ -117,8 +117,8 @@ def main():
             with open(record_list, "w") as handle:
                 handle.write("\n".join([os.path.abspath(p) for p in args.rtl] + models +
                                        [os.path.abspath(args.harness), recorder]) + "\n")
-            code, text = run(args.simulate.split() + ["-f", record_list, "--top", "reset_x_harness",
-                                                      "--top", "reset_x_recorder", "--seed", str(args.seed)],
+            code, text = run(args.simulate.split() + [record_list, str(args.seed), "reset_x_harness",
+                                                      "reset_x_recorder"],
                              args.work, os.path.join(args.work, "record.log"))
             if code != 0 or "RESET X PASS" not in text:
                 raise SystemExit(f"FAIL: the top's RTL run that records {args.instance} failed, see record.log")
@@ -150,7 +150,7 @@ def main():
     with open(file_list, "w") as handle:
         handle.write("\n".join(sources) + "\n")
 
-    command = args.simulate.split() + ["-f", file_list, "--top", "reset_x_harness", "--seed", str(args.seed)]
+    command = args.simulate.split() + [file_list, str(args.seed), "reset_x_harness"]
     log_path = os.path.join(args.work, "sim.log")
     code, text = run(command, args.work, log_path)
     lines = [line for line in text.splitlines() if "RESETX" in line or "RESET X" in line]

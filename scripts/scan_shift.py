@@ -283,7 +283,7 @@ def main():
     parser.add_argument("--models", nargs="*", default=[], help="models of macros and of cells we replace")
     parser.add_argument("--kit-models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--simulate", required=True, help="simulator command that takes a file list and the top")
+    parser.add_argument("--simulate", required=True, help="simulator command that takes a file list, a seed and the top")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -336,7 +336,7 @@ def main():
     file_list = os.path.join(args.work, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join([cells] + args.models + args.netlist + [harness]) + "\n")
-    command = args.simulate.split() + ["-f", file_list, "--top", "scan_shift_harness"]
+    command = args.simulate.split() + [file_list, str(args.seed), "scan_shift_harness"]
     log_path = os.path.join(args.work, "sim.log")
     with open(log_path, "w") as log:
         run = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=args.work)
