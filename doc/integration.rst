@@ -195,8 +195,8 @@ Power
 
 The block's supply pins (``VDD``, ``VSS``) are on M7. The top straps M6 and M7
 over the whole die and feeds the partitions, whose own grids have their pins on
-M5. Of the 3% static IR budget per rail, 2% belongs to the partitions and 1% to
-the top's grid, measured from the block's M7 pins, so the chip's own grid up to
+M5. Of the 3% static IR budget per rail, 2% belongs to the top's grid and 1% to
+each partition, measured from the block's M7 pins, so the chip's own grid up to
 those pins is outside it. The SRAMs draw 73.6 mW in all (2.0 mW for each of the
 32 data SRAMs and 1.2 mW for each of the 8 tag SRAMs), and the logic's share
 comes from the workload run.

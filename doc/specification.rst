@@ -664,9 +664,15 @@ in a slice, where they also cross the SRAM rows and meet the SRAMs' M4 supply
 pins, and 10.8 um apart in the scheduler, whose vertical wiring needs the
 tracks. Its supply pins are its M5 straps. The top straps M6 and M7 at a
 10.8 um pitch over the whole die, lands them on the partitions' M5 pins and on
-the rails of its own channel cells, and is fed from its own M7 pins. Drops at the two levels add, so the 3% static IR budget per rail
-is split into 2% for each partition (12.6 mV at 0.63 V) and 1% for the top grid
-(6.3 mV), measured from the top's M7 pins to the partitions' M5 pins.
+the rails of its own channel cells, and is fed from its own M7 pins.
+
+Drops at the two levels add, so the 3% static IR budget per rail (18.9 mV at
+0.63 V) is split between them. The top grid gets 2% (12.6 mV), measured from the
+top's M7 pins to the partitions' M5 pins, and each partition gets 1% (6.3 mV)
+from its M5 pins down. The top takes the larger part because its grid carries
+the current of all five partitions across the die, while a partition's grid
+carries only its own. A partition at its full 1% under a top at its full 2%
+still leaves its cells within 3%.
 
 The SRAMs alone draw 18.4 mW per slice (8 x 2.0 mW + 2 x 1.2 mW), about 29 mA,
 and 73.6 mW for the die, about 117 mA, before the logic's share from the

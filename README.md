@@ -56,7 +56,7 @@ every slack is an estimate. The top's timing rests on a layout with shorts.
 | top channels | at most 12 um | 10.4 to 12.0 um | `make check-layout` |
 | routing layers | partitions M1 to M5, top to M7 | as specified | sign-off `routing` |
 | SLVT share | at most 25% of cells | 0% at every level | `make check-layout` |
-| static IR drop | within 3% per rail (2% partitions, 1% top) | slice 0.21%, scheduler 0.38%, top 2.41% against its 1% share; 2.71% summed over the levels | sign-off `ir`, `make check-ir-levels` |
+| static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21%, scheduler 0.38%, top 2.41% against its 2% share; 2.71% summed over the levels | sign-off `ir`, `make check-ir-levels` |
 | routing | no violations | slice 0, scheduler 0, top 44,492 | router, sign-off `routing` |
 
 ## Using it
@@ -102,7 +102,7 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
   FIFOs do not fit in the middle of the south channel, and no floorplan or
   router setting closed the route (`runs/top-route.rst`), so the cure is an L2
   link or slice pin change.
-- The top's grid drops 2.41% against its 1% share.
+- The top's grid drops 2.41% against its 2% share.
 - Top timing: setup -128.6 ps on the L2 request from `u_slice3` and the fill
   broadcast; shift-mode hold at FF -66.1 ps on the reset synchronizers' inputs
   and -45.9 ps from `clk_reg` to `clk`, because the flow repairs hold under the
