@@ -452,15 +452,21 @@ check-flat-timing-case: $(foreach d,$(SIGNOFF_DESIGNS),$(BUILD)/$(d)/final.v) $(
 		{ echo "flat timing missed the fault"; exit 1; }
 	@echo "flat timing rejected the fault, as it must"
 
-check-ir-levels:
-	@python3 $(ROOT)/scripts/ir_levels.py --top diadem_l1d $(foreach d,$(SIGNOFF_DESIGNS),--level $(d)=$(IR_RUN_$(d))) \
-		--report $(CHECKS_BUILD)/ir_levels.rpt
+# Static IR per rail: 3% over the levels, of which 2% for the top grid and 1% for each partition
+ir_levels = python3 $(ROOT)/scripts/ir_levels.py --top diadem_l1d --limit 3 --top-share 2 --partition-share 1
 
-# Hand-written runs: the top and the slice together over 3% on VDD, and the scheduler's VSS figure lost
+check-ir-levels:
+	@$(ir_levels) $(foreach d,$(SIGNOFF_DESIGNS),--level $(d)=$(IR_RUN_$(d))) --report $(CHECKS_BUILD)/ir_levels.rpt
+
+# Hand-written runs: the top and the slice together over 3% on VDD, the slice over its share on both rails
+# though within the old 2%, and the scheduler's VSS figure lost
 check-ir-levels-case:
-	@if python3 $(ROOT)/scripts/ir_levels.py --top diadem_l1d \
-		$(foreach d,$(SIGNOFF_DESIGNS),--level $(d)=$(ROOT)/tests/cases/ir_levels/$(d)) \
+	@if $(ir_levels) $(foreach d,$(SIGNOFF_DESIGNS),--level $(d)=$(ROOT)/tests/cases/ir_levels/$(d)) \
 		--report $(CHECKS_BUILD)/ir_levels_case.rpt > /dev/null; then echo "IR check passed the faulty runs"; exit 1; fi
-	@grep '^FAIL VDD: .* over 3 %' $(CHECKS_BUILD)/ir_levels_case.rpt && grep '^FAIL l1d_sched VSS: no drop figure' \
-		$(CHECKS_BUILD)/ir_levels_case.rpt || { echo "IR check missed a fault"; exit 1; }
+	@for pattern in 'VDD: .* over 3 %' 'l1d_slice VDD: .* over its 1 % share' 'l1d_slice VSS: .* over its 1 % share' \
+		'l1d_sched VSS: no drop figure'; do \
+		grep "^FAIL $$pattern" $(CHECKS_BUILD)/ir_levels_case.rpt || { echo "IR check missed a fault: $$pattern"; exit 1; }; \
+	done
+	@if grep '^FAIL diadem_l1d' $(CHECKS_BUILD)/ir_levels_case.rpt; then \
+		echo "IR check failed the top within its 2 % share"; exit 1; fi
 	@echo "IR check rejected the faulty runs, as it must"

@@ -10,14 +10,14 @@ from pathlib import Path
 
 # A drop item of the sign-off report, such as
 # "0.20414 % (at most 2), 1.43 mV at u_bank0.u_tag.u_macro (9.386, 179.568)"
-ITEM = re.compile(r"^([0-9.eE+-]+) % \(at most [0-9.]+\), ([0-9.eE+-]+) mV at (.+)$")
+ITEM = re.compile(r"^([0-9.eE+-]+) % \(at most ([0-9.]+)\), ([0-9.eE+-]+) mV at (.+)$")
 LOG_DROP = re.compile(r"^Worstcase IR drop\s*:\s*([0-9.eE+-]+) V$", re.M)
 LOG_SUPPLY = re.compile(r"^Supply voltage\s*:\s*([0-9.eE+-]+) V$", re.M)
 LOG_PERCENT = re.compile(r"^Percentage drop\s*:\s*([0-9.eE+-]+) %$", re.M)
 
 
 def level_drops(name, folder, rails, failures):
-    """Worst drop of each rail of one level's run, as {rail: (percent, millivolts, where)}."""
+    """Worst drop of each rail of one level's run, as {rail: (percent, millivolts, where, run limit)}."""
     folder = Path(folder)
     try:
         report = json.loads((folder / "report.json").read_text())
@@ -43,7 +43,7 @@ def level_drops(name, folder, rails, failures):
         if not match:
             failures.append(f"{name} {rail}: drop figure not understood: {text}")
             continue
-        percent, millivolts, where = float(match[1]), float(match[2]), match[3]
+        percent, limit, millivolts, where = float(match[1]), float(match[2]), float(match[3]), match[4]
 
         # The analysis log must tell the same drop.
         log = folder / "ir" / f"{rail}.log"
@@ -62,7 +62,7 @@ def level_drops(name, folder, rails, failures):
             failures.append(f"{name} {rail}: report ({percent} %, {millivolts} mV) and log "
                             f"({log_percent[1]} %, {float(drop[1]) * 1000:g} mV) disagree")
             continue
-        drops[rail] = (percent, millivolts, where)
+        drops[rail] = (percent, millivolts, where, limit)
     return drops
 
 
@@ -72,7 +72,10 @@ def main():
                         help="a level's design name and the folder of its sign-off run")
     parser.add_argument("--top", required=True, help="design name of the top level")
     parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
-    parser.add_argument("--limit", type=float, default=3.0, help="drop per rail over all levels, percent")
+    parser.add_argument("--limit", type=float, required=True, help="drop per rail over all levels, percent")
+    parser.add_argument("--top-share", type=float, required=True, help="the top grid's part of the limit, percent")
+    parser.add_argument("--partition-share", type=float, required=True,
+                        help="each partition's part of the limit, percent")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -89,13 +92,24 @@ def main():
     if not partitions:
         failures.append("no partition runs given")
 
-    # A partition's drop adds to the top's drop at its supply pins, and the worst partition sets the sum.
+    # Each level against its own share
+    # The sign-off run judges its level against the limit it was given, which may be an older share, so that
+    # limit is only noted here.
     lines = []
     for rail in args.rails:
         for name, drops in levels.items():
             if rail in drops:
-                percent, millivolts, where = drops[rail]
-                lines.append(f"{rail} {name}: {percent:.3f} % ({millivolts:.2f} mV) at {where}")
+                percent, millivolts, where, run_limit = drops[rail]
+                share = args.top_share if name == args.top else args.partition_share
+                lines.append(f"{rail} {name}: {percent:.3f} % ({millivolts:.2f} mV) at {where}, share {share:g} %")
+                if run_limit != share:
+                    lines.append(f"note: {name}'s run judged {rail} against {run_limit:g} %, not {share:g} %")
+                if percent > share:
+                    failures.append(f"{name} {rail}: {percent:.3f} % over its {share:g} % share")
+
+    # Sum over the levels
+    # A partition's drop adds to the top's drop at its supply pins, and the worst partition sets the sum.
+    for rail in args.rails:
         top = levels.get(args.top, {}).get(rail)
         worst = max((levels[name][rail] + (name,) for name in partitions if rail in levels[name]), default=None)
         if top is None or worst is None or any(rail not in levels[name] for name in partitions):
@@ -103,7 +117,7 @@ def main():
             continue
         total = top[0] + worst[0]
         lines.append(f"{rail} sum: {total:.3f} % ({top[1] + worst[1]:.2f} mV), top {top[0]:.3f} % and "
-                     f"{worst[3]} {worst[0]:.3f} %, limit {args.limit:g} %")
+                     f"{worst[-1]} {worst[0]:.3f} %, limit {args.limit:g} %")
         if total > args.limit:
             failures.append(f"{rail}: {total:.3f} % over the levels, over {args.limit:g} %")
 
