@@ -1,5 +1,5 @@
 #!/bin/bash
-# Simulation of a file list: simulate.sh rtl|gates FILE_LIST SEED TOP...
+# Simulation of a file list: simulate.sh rtl|gates FILE_LIST SEED TOP... [+PLUSARG...]
 set -euo pipefail
 
 kind=$1
@@ -14,8 +14,12 @@ if [ "$kind" = gates ]; then
 fi
 
 tops=()
-for top in "$@"; do
-  tops+=(--top "$top")
+plusargs=()
+for word in "$@"; do
+  case $word in
+    +*) plusargs+=("$word") ;;
+    *) tops+=(--top "$word") ;;
+  esac
 done
 
-exec "${SIMULATOR:-poppy}" sim "${options[@]}" -f "$files" "${tops[@]}" --seed "$seed"
+exec "${SIMULATOR:-poppy}" sim "${options[@]}" -f "$files" "${tops[@]}" --seed "$seed" "${plusargs[@]}"

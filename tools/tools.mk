@@ -18,6 +18,6 @@ equivalence_check = $(ROOT)/tools/eqcheck.sh $(1) $(2) $(BUILD)/$(1)/eqcheck $(B
 	"$(LIB_FILES_SS) $(MACRO_LIBS_$(1))" "$(RTL_FILES)"
 
 # Simulation of RTL, and of netlists with the kit's cell models and no timing
-# Both take a file list, a seed and one or more top modules, in that order.
+# Both take a file list, a seed and one or more top modules, in that order, and then any plusargs.
 SIM_RUN := $(ROOT)/tools/simulate.sh rtl
 GATE_SIM_RUN := $(ROOT)/tools/simulate.sh gates
