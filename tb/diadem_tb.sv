@@ -1844,6 +1844,17 @@ module diadem_tb;
     push_load(1, line_x + 32'(8 * word), 2'd3, 0, 0, base + 6);
   endtask
 
+  function automatic void replay_store_refusals(string holder, int unsigned count);
+    if (!two_slot_monitor_bound) begin
+      return;
+    end
+    $display("case R2-2: %s alone held a replayed store back in %0d %s", holder, count,
+             count == 1 ? "cycle" : "cycles");
+    if (count == 0) begin
+      bench_error($sformatf("case R2-2: %s never held a replayed store back by bkB_rsv_next alone", holder));
+    end
+  endfunction
+
   task automatic case_replay_store_reserved();
     logic [31:0] lower [4];
     logic [31:0] line_x;
@@ -1854,8 +1865,15 @@ module diadem_tb;
     int          lower_banks;
     logic [1:0]  word;
     longint      base;
+    int          late = 0;
+    int unsigned refusals;
+    // A late second fill and miss take the reservations away from the offers, which the counts must catch.
+    if ($value$plusargs("replay_store_late=%d", late)) begin
+      $display("case R2-2: second fill and miss %0d cycles late", late);
+    end
     $display("case R2-2: replayed stores offered while a fill write holds a slot of their bank");
     register_write(8'h04, 32'd0);
+    refusals = two_slot_refusals;
 
     // Fill write of a second line in the bank
     for (int round = 0; round < 32; round++) begin
@@ -1878,7 +1896,7 @@ module diadem_tb;
         u_l2.release_line(lower[i][31:5], 1 + i);
       end
       u_l2.release_line(line_x[31:5], 5);
-      u_l2.release_line(line_y[31:5], 6 + round % 16);
+      u_l2.release_line(line_y[31:5], 6 + round % 16 + late);
       u_l2.stop_holding();
       wait_quiet();
       for (int i = 4 - lower_banks; i < 4; i++) begin
@@ -1888,9 +1906,11 @@ module diadem_tb;
       check_line(1, line_y);
       wait_quiet();
     end
+    replay_store_refusals("a fill write", two_slot_refusals - refusals);
 
     // Victim read of a dirty line for a miss in another set
     $display("case R2-2: replayed stores offered while a victim read holds a slot of their bank");
+    refusals = two_slot_refusals;
     for (int round = 0; round < 16; round++) begin
       bank = round % 2 == 0 ? 3'd7 : 3'd6;
       word = 2'(round % 4);
@@ -1913,7 +1933,7 @@ module diadem_tb;
         u_l2.release_line(lower[i][31:5], 1 + i);
       end
       u_l2.release_line(line_x[31:5], 5);
-      push_load(2, miss + 32'(8 * word), 2'd3, 0, 0, base + round - 2);
+      push_load(2, miss + 32'(8 * word), 2'd3, 0, 0, base + round - 2 + late);
       u_l2.stop_holding();
       wait_quiet();
       for (int i = 0; i < 4; i++) begin
@@ -1925,6 +1945,7 @@ module diadem_tb;
       check_line(3, miss);
       wait_quiet();
     end
+    replay_store_refusals("a victim read", two_slot_refusals - refusals);
   endtask
 
   task automatic case_registers();

@@ -14,6 +14,11 @@ package l1d_ref_model_pkg;
   int unsigned error_print_limit = 60;
   bit          checks_on = 0;
 
+  // Cycles in which only the two-slot rule held a bank's replayed store back, counted where the
+  // scheduler's pin monitor is bound
+  bit          two_slot_monitor_bound = 0;
+  int unsigned two_slot_refusals = 0;
+
   // Outputs are judged only once a reset has acted
   function automatic void bench_error(string text);
     if (!checks_on) begin
