@@ -264,7 +264,7 @@ ci-early: $(foreach d,$(SIGNOFF_DESIGNS),early-$(d))
 ci:
 	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-function ci-slice all
 	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-early check-floorplan check-scan check-scan-case \
-		check-reset-x check-reset-x-case check-ir-levels-case
+		check-reset-x check-reset-x-case check-ir-levels-case check-two-slot check-two-slot-case
 
 test: ci
 
@@ -282,7 +282,7 @@ signoff-layouts:
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k CHECK_STAGE=final check-scan check-reset-x check-layout check-layout-case \
-		check-flat-timing check-flat-timing-case check-ir-levels check-ir-levels-case
+		check-flat-timing check-flat-timing-case check-ir-levels check-ir-levels-case check-two-slot check-two-slot-case
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -364,6 +364,36 @@ check-reset-x-case: $(ROOT)/tests/cases/reset_x_lost_reset.patch
 	@grep -m 3 'unknown .* at' $(CHECKS_BUILD)/reset_x_case.rpt || { echo "reset check did not run"; exit 1; }
 	@tail -n 1 $(CHECKS_BUILD)/reset_x_case.rpt
 	@echo "reset check rejected the lost reset, as it must"
+
+# Reach of the replayed store case
+# The testbench's cases run with the two-slot monitor bound into the scheduler must count cycles in which
+# bkB_rsv_next alone held a replayed store back, both behind a fill write and behind a victim read. The
+# sign-off bench leaves the monitor out, because it must not reach inside the design. In the case run the
+# second fill and the miss come 100 cycles late, so no reservation meets an offer, and the run must fail.
+BENCH_FILES := $(addprefix $(ROOT)/tb/,l1d_ref_model.sv l1d_l2_agent.sv l1d_reg_host.sv l1d_two_slot_monitor.sv \
+	diadem_tb.sv)
+
+# $(1): folder, $(2): more plusargs
+two_slot_bench = rm -rf $(1) && mkdir -p $(1) && printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(1)/files.f && \
+	cd $(1) && $(SIM_RUN) $(1)/files.f 1 diadem_tb +test=cases +period_ns=1.25 $(2) > $(1)/bench.log 2>&1; \
+	tail -n 1 $(1)/bench.log | grep -q '^BENCH PASS'
+
+.PHONY: check-two-slot check-two-slot-case
+
+check-two-slot:
+	@$(call two_slot_bench,$(CHECKS_BUILD)/two_slot) || \
+		{ grep -h '^ERROR\|^BENCH' $(CHECKS_BUILD)/two_slot/bench.log || tail -n 5 $(CHECKS_BUILD)/two_slot/bench.log; exit 1; }
+	@grep -h 'R2-2: .* in [0-9]* cycle' $(CHECKS_BUILD)/two_slot/bench.log
+	@tail -n 1 $(CHECKS_BUILD)/two_slot/bench.log
+
+check-two-slot-case:
+	@if $(call two_slot_bench,$(CHECKS_BUILD)/two_slot_case,+replay_store_late=100); then \
+		echo "replayed store check passed a run whose reservations miss the offers"; exit 1; fi
+	@for holder in 'a fill write' 'a victim read'; do \
+		grep "^ERROR .*R2-2: $$holder never held" $(CHECKS_BUILD)/two_slot_case/bench.log || \
+			{ tail -n 5 $(CHECKS_BUILD)/two_slot_case/bench.log; echo "replayed store check missed: $$holder"; exit 1; }; \
+	done
+	@echo "replayed store check rejected the late run, as it must"
 
 # Layout, flat timing and IR checks of the finished levels
 # The layout check measures each level's clock tree at the fast corner first, and the slow corner's run

@@ -68,8 +68,8 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed (the top on placed partition views), with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input, and the IR sum's bad-input case. This is the test command |
-| `make signoff` | every level from this checkout to GDS and routed views, the sign-off command whole on each level, then the project's own checks on the final layouts (scan shift, four-state reset, layout, flat timing, IR over the levels) and their bad-input cases. Its parts have been run one by one, not yet as one run |
+| `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed (the top on placed partition views), with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input, the IR sum's bad-input case, and the count of the testbench's replayed store case (`make check-two-slot`) with its bad input. This is the test command |
+| `make signoff` | every level from this checkout to GDS and routed views, the sign-off command whole on each level, then the project's own checks on the final layouts (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store count, and their bad-input cases. Its parts have been run one by one, not yet as one run |
 | `make slice-gds slice-final-views` | one partition through clock tree, routing, ECO, fill, GDS and its routed views (also `sched-`) |
 | `make top-gds` | the top on the routed partitions' views (`PARTITION_VIEWS=place` uses the placed ones) |
 | `make slice-place`, `sched-place`, `top-place` | one level up to placement (also `-synth`, `-floorplan`, `-views`, `-congestion`, `-check`, `-picture`, `-cts`, `-route`, `-eco`, `-finish`, `-final-picture`) |
