@@ -680,9 +680,12 @@ every 10.8 um those points lay up to 4.5 um along a 0.12 um pin from the
 nearest via, and that stretch of pin held about two thirds of the top's drop.
 The nine pairs take half the M6 tracks that the earlier 22 did.
 
-Drops at the two levels add, so the 3% static IR budget per rail is split into
-1% for each partition (6.3 mV at 0.63 V) and 2% for the top grid (12.6 mV),
-measured from the top's M7 pins to the partitions' M5 pins.
+Drops at the two levels add, so the 3% static IR budget per rail (18.9 mV at
+0.63 V) is split between them. The top grid gets 2% (12.6 mV), measured from the
+top's M7 pins to the partitions' M5 pins, and each partition gets 1% (6.3 mV)
+from its M5 pins down. The top takes the larger part because its grid carries
+the current of all five partitions across the die, while a partition's grid
+carries only its own.
 
 The SRAMs alone draw 18.4 mW per slice (8 x 2.0 mW + 2 x 1.2 mW), about 29 mA,
 and 73.6 mW for the die, about 117 mA, before the logic's share from the

@@ -56,7 +56,7 @@ every slack is an estimate. The top's timing rests on a layout with shorts.
 | top channels | at most 12 um | 10.4 to 12.0 um | `make check-layout` |
 | routing layers | partitions M1 to M5, top to M7 | as specified | sign-off `routing` |
 | SLVT share | at most 25% of cells | 0% at every level | `make check-layout` |
-| static IR drop | within 3% per rail (2% partitions, 1% top) | slice 0.21%, scheduler 0.38%, top 2.41% against its 1% share; 2.71% summed over the levels | sign-off `ir`, `make check-ir-levels` |
+| static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21%, scheduler 0.38%, top 2.41% against its 2% share; 2.71% summed over the levels | sign-off `ir`, `make check-ir-levels` |
 | routing | no violations | slice 0, scheduler 0, top 44,492 | router, sign-off `routing` |
 
 ## Using it
@@ -68,8 +68,8 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed (the top on placed partition views), with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input, and the IR sum's bad-input case. This is the test command |
-| `make signoff` | every level from this checkout to GDS and routed views, the sign-off command whole on each level, then the project's own checks on the final layouts (scan shift, four-state reset, layout, flat timing, IR over the levels) and their bad-input cases. Its parts have been run one by one, not yet as one run |
+| `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed (the top on placed partition views), with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input, the IR sum's bad-input case, and the count of the testbench's replayed store case (`make check-two-slot`) with its bad input. This is the test command |
+| `make signoff` | every level from this checkout to GDS and routed views, the sign-off command whole on each level, then the project's own checks on the final layouts (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store count, and their bad-input cases. Its parts have been run one by one, not yet as one run |
 | `make slice-gds slice-final-views` | one partition through clock tree, routing, ECO, fill, GDS and its routed views (also `sched-`) |
 | `make top-gds` | the top on the routed partitions' views (`PARTITION_VIEWS=place` uses the placed ones) |
 | `make slice-place`, `sched-place`, `top-place` | one level up to placement (also `-synth`, `-floorplan`, `-views`, `-congestion`, `-check`, `-picture`, `-cts`, `-route`, `-eco`, `-finish`, `-final-picture`) |
@@ -102,7 +102,7 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
   FIFOs do not fit in the middle of the south channel, and no floorplan or
   router setting closed the route (`runs/top-route.rst`), so the cure is an L2
   link or slice pin change.
-- The top's grid drops 2.41% against its 1% share.
+- The top's grid drops 2.41% against its 2% share.
 - Top timing: setup -128.6 ps on the L2 request from `u_slice3` and the fill
   broadcast; shift-mode hold at FF -66.1 ps on the reset synchronizers' inputs
   and -45.9 ps from `clk_reg` to `clk`, because the flow repairs hold under the
