@@ -1,8 +1,7 @@
 # Clock tree stage
 
-# Libraries at two corners
-# Setup is repaired at the slow corner and hold at the fast one, so both are loaded in this session.
-source $::env(LEVEL_DIR)/settings.tcl
+set open_stage place
+source $::env(FLOW_DIR)/scripts/open.tcl
 foreach {name value} {clock_wire_layer M5 clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
     clock_root_buffer BUFx16f_ASAP7_75t_L clock_max_slew 50 clock_max_sink_slew 60 clock_max_skew 25
     sram_masters fakeram* sram_clock_pin clk sram_clock_buffer BUFx12f_ASAP7_75t_L sram_leaf_window 10
@@ -11,26 +10,6 @@ foreach {name value} {clock_wire_layer M5 clock_buffers {BUFx4_ASAP7_75t_L BUFx8
     set $name $value
   }
 }
-set_thread_count $::env(NUM_CORES)
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(BUILD_DIR)/place.odb
-if {[info exists ::env(LAYOUT_SETTINGS)]} {
-  source $::env(LAYOUT_SETTINGS)
-}
-read_sdc $::env(SDC_FILE)
-source $::env(RC_TCL)
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Clock wires
 # The kit's estimate for clock wires is 51 ohm/um, while the tree is routed on M5 at about 19.

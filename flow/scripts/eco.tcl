@@ -3,34 +3,15 @@
 # the routed layout on extracted wires and mends what is left: slew and load first, then setup, then
 # hold. Only the cells that it adds, resizes or moves are placed again, and only their nets routed again.
 
-source $::env(LEVEL_DIR)/settings.tcl
+set open_stage route
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scripts/open.tcl
 foreach {name value} {setup_margin 10 hold_margin 10 hold_buffer_percent 20 route_adjustment 0.25
     route_time_limit 3600 eco_slew_margin 10 extraction_options {}} {
   if {![info exists $name]} {
     set $name $value
   }
 }
-set_thread_count $::env(NUM_CORES)
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(BUILD_DIR)/route.odb
-if {[info exists ::env(LAYOUT_SETTINGS)]} {
-  source $::env(LAYOUT_SETTINGS)
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(RC_TCL)
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 

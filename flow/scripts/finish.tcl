@@ -1,33 +1,14 @@
 # Finishing stage
 
-# Libraries at two corners
-source $::env(LEVEL_DIR)/settings.tcl
+set open_stage eco
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scripts/open.tcl
 if {![info exists filler_cells]} {
   set filler_cells {FILLER*}
 }
 if {![info exists extraction_options]} {
   set extraction_options {}
 }
-set_thread_count $::env(NUM_CORES)
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(BUILD_DIR)/eco.odb
-if {[info exists ::env(LAYOUT_SETTINGS)]} {
-  source $::env(LAYOUT_SETTINGS)
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(RC_TCL)
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $::env(BUILD_DIR)/reports
 
 # Fillers

@@ -7,8 +7,21 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+
+# Libraries
+# The stages after placement repair setup at the slow corner and hold at the fast one, so they load both.
+if {[info exists ::env(SLOW_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 if {[info exists open_stage]} {

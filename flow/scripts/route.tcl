@@ -1,34 +1,14 @@
 # Routing stage
 
-# Libraries at two corners
-source $::env(LEVEL_DIR)/settings.tcl
+set open_stage cts
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scripts/open.tcl
 foreach {name value} {route_adjustment 0.25 route_time_limit 3600 slew_margin 20 setup_margin 10
     hold_margin 10 hold_buffer_percent 20} {
   if {![info exists $name]} {
     set $name $value
   }
 }
-set_thread_count $::env(NUM_CORES)
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(BUILD_DIR)/cts.odb
-if {[info exists ::env(LAYOUT_SETTINGS)]} {
-  source $::env(LAYOUT_SETTINGS)
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(RC_TCL)
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $::env(BUILD_DIR)/reports
 
 # Global route
