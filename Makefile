@@ -33,7 +33,8 @@ all: $(foreach l,$(LEVELS),$(l)-place) slice-views sched-views
 flow_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(ROOT)/flow LEVEL_DIR=$(ROOT)/flow/$(1) \
 	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" SITE=$(SITE) \
 	TAP_CELL=$(TAP_CELL) TRACKS_TCL=$(TRACKS_TCL) RC_TCL=$(RC_TCL) RCX_RULES=$(RCX_RULES) \
-	DONT_USE="$(DONT_USE)" SDC_FILE=$(SDC_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	DONT_USE="$(DONT_USE)" SDC_FILE=$(SDC_$(1)) \
+	SHIFT_SDC_FILE=$(ROOT)/constraints/$(1).shift.sdc MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	MACRO_LIBS="$(MACRO_LIBS_$(1))"
 
 # Runs a step with its log in build/DESIGN/logs and shows the log's end where the step fails.

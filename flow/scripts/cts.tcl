@@ -175,7 +175,7 @@ if {[info exists balanced_clocks]} {
 # built tree once this is set.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
+read_constraints
 set report_stage cts_tree
 source $::env(FLOW_DIR)/scripts/report.tcl
 
@@ -184,17 +184,9 @@ repair_timing -setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 detailed_placement
 
-# Hold at the fast corner
-# The scan enable is left free here, so that the shift paths along the chains get their hold repair as
-# well. In shift every flop takes its scan input and every clock gate is open.
+# Hold
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-# The kit's delay cells are barred with the other fractional sizes. Hold repair gets them back, because
-# one of them pads a short scan path where several buffers would be needed and the buffer cap runs out.
-unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $::env(DONT_USE)
-set_case_analysis 0 [get_ports scan_en]
+source $::env(FLOW_DIR)/scripts/hold_repair.tcl
 detailed_placement
 check_placement
 

@@ -16,9 +16,8 @@ set report_dir $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 
 # Extracted wires of the routed layout
-read_spef -corner slow $::env(BUILD_DIR)/route.spef
-read_spef -corner fast $::env(BUILD_DIR)/route.spef
-read_sdc $::env(SDC_FILE)
+read_spef $::env(BUILD_DIR)/route.spef
+read_constraints
 set report_stage eco_before
 source $::env(FLOW_DIR)/scripts/report.tcl
 
@@ -36,11 +35,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
-unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $::env(DONT_USE)
-set_case_analysis 0 [get_ports scan_en]
+source $::env(FLOW_DIR)/scripts/hold_repair.tcl
 
 # Placement of the changed cells
 # Every cell that the repair left alone is locked, so that legalization moves only new and resized ones.
@@ -93,8 +88,7 @@ write_def $::env(BUILD_DIR)/eco.def
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extraction_options
 set spef $::env(BUILD_DIR)/eco.spef
 write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-read_sdc $::env(SDC_FILE)
+read_spef $spef
+read_constraints
 set report_stage eco
 source $::env(FLOW_DIR)/scripts/report.tcl

@@ -33,13 +33,12 @@ report_wire_length -summary -detailed_route > $report_dir/final_wire_length.rpt
 # One set of extraction rules serves both corners.
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extraction_options
 write_spef $::env(BUILD_DIR)/final.spef
-read_spef -corner slow $::env(BUILD_DIR)/final.spef
-read_spef -corner fast $::env(BUILD_DIR)/final.spef
-read_sdc $::env(SDC_FILE)
+read_spef $::env(BUILD_DIR)/final.spef
+read_constraints
 set report_stage final
 source $::env(FLOW_DIR)/scripts/report.tcl
 set summary [open $report_dir/final_corners.rpt w]
-foreach corner {slow fast} {
+foreach corner {slow fast shift_slow shift_fast} {
   puts $summary [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
@@ -52,6 +51,11 @@ close $summary
 unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/final_hold_scan_free.rpt
 set_case_analysis 0 [get_ports scan_en]
+
+# Shift mode hold
+foreach scene {shift_slow shift_fast} {
+  report_checks -path_delay min -scene $scene -group_path_count 5 -format end > $report_dir/final_hold_$scene.rpt
+}
 
 # Clock tree
 # The clock slew limit of the tree is checked here at both corners, on every pin of the tree.

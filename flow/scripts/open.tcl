@@ -35,7 +35,25 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} {
   source $::env(LAYOUT_SETTINGS)
 }
 
-read_sdc $::env(SDC_FILE)
+# Constraints
+# The stages after placement also time the shift mode, at both corners, so that hold repair covers what
+# only shift times: the reset pins, and paths between clk_reg and clk, which share the tester's clock. Its
+# constraints stay loaded as a mode of their own. Every command without a scene goes to the functional mode.
+set shift_mode [expr {[info exists ::env(SLOW_LIB_FILES)] && [info exists ::env(SHIFT_SDC_FILE)]}]
+proc read_constraints {} {
+  if {$::shift_mode} {
+    read_sdc -mode func $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
+}
+read_constraints
+if {$shift_mode} {
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+  set_scene slow
+}
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 if {[info exists open_stage]} {

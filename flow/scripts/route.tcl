@@ -23,7 +23,7 @@ tee -file $report_dir/global_route.rpt [list global_route -verbose -allow_conges
 # ones.
 estimate_parasitics -global_routing
 # The port delays count from the mean clock arrival, which needs the wires' parasitics to be right.
-read_sdc $::env(SDC_FILE)
+read_constraints
 global_route -start_incremental
 # The scan enable is free here, because the constraints hold it at 0 and repair would leave its net alone,
 # while its slew is checked like any other.
@@ -32,11 +32,7 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
-unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $::env(DONT_USE)
-set_case_analysis 0 [get_ports scan_en]
+source $::env(FLOW_DIR)/scripts/hold_repair.tcl
 detailed_placement
 check_placement
 global_route -end_incremental
