@@ -276,7 +276,7 @@ foreach macro $macros {
 
 # Scan chains
 # Each chain runs from its scan input through scan flops, QN to SI, to its scan output, with buffers and
-# inverters of repair allowed on the way. Every scan flop is on exactly one chain, takes scan_en through
+# inverters of repair and lock-up latches between clocks allowed on the way. Every scan flop is on exactly one chain, takes scan_en through
 # buffers alone, and the chains differ in length by one flop at most.
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
@@ -301,7 +301,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[is_repeater $inst]} {
+      } elseif {[is_repeater $inst] || [string match DLL* [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

@@ -111,8 +111,8 @@ def read_netlists(paths):
 
 
 # Chain trace
-# From each scan input the trace follows buffers and inverters to the next scan input pin, counting flops and
-# inversions, and steps into partitions through their scan ports.
+# From each scan input the trace follows buffers, inverters and lock-up latches to the next scan input pin,
+# counting flops and inversions, and steps into partitions through their scan ports.
 
 def index_module(module, modules):
     loads = defaultdict(list)
@@ -163,6 +163,8 @@ def trace_chain(module, modules, indexes, start_net, members, path):
                     frontier.extend((bit, parity) for bit in pins.get("Y", []))
                 elif re.match(r"(INV|CKINV)", cell) and pin == "A":
                     frontier.extend((bit, parity ^ 1) for bit in pins.get("Y", []))
+                elif cell.startswith("DLL") and pin == "D":
+                    frontier.extend((bit, parity) for bit in pins.get("Q", []))
         if not steps:
             raise ChainFault(f"{path}: chain broken after {flops} flops, net {net} reaches no scan input or scan output")
         if len(steps) > 1:

@@ -1,25 +1,50 @@
 # Scan chains by location
-# After a first placement the scan flops of each clock are ordered along a serpentine of horizontal strips
-# and cut into the level's chains, whose lengths differ by one flop at most. Scan flops have only QN, so
-# every link inverts. The chain's scan output takes over the port, whose tie cell and buffer from synthesis
-# then go. A chain never ends on a synchronizer's first stage, which would put a metastable flop straight
-# on a port.
+# After a first placement the scan flops are ordered by clock, then by clock gate, and along a serpentine of
+# horizontal strips within each gate, and cut into the level's chains, whose lengths differ by one flop at
+# most. Scan flops have only QN, so every link inverts. The chain's scan output takes over the port, whose
+# tie cell and buffer from synthesis then go. A chain never ends on a synchronizer's first stage, which
+# would put a metastable flop straight on a port.
 
 set block [ord::get_db_block]
 set strip_height 10.0
 set dbu [$block getDbUnitsPerMicron]
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+
+proc serpentine_key {x y strip} {
+  set row [expr {int($y / $strip)}]
+  return [list $row [expr {$row % 2 == 0 ? $x : -$x}]]
+}
 
 proc serpentine_order {insts strip} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set row [expr {int($y / $strip)}]
-    set key [expr {$row % 2 == 0 ? $x : -$x}]
-    lappend keyed [list $row $key $inst]
+    lappend keyed [list {*}[serpentine_key $x $y $strip] $inst]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Flops of one clock gate stay together, so that a link's two flops share the gate's branch of the tree.
+# A link between two branches that part at the root needs hold padding for the derates on both, and most
+# of the scan hold buffers of the first layouts sat on such links.
+proc gate_order {insts strip} {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set members [serpentine_order $members $strip]
+    lassign [[lindex $members 0] getLocation] x y
+    lappend keyed [list {*}[serpentine_key $x $y $strip] $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[lindex $item 2]
   }
   return $ordered
 }
@@ -44,29 +69,38 @@ proc output_net {block inst} {
   return $net
 }
 
-# Scan flops by clock, in the order of the clocks
-set scan_flops {}
+# Scan flops by clock
+# The smallest clock domain comes first, so every chain ends on the level's main clock, on which the scan
+# ports are timed.
 set seen [dict create]
+set domain_of [dict create]
+set domains {}
 foreach clock [all_clocks] {
   set domain {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]] && ![dict exists $seen $inst]} {
       dict set seen $inst 1
+      dict set domain_of $inst [get_name $clock]
       lappend domain $inst
     }
   }
-  lappend scan_flops {*}[serpentine_order $domain [expr {$strip_height * $dbu}]]
+  lappend domains [list [llength $domain] $domain]
 }
 set unclocked {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $seen $inst]} {
+    dict set domain_of $inst ""
     lappend unclocked $inst
   }
 }
-lappend scan_flops {*}[serpentine_order $unclocked [expr {$strip_height * $dbu}]]
+set scan_flops [serpentine_order $unclocked [expr {$strip_height * $dbu}]]
+foreach domain [lsort -integer -index 0 $domains] {
+  lappend scan_flops {*}[gate_order [lindex $domain 1] [expr {$strip_height * $dbu}]]
+}
 
 set flop_count [llength $scan_flops]
+set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
   set members [lrange $scan_flops $first [expr {($chain + 1) * $flop_count / $scan_chains - 1}]]
@@ -76,11 +110,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # Links
+  # Where the chain passes to another clock, a lock-up latch on the sending flop's clock holds the bit
+  # through that clock's high phase, so the next domain takes it a half cycle late whatever the skew
+  # between the two trees.
   set port [expr {$scan_first_port + $chain}]
   set previous [port_net $block "scan_in\[$port\]"]
+  set previous_inst ""
   foreach inst $members {
+    if {$previous_inst ne "" && [dict get $domain_of $inst] ne [dict get $domain_of $previous_inst]
+        && [dict get $domain_of $previous_inst] ne ""} {
+      set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
+      lassign [$previous_inst getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block scan_lockup_$lockups]
+      [$latch findITerm Q] connect $previous
+      puts "scan chain $chain: lock-up latch scan_lockup_$lockups from [dict get $domain_of $previous_inst]\
+        to [dict get $domain_of $inst] after [$previous_inst getName]"
+      incr lockups
+    }
     [$inst findITerm SI] connect $previous
     set previous [output_net $block $inst]
+    set previous_inst $inst
   }
 
   # The port leaves its tie cell for the last flop.
@@ -100,5 +153,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbNet_destroy $old_net
     set old_net $next_net
   }
-  puts "scan chain $chain on port $port: [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+  puts "scan chain $chain on port $port: [llength $members] flops, from [[lindex $members 0] getName] to\
+    [[lindex $members end] getName] ([dict get $domain_of [lindex $members end]])"
 }
