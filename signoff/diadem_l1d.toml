@@ -81,6 +81,12 @@ what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register is wider than 16 bits"
 
+# Lock-up latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from clk_reg to clk goes through a DLLx1 lock-up latch on clk_reg, which holds the bit through the high phase; it is on the scan path alone"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -99,14 +105,10 @@ from = ["u_reg_port.u_front.command_write", "u_reg_port.u_front.command_word", "
 reason = "command and read data words are held while their level is up, and are captured only once the synchronized level has been seen"
 
 # Reset pins
+# The entry holds in the functional mode alone. The shift mode needs none, because the crossings check
+# takes it as shifting the chains and does not search it.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop reset synchronizer in its own clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "test mode takes both resets from the pins past the synchronizers, so the tester drives them as inputs of the shift clock"
