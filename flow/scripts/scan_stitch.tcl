@@ -70,8 +70,8 @@ proc output_net {block inst} {
 }
 
 # Scan flops by clock
-# The smallest clock domain comes first, so every chain ends on the level's main clock, on which the scan
-# ports are timed.
+# The scan ports are timed on the level's main clock, the largest domain, so every chain starts and ends
+# on it. The other domains go into the middle of the first chain, each behind a lock-up latch.
 set seen [dict create]
 set domain_of [dict create]
 set domains {}
@@ -94,12 +94,16 @@ foreach inst [$block getInsts] {
     lappend unclocked $inst
   }
 }
-set scan_flops [serpentine_order $unclocked [expr {$strip_height * $dbu}]]
-foreach domain [lsort -integer -index 0 $domains] {
-  lappend scan_flops {*}[gate_order [lindex $domain 1] [expr {$strip_height * $dbu}]]
+set domains [lsort -integer -decreasing -index 0 $domains]
+set main [gate_order [lindex $domains 0 1] [expr {$strip_height * $dbu}]]
+set others [serpentine_order $unclocked [expr {$strip_height * $dbu}]]
+foreach domain [lrange $domains 1 end] {
+  lappend others {*}[gate_order [lindex $domain 1] [expr {$strip_height * $dbu}]]
 }
+set flop_count [expr {[llength $main] + [llength $others]}]
+set middle [expr {max(1, ($flop_count / $scan_chains - [llength $others]) / 2)}]
+set scan_flops [concat [lrange $main 0 [expr {$middle - 1}]] $others [lrange $main $middle end]]
 
-set flop_count [llength $scan_flops]
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chains}]
@@ -155,4 +159,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   puts "scan chain $chain on port $port: [llength $members] flops, from [[lindex $members 0] getName] to\
     [[lindex $members end] getName] ([dict get $domain_of [lindex $members end]])"
+}
+
+# Supplies of the lock-up latches
+if {$lockups > 0} {
+  global_connect
 }
