@@ -25,6 +25,10 @@ set place_density 0.55
 set balanced_clocks {clk_reg clk}
 set balance_cell HB4xp67_ASAP7_75t_R
 set balance_cell_delay 60
+# The top's own flops are clocked up to about 150 ps after the partitions' registers at the fast corner, so
+# on global routes about 1,500 inputs of the L2 link's FIFOs from the slices miss hold by up to 105 ps. The
+# routing stage's hold repair stopped at the default cap of 20% of the cells.
+set hold_buffer_percent 40
 
 # route
 # The top's channels hold wires and a few flops, with little pin access to reserve for. At 0.25 global
