@@ -129,7 +129,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-      set previous [odb::dbNet_create $block scan_lockup_$lockups]
+      set previous [odb::dbNet_create $block scan_lockup_${lockups}_q]
       [$latch findITerm Q] connect $previous
       puts "scan chain $chain: lock-up latch scan_lockup_$lockups from [dict get $domain_of $previous_inst]\
         to [dict get $domain_of $inst] after [$previous_inst getName]"
