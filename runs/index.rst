@@ -154,3 +154,13 @@ record of the run.
      - 44,492
      - 5,077
      - ``top-route.rst``
+   * - 12
+     - ``diadem_l1d``
+     - routed with violations, hold in both modes, chains by clock and gate
+     - -72.6 flat
+     - -479.8 flat
+     - +12.5 func and shift at FF, flat
+     - not read
+     - 20,275
+     - \-
+     - ``hold-modes-scan.rst``
