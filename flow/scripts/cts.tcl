@@ -1,8 +1,7 @@
 # Clock tree stage
 
-# Libraries at two corners
-# Setup is repaired at the slow corner and hold at the fast one, so both are loaded in this session.
-source $::env(LEVEL_DIR)/settings.tcl
+set open_stage place
+source $::env(FLOW_DIR)/scripts/open.tcl
 foreach {name value} {clock_wire_layer M5 clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
     clock_root_buffer BUFx16f_ASAP7_75t_L clock_max_slew 50 clock_max_sink_slew 60 clock_max_skew 25
     sram_masters fakeram* sram_clock_pin clk sram_clock_buffer BUFx12f_ASAP7_75t_L sram_leaf_window 10
@@ -11,26 +10,6 @@ foreach {name value} {clock_wire_layer M5 clock_buffers {BUFx4_ASAP7_75t_L BUFx8
     set $name $value
   }
 }
-set_thread_count $::env(NUM_CORES)
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(BUILD_DIR)/place.odb
-if {[info exists ::env(LAYOUT_SETTINGS)]} {
-  source $::env(LAYOUT_SETTINGS)
-}
-read_sdc $::env(SDC_FILE)
-source $::env(RC_TCL)
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Clock wires
 # The kit's estimate for clock wires is 51 ohm/um, while the tree is routed on M5 at about 19.
@@ -196,7 +175,7 @@ if {[info exists balanced_clocks]} {
 # built tree once this is set.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
+read_constraints
 set report_stage cts_tree
 source $::env(FLOW_DIR)/scripts/report.tcl
 
@@ -205,17 +184,9 @@ repair_timing -setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 detailed_placement
 
-# Hold at the fast corner
-# The scan enable is left free here, so that the shift paths along the chains get their hold repair as
-# well. In shift every flop takes its scan input and every clock gate is open.
+# Hold
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-# The kit's delay cells are barred with the other fractional sizes. Hold repair gets them back, because
-# one of them pads a short scan path where several buffers would be needed and the buffer cap runs out.
-unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $::env(DONT_USE)
-set_case_analysis 0 [get_ports scan_en]
+source $::env(FLOW_DIR)/scripts/hold_repair.tcl
 detailed_placement
 check_placement
 

@@ -1,34 +1,14 @@
 # Routing stage
 
-# Libraries at two corners
-source $::env(LEVEL_DIR)/settings.tcl
+set open_stage cts
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scripts/open.tcl
 foreach {name value} {route_adjustment 0.25 route_time_limit 3600 slew_margin 20 setup_margin 10
     hold_margin 10 hold_buffer_percent 20} {
   if {![info exists $name]} {
     set $name $value
   }
 }
-set_thread_count $::env(NUM_CORES)
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
-read_db $::env(BUILD_DIR)/cts.odb
-if {[info exists ::env(LAYOUT_SETTINGS)]} {
-  source $::env(LAYOUT_SETTINGS)
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(RC_TCL)
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $::env(BUILD_DIR)/reports
 
 # Global route
@@ -43,7 +23,7 @@ tee -file $report_dir/global_route.rpt [list global_route -verbose -allow_conges
 # ones.
 estimate_parasitics -global_routing
 # The port delays count from the mean clock arrival, which needs the wires' parasitics to be right.
-read_sdc $::env(SDC_FILE)
+read_constraints
 global_route -start_incremental
 # The scan enable is free here, because the constraints hold it at 0 and repair would leave its net alone,
 # while its slew is checked like any other.
@@ -52,11 +32,7 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/scripts/port_buffers.tcl
-unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $::env(DONT_USE)
-set_case_analysis 0 [get_ports scan_en]
+source $::env(FLOW_DIR)/scripts/hold_repair.tcl
 detailed_placement
 check_placement
 global_route -end_incremental
