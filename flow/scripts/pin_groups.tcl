@@ -7,6 +7,11 @@ proc bank_pins {bank} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
     if {[regexp "^bk${bank}_(.*)$" $name -> rest]} {
+      # Line-bus bits go by bit within the word and then by word, so that the four inputs of each word
+      # select are neighbours. The slice takes the same order, and the buses cross the top's channel straight.
+      if {[regexp {^line_data\[([0-9]+)\]$} $rest -> bit]} {
+        set rest "line_data\[[expr {$bit % 64}]\]\[[expr {$bit / 64}]\]"
+      }
       lappend names [list $rest $name]
     }
   }
