@@ -627,9 +627,159 @@ mode.
 Final revision
 --------------
 
-The final revision adds a 64-bit fetch-and-add on the load ports, selected by
-``ldN_req_op`` = 1 with its operand on ``ldN_req_operand``. It returns the word's
-old value and ranks as a store in the same-word order, so a younger load to the
-word waits for it. It never combines. Its exact semantics are given with that
-revision. In the base revision every request on a load port is a load whatever
-``ldN_req_op`` and ``ldN_req_operand`` hold, and op values 2 and 3 are reserved.
+The final revision adds a 64-bit fetch-and-add (an *atomic*) on the four load
+ports, for the core's packet and byte counters. Everything above holds in the
+final revision as well, with the additions in this section. In the base
+revision every request on a load port is a load, whatever ``ldN_req_op`` and
+``ldN_req_operand`` hold.
+
+An atomic is sent and accepted like a load, under the same ready. It reads the
+64-bit word, adds ``ldN_req_operand`` to it, writes the sum back and responds on
+its own port with its tag and the word's value before the add. A core counts
+packets with an operand of 1 and bytes with the packet length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - port
+     - use for an atomic
+   * - ``ldN_req_op``
+     - 0 load, 1 fetch-and-add. Values 2 and 3 are reserved, and a request
+       with either is handled as a load.
+   * - ``ldN_req_operand``
+     - addend, 64 bits. Ignored for a load.
+   * - ``ldN_req_addr``
+     - bits [31:3] name the word. Bits [2:0] are ignored.
+   * - ``ldN_req_size``, ``ldN_req_signed``
+     - ignored
+   * - ``ldN_req_tag``
+     - returned with the response, as for a load
+   * - ``ldN_rsp_data``
+     - all 64 bits of the word before the add, without alignment or extension
+
+The add is modulo 2^64 and wraps around without any indication. An operand of
+64'hFFFF_FFFF_FFFF_FFFF therefore subtracts 1, and an atomic that adds 1 to
+64'hFFFF_FFFF_FFFF_FFFF writes 0 and returns 64'hFFFF_FFFF_FFFF_FFFF. An atomic
+with an operand of 0 reads the word and leaves it unchanged, but its line is
+still written and made dirty.
+
+An atomic always acts on the whole aligned word. The response has no error
+code, so a misaligned or sub-word atomic is not detected. It is performed as a
+64-bit atomic on the word that contains its address. For example, an atomic
+with ``ldN_req_addr`` = 0x1004 and size 2 adds its 64-bit operand to the word
+at 0x1000 and returns all 64 bits of it, and a carry out of bit 31 changes bytes
+4 to 7. Counters must therefore be 64 bits wide and aligned to 8 bytes. Narrower
+counters are read and written with loads and stores only.
+
+An atomic is write-allocate like a store. One that misses fetches the line
+from L2 and adds to it, and the line is dirty afterwards. An atomic that is its
+port's candidate in the cycle after acceptance, wins its bank and hits
+responds at the seventh edge after the accept edge, like a load. Any other
+atomic responds later. A port still returns at most one response per cycle,
+loads and atomics together.
+
+Ordering with atomics
+~~~~~~~~~~~~~~~~~~~~~
+
+The rule of the Ordering section applies, and an atomic does not count as a
+load in it. Accesses to one word take effect in acceptance order, except that
+loads may pass loads, so an atomic is ordered against every load, store and
+atomic to its word. Requests accepted at one edge take effect in port order:
+load ports 0, 1, 2 and 3, then the store port. The reference model takes the
+requests of each accept edge in that order against its one memory image. A
+load takes its result, an atomic takes the old value and writes the sum, and
+the store is applied last.
+
+As an example, let word W hold 5, and let the core send at one edge a load of W
+on port 1, an atomic adding 3 to W on port 2, a load of W on port 3 and a full
+store of 100 to W. Port 1 returns 5, port 2 returns 5 and port 3 returns 8, and
+W then holds 100. An atomic adding 1 to W on the next edge returns 100 and
+leaves 101.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - resource
+     - case
+     - outcome
+   * - same word
+     - load and atomic at the same edge
+     - Port order. A load on a lower port returns the word without the add,
+       and a load on a higher port returns the sum.
+   * - same word
+     - atomic, then a load at a later edge
+     - The load returns the sum. It is granted no earlier than two cycles
+       after the atomic, so a load accepted at the next edge responds later
+       than e+7.
+   * - same word
+     - load, then an atomic at a later edge
+     - The load returns the word without the add, even when it responds after
+       the atomic.
+   * - same word
+     - two atomics at the same edge
+     - Port order. The one on the higher port returns the sum of the other,
+       and the word holds both adds.
+   * - same word
+     - two atomics at different edges, including the next edge
+     - Acceptance order. Each returns the word as the one before left it.
+   * - same word
+     - atomic and store at the same edge
+     - The atomic is first and returns the word without the store. The
+       store's masked bytes then replace the same bytes of the sum.
+   * - same word
+     - store, then an atomic at a later edge
+     - The atomic returns the word with the store's bytes and adds to it.
+   * - same word
+     - atomic, then a store at a later edge
+     - The store's masked bytes replace the same bytes of the sum.
+   * - same line, other words
+     - atomic and loads, stores or atomics
+     - Order free between words. An atomic is never combined, so a load to its
+       line is never granted in its slot.
+   * - same bank, other lines
+     - atomic and any request in one cycle or the next
+     - An atomic holds its bank for two slots, the slot of its grant and the
+       next. The bank takes no other grant in the next slot, so requests to
+       it then respond later than e+7. Order free between words.
+   * - other banks
+     - stores and atomics in one cycle
+     - At most one store or atomic is granted per cycle in the whole block
+       (the replays that a bank offers excepted). The older one is granted
+       first, port order at one edge. The others respond later than e+7.
+       Order free between words.
+   * - same line
+     - atomic to a line that has an open miss in its bank
+     - The atomic waits behind the miss and is performed after the fill, in
+       arrival order with the other requests to that line.
+   * - fills against atomics
+     - atomic, fill write and victim read in one bank
+     - Never in the same slot. Every write takes effect, and an evict carries
+       the sum of every atomic performed on the line before it.
+
+Registers and resets with atomics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 32'hD1AD_0002 in the final revision, so that software can tell the
+revisions apart. An atomic counts as a load in counters 0, 3, 4, 5 and 6 and
+never in counter 2. No counter counts atomics apart from loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - reset against
+     - outcome
+   * - core reset, atomic accepted before the scheduler is in reset
+     - Either responds with the correct old value before the reset takes
+       effect, or never. Its sum reaches L2 only if its line was evicted
+       before the reset, and is lost otherwise, whether or not it responded.
+   * - core reset between an atomic's read and its write
+     - Nothing shows at the ports, because the reset empties the cache and
+       writes nothing back.
+   * - atomic in the first cycle after a core reset
+     - Performed normally. The cache is empty, so it misses and returns L2's
+       word.
+   * - register port reset
+     - No effect on atomics.
