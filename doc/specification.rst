@@ -121,7 +121,7 @@ The sizes live in package ``l1d_pkg``.
      - ready is high while at least this many replay entries are free
    * - ``ID_WORD``
      - 32'hD1AD_0001
-     - base revision identity
+     - base revision identity, 32'hD1AD_0002 in the final revision
 
 ``BANK_QUEUE_DEPTH`` is the sizing parameter. It is set at the first synthesis
 to bring the total nearest 109,000 cells, but never below the smallest depth at
@@ -238,6 +238,16 @@ The grant rules are these.
   bank replay needs no credit. A two-slot candidate (a store, an atomic, or a
   bank replay with ``bkB_replay_two_slot`` set) also needs ``bkB_rsv_next``
   low. A bank replay shown in the cycle right after its grant is ignored.
+* **Shared data bus.** A store or atomic taken from a replay queue entry or a
+  port register brings its data over the one store-data bus, so at most one is
+  granted per cycle in the whole block. Each port's oldest replay queue entry,
+  or its port register when it has none, is a *write in waiting* when it is a
+  store or an atomic whose bank has a credit and had no two-slot grant in the
+  previous cycle, and which passes the same-word wait. Only the oldest write in
+  waiting may be granted, and every other store or atomic is not eligible in
+  that cycle. These terms come from the scheduler's own registers alone. A
+  bank replay keeps its data in the bank and is not limited. In the base
+  revision only the store port sends writes, so the rule never binds there.
 * **Replay queue update.** Every port register that is valid and not granted
   in G moves into the replay queue in that cycle, whether or not it was its
   port's candidate, so at most five enter per cycle. A replay queue entry that
@@ -281,7 +291,8 @@ grant in cycle t it ignores the bank's offer in cycle t+1, and the bank shows it
 next offer, or none, from t+2. ``bkB_replay_two_slot`` exists in both revisions
 so that the partition pins never change. It is set for a replayed store and tied
 off for atomics in the base, and when it is set the offer is held to the store's
-two-slot eligibility.
+two-slot eligibility. In the final revision it is also set for a replayed
+atomic.
 
 A granted slot carries the ports it serves on ``bkB_req_load`` and their tags,
 offsets, sizes and signs. The scheduler keeps its own record of each slot,
@@ -1121,8 +1132,10 @@ smallest size at which requests collide. ``model l2_link`` covers the L2 link's
 messages, and any message that a state does not expect is an error.
 ``model grant_pipeline`` covers the grant loop, credits, reservations, bank
 replays and request queue cycle by cycle, with the stalls and bypasses stated
-here and no others. Both check ownership, data, order and deadlock, and run
-with ``make model``, outside CI. Each counterexample becomes a testbench case.
+here and no others. ``make model`` runs it twice, for the base and with the
+atomics of the final revision (``model grant_pipeline_atomic``). Both models
+check ownership, data, order and deadlock, and run outside CI. Each
+counterexample becomes a testbench case.
 
 The self-checking top-level testbench is written from the interface
 specification against a reference model that keeps one memory image. Its runs
@@ -1138,13 +1151,79 @@ transfer, and an access in the first cycle after) and ``+test=workload``. The wo
 Final revision
 --------------
 
-The final revision adds a 64-bit fetch-and-add on the load ports
-(``ldN_req_op`` = 1, operand on ``ldN_req_operand``) that returns the old value.
-An atomic competes as its port's candidate, holds its bank for two slots with a
-store's eligibility, never combines, and a younger load to its word waits behind
-it through the same-word check. The bank request bus carries ``bkB_req_op`` and
-64-bit data, and the replay offer its two-slot bit, in both revisions, so the
-partition pins do not change. The final revision keeps the base outline,
-partition shapes, pins, macro placement and power grid, and may redo placement
-and clock trees. It is built from a patch in ``eco/`` on a copy of the frozen
-RTL, with its own sign-off configuration.
+The final revision adds the fetch-and-add of the interface specification on
+the four load ports. It keeps the base outline, partition shapes, pins, macro
+placement and power grid at about 54% utilization, and may redo placement and
+clock trees. It is built from a patch in ``eco/`` that make applies to a copy
+of the frozen RTL, with its own sign-off configuration, and the frozen RTL and
+scripts stay as they are. The patch follows the base RTL round that brings in
+the shared store-data bus.
+
+In the scheduler a load port register also holds the opcode and the operand.
+An atomic that loses moves into the replay queue like any port register, and
+its entry keeps the operand in the data field that a store's entry uses. The
+atomic competes as its port's candidate and is a two-slot candidate. It counts
+as a write in the same-word wait and on the shared data bus, and it never
+combines. When it is granted, its bank request marks it as an atomic and names
+its port, and its operand, word and opcode travel on the shared store-data bus.
+The slot record gives it size 3, no sign extension and offset 0, so the
+response path returns the whole word.
+
+In the bank an atomic takes the store's path with an adder in it. An atomic
+that hits sets the dirty bit in C and reads its word in D, which goes out on
+the line bus like a load's. D adds the operand to the SRAM output where a store
+merges its bytes, and the sum is written in the next cycle, the second slot
+that the atomic holds. The add follows the SRAM's 218 ps in D, so this is a
+path for synthesis to watch. An atomic that misses takes a queue entry of its
+own, since an entry holds one store, one atomic or up to four combined loads,
+and the entry keeps the operand, port and tag. After the fill the bank offers
+it for its port with ``bkB_replay_two_slot`` set, size 3, no sign and offset 0.
+The scheduler then holds it to the two-slot eligibility. It needs no credit and
+no bus, because its operand stays in the bank.
+
+The timing of the two slots is that of a store. An atomic granted in G at t
+holds slots t and t+1, reads in D at t+3 and writes at t+4. A load to its word
+waits in G through the same-word wait until the atomic is granted, and the
+hold keeps the bank from any grant at t+1, so the load is granted at t+2 at
+the earliest and reads in D at t+5, after the write. Requests already granted
+keep their order through the bank's line match in T, as before.
+
+The shared data bus is chosen from registered terms, because the grant loop
+has about one level to spare on the paths from the bank pins (see Grant loop
+depth). The oldest write in waiting is found with the age matrix that the
+bank arbitration uses, in parallel with the bank pins, and enters the
+eligibility as one more term. The paths from the registers grow by about three
+levels, to about 24 of 25. The cost is a lost bus cycle when the chosen write
+then loses its bank to an older request, finds its bank reserved, or is not
+its port's candidate because the port offers a bank replay. Choosing the
+oldest eligible write instead would lose no cycle but would put the age pick
+after the bank pins, about three levels over that budget.
+
+Throughput changes only where atomics are sent. With one store port the bus
+rule never binds in the base. In the final revision stores and atomics
+together are granted at most once per cycle, and each holds its bank for two
+slots, so four ports sending atomics to different banks reach at most one
+atomic per cycle. The throughput figures of the final revision are measured
+on its own RTL with the bus rule in place, and a load-only stream should
+repeat the base figures there.
+
+Resets need no change. Every stage's valid bit is reset, the sum register
+included, and a core reset empties the cache, so an atomic cut between its
+read and its write leaves nothing that the ports can see. The minimum reset
+lengths stay as given above.
+
+The grant pipeline model runs with atomics as well as without (see
+Verification). It settled the following points.
+
+* Requests of one edge are performed in port order, load ports 0 to 3 and then
+  the store. The scheduler's age order already ranks them so, and the same-word
+  wait then keeps a load on a higher port behind an atomic and an atomic behind
+  a load on a lower port.
+* A bank replay of an atomic or a store needs neither a credit nor the bus.
+  Counting bank replays against the bus would only delay the oldest requests
+  in the block.
+* A misaligned or sub-word atomic is performed on its whole word, because the
+  response has no error code and the pins are frozen with the base.
+* The model does not reach an atomic's bank replay that stands while the next
+  slot of its bank is reserved (a cover for it was not hit at this size), so
+  that collision is left to the testbench of the final revision.
