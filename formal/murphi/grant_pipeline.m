@@ -1,6 +1,9 @@
 -- Grant loop, replay queue, credits, reservations and bank request queues, one rule per clock cycle
 
 const
+  -- make model also runs this file with ATOMICS true, for the final revision.
+  -- Covers of atomics read !ATOMICS | ..., so the base run hits them at once.
+  ATOMICS: false;
   BANK_COUNT: 2;
   LOAD_PORTS: 2;
   STORE_PORT: 2;
@@ -26,12 +29,15 @@ type
   replay_count_t: 0..REPLAY_ENTRIES;
   token_t: 0..TOKEN_LIMIT;
 
-  -- Port register or replay queue entry. A load carries the value it must return.
+  -- Port register or replay queue entry. A load or an atomic carries the value
+  -- it must return, and an atomic its operand (an add of 1 inverts the word).
   request_t: record
     port: port_t;
     bank: bank_t;
     line: line_t;
     value: value_t;
+    atomic: boolean;
+    operand: value_t;
   end;
 
   -- A store also keeps the value that it replaced, for loads accepted in its cycle.
@@ -54,12 +60,15 @@ type
     line: line_t;
     member: array [port_t] of boolean;
     value: array [port_t] of value_t;
+    atomic: boolean;
+    operand: value_t;
     joins_entry: boolean;
     buffer: buffer_t;
   end;
 
   store_write_t: record
     valid: boolean;
+    atomic: boolean;
     line: line_t;
     value: value_t;
   end;
@@ -70,6 +79,8 @@ type
     line: line_t;
     state: array [port_t] of request_state_t;
     value: array [port_t] of value_t;
+    atomic: boolean;
+    operand: value_t;
     owner: boolean;
     filled: boolean;
     buffer: buffer_t;
@@ -123,6 +134,8 @@ type
     bank: bank_t;
     line: line_t;
     value: value_t;
+    atomic: boolean;
+    operand: value_t;
     position: replay_index_t;
     age: 0..REPLAY_ENTRIES + STORE_PORT + 1;
   end;
@@ -138,13 +151,19 @@ var
   reference: array [bank_t] of array [line_t] of value_t;
   loads_open: array [load_port_t] of token_t;
   stores_open: token_t;
-  marked_store_accepted: boolean;
+  marked_write_accepted: boolean;
 
 -- Helpers
 
 function is_store(p: port_t): boolean;
 begin
   return p = STORE_PORT;
+end;
+
+-- Stores and atomics write the word, and only two loads may pass each other.
+function writes(r: request_t): boolean;
+begin
+  return is_store(r.port) | r.atomic;
 end;
 
 procedure clear_slot(var s: slot_t);
@@ -155,6 +174,8 @@ begin
     s.member[p] := false;
   end;
   undefine s.value;
+  s.atomic := false;
+  undefine s.operand;
   s.joins_entry := false;
   undefine s.buffer;
 end;
@@ -326,6 +347,12 @@ begin
         undefine e.value[p];
       end;
     end;
+    e.atomic := s.atomic;
+    if s.atomic then
+      e.operand := s.operand;
+    else
+      undefine e.operand;
+    end;
     e.owner := false;
     e.filled := false;
     undefine e.buffer;
@@ -400,7 +427,7 @@ begin
     if bank[b].d.kind = SLOT_GRANT & bank[b].d.member[STORE_PORT] then
       n := n + 1;
     end;
-    if bank[b].w.valid then
+    if bank[b].w.valid & !bank[b].w.atomic then
       n := n + 1;
     end;
     for i: entry_index_t do
@@ -430,12 +457,12 @@ end;
 
 -- Grant loop (G) for this cycle, from the registered state
 
-function older_conflict(b: bank_t; l: line_t; store: boolean; position: replay_count_t; port_limit: port_t; check_ports: boolean): boolean;
+function older_conflict(b: bank_t; l: line_t; writer: boolean; position: replay_count_t; port_limit: port_t; check_ports: boolean): boolean;
 begin
   for k: replay_index_t do
     if k < position & k < replay_queue.count then
       alias r: replay_queue.entry[k] do
-        if r.bank = b & r.line = l & (store | is_store(r.port)) then
+        if r.bank = b & r.line = l & (writer | writes(r)) then
           return true;
         end;
       end;
@@ -445,9 +472,23 @@ begin
     for q: port_t do
       if q < port_limit & port_register[q].valid then
         alias r: port_register[q].request do
-          if r.bank = b & r.line = l & (store | is_store(q)) then
+          if r.bank = b & r.line = l & (writer | writes(r)) then
             return true;
           end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function older_atomic(b: bank_t; l: line_t; position: replay_count_t): boolean;
+begin
+  for k: replay_index_t do
+    if k < position & k < replay_queue.count then
+      alias r: replay_queue.entry[k] do
+        if r.bank = b & r.line = l & r.atomic then
+          return true;
         end;
       end;
     end;
@@ -477,6 +518,15 @@ var
   f: buffer_t;
   hit: boolean;
   two_slot: boolean;
+  has_bus_owner: boolean;
+  bus_owner: port_t;
+  bus_waits: boolean;
+  store_bus_waits: boolean;
+  queued: array [port_t] of boolean;
+  write_waiting: array [port_t] of boolean;
+  waiting_age: array [port_t] of 0..REPLAY_ENTRIES + STORE_PORT + 1;
+  bus_writes: 0..BANK_COUNT;
+  atomic_replay_granted: boolean;
   returning: array [bank_t] of 0..2;
   store_writing: array [bank_t] of store_write_t;
 begin
@@ -491,6 +541,8 @@ begin
     undefine candidate[q].bank;
     undefine candidate[q].line;
     undefine candidate[q].value;
+    undefine candidate[q].atomic;
+    undefine candidate[q].operand;
     undefine candidate[q].position;
     undefine candidate[q].age;
   end;
@@ -503,6 +555,12 @@ begin
         candidate[p].bank := b;
         candidate[p].line := bank[b].queue.entry[i].line;
         candidate[p].value := bank[b].queue.entry[i].value[p];
+        candidate[p].atomic := bank[b].queue.entry[i].atomic;
+        if candidate[p].atomic then
+          candidate[p].operand := bank[b].queue.entry[i].operand;
+        else
+          undefine candidate[p].operand;
+        end;
         candidate[p].age := 0;
       else
         cover "two banks offer replays for one port" true;
@@ -517,6 +575,12 @@ begin
         candidate[p].bank := replay_queue.entry[k].bank;
         candidate[p].line := replay_queue.entry[k].line;
         candidate[p].value := replay_queue.entry[k].value;
+        candidate[p].atomic := replay_queue.entry[k].atomic;
+        if candidate[p].atomic then
+          candidate[p].operand := replay_queue.entry[k].operand;
+        else
+          undefine candidate[p].operand;
+        end;
         candidate[p].position := k;
         candidate[p].age := k + 1;
       end;
@@ -528,6 +592,12 @@ begin
       candidate[q].bank := port_register[q].request.bank;
       candidate[q].line := port_register[q].request.line;
       candidate[q].value := port_register[q].request.value;
+      candidate[q].atomic := port_register[q].request.atomic;
+      if candidate[q].atomic then
+        candidate[q].operand := port_register[q].request.operand;
+      else
+        undefine candidate[q].operand;
+      end;
       candidate[q].age := REPLAY_ENTRIES + 1 + q;
     end;
   end;
@@ -538,19 +608,23 @@ begin
     granted[q] := false;
     if candidate[q].kind != CANDIDATE_NONE then
       alias c: candidate[q] do
-        two_slot := is_store(q);
+        -- A bank replay's two-slot bit comes from its queue entry.
+        two_slot := is_store(q) | c.atomic;
         eligible[q] := !bank[c.bank].rsv_now.valid & !two_slot_last[c.bank];
         if c.kind != CANDIDATE_BANK_REPLAY then
           eligible[q] := eligible[q] & credit[c.bank] > 0;
         end;
         if two_slot then
           if eligible[q] & bank[c.bank].rsv_next.valid then
-            cover "store held off by a reservation of the next slot" true;
+            cover "store held off by a reservation of the next slot" is_store(q);
+            cover "atomic held off by a reservation of the next slot" !ATOMICS | c.atomic;
           end;
           eligible[q] := eligible[q] & !bank[c.bank].rsv_next.valid;
         end;
         if c.kind = CANDIDATE_REPLAY_ENTRY then
-          eligible[q] := eligible[q] & !older_conflict(c.bank, c.line, is_store(q), c.position, 0, false);
+          cover "load in the replay queue waits for an older atomic to its word"
+            !ATOMICS | (!two_slot & older_atomic(c.bank, c.line, c.position));
+          eligible[q] := eligible[q] & !older_conflict(c.bank, c.line, two_slot, c.position, 0, false);
         end;
         if c.kind = CANDIDATE_PORT_REGISTER then
           if eligible[q] & is_store(q) & !older_conflict(c.bank, c.line, true, replay_queue.count, 0, false) then
@@ -561,13 +635,78 @@ begin
               end;
             end;
           end;
-          eligible[q] := eligible[q] & !older_conflict(c.bank, c.line, is_store(q), replay_queue.count, q, true);
+          cover "atomic in a port register waits for an older load to its word"
+            !ATOMICS | (c.atomic & older_conflict(c.bank, c.line, true, replay_queue.count, q, true) &
+                        !older_conflict(c.bank, c.line, false, replay_queue.count, q, true));
+          eligible[q] := eligible[q] & !older_conflict(c.bank, c.line, two_slot, replay_queue.count, q, true);
         end;
       end;
     end;
   end;
 
+  -- Shared data bus. Each port's oldest replay entry, or else its port
+  -- register, is a write in waiting when it is a store or an atomic that has a
+  -- credit, no two-slot grant before it and no older request to its word. Only
+  -- the oldest write in waiting may use the bus, and it is chosen from the
+  -- scheduler's own registers, without the bank pins. A bank replay keeps its
+  -- data in the bank and needs no bus.
+  for q: port_t do
+    queued[q] := false;
+    write_waiting[q] := false;
+    undefine waiting_age[q];
+  end;
+  for k: replay_index_t do
+    if k < replay_queue.count then
+      alias r: replay_queue.entry[k] do
+        if !queued[r.port] then
+          queued[r.port] := true;
+          write_waiting[r.port] := writes(r) & credit[r.bank] > 0 & !two_slot_last[r.bank] &
+                                   !older_conflict(r.bank, r.line, true, k, 0, false);
+          waiting_age[r.port] := k + 1;
+        end;
+      end;
+    end;
+  end;
+  for q: port_t do
+    if !queued[q] & port_register[q].valid then
+      alias r: port_register[q].request do
+        write_waiting[q] := writes(r) & credit[r.bank] > 0 & !two_slot_last[r.bank] &
+                            !older_conflict(r.bank, r.line, true, replay_queue.count, q, true);
+        waiting_age[q] := REPLAY_ENTRIES + 1 + q;
+      end;
+    end;
+  end;
+  has_bus_owner := false;
+  undefine bus_owner;
+  for q: port_t do
+    if write_waiting[q] then
+      if !has_bus_owner then
+        has_bus_owner := true;
+        bus_owner := q;
+      elsif waiting_age[q] < waiting_age[bus_owner] then
+        bus_owner := q;
+      end;
+    end;
+  end;
+  bus_waits := false;
+  store_bus_waits := false;
+  for q: port_t do
+    if eligible[q] & (is_store(q) | candidate[q].atomic) & candidate[q].kind != CANDIDATE_BANK_REPLAY then
+      if !has_bus_owner then
+        error "eligible store or atomic is not a write in waiting";
+      elsif q != bus_owner then
+        bus_waits := true;
+        store_bus_waits := store_bus_waits | is_store(q);
+        eligible[q] := false;
+      end;
+    end;
+  end;
+  cover "atomic waits for the shared data bus" !ATOMICS | (bus_waits & !store_bus_waits);
+  cover "store waits for the shared data bus behind an atomic" !ATOMICS | store_bus_waits;
+
   -- Bank arbitration, oldest eligible candidate, then load combining
+  bus_writes := 0;
+  atomic_replay_granted := false;
   for b: bank_t do
     has_winner[b] := false;
     undefine winner[b];
@@ -590,15 +729,27 @@ begin
         replay_grant[b] := true;
         grant[b].kind := SLOT_REPLAY;
         cover "store replay granted for two slots" is_store(p);
+        cover "atomic replay granted for two slots" !ATOMICS | candidate[p].atomic;
+        atomic_replay_granted := atomic_replay_granted | candidate[p].atomic;
         cover "bank replay granted with no credit left" credit[b] = 0;
       else
         grant[b].kind := SLOT_GRANT;
         grant[b].line := candidate[p].line;
         grant[b].member[p] := true;
         grant[b].value[p] := candidate[p].value;
-        if !is_store(p) then
+        grant[b].atomic := candidate[p].atomic;
+        if candidate[p].atomic then
+          grant[b].operand := candidate[p].operand;
+        else
+          undefine grant[b].operand;
+        end;
+        if is_store(p) | candidate[p].atomic then
+          bus_writes := bus_writes + 1;
+          assert bus_writes <= 1 "shared data bus carries two stores or atomics in one cycle";
+        end;
+        if !is_store(p) & !candidate[p].atomic then
           for q: port_t do
-            if q != p & eligible[q] & !is_store(q) & candidate[q].kind != CANDIDATE_BANK_REPLAY &
+            if q != p & eligible[q] & !is_store(q) & !candidate[q].atomic & candidate[q].kind != CANDIDATE_BANK_REPLAY &
                candidate[q].bank = b & candidate[q].line = candidate[p].line then
               granted[q] := true;
               grant[b].member[q] := true;
@@ -610,6 +761,9 @@ begin
       end;
     end;
   end;
+
+  cover "atomic replay granted beside a store or atomic on the bus"
+    !ATOMICS | (atomic_replay_granted & bus_writes = 1);
 
   -- Replay queue update: granted entries leave, losing port registers enter
   next_queue.count := 0;
@@ -664,10 +818,13 @@ begin
           assert s.data_line = s.w.line "store writes over another line";
           s.data := s.w.value;
         end;
+        if !s.w.atomic then
+          stores_open := stores_open - 1;
+        end;
         s.w.valid := false;
+        s.w.atomic := false;
         undefine s.w.line;
         undefine s.w.value;
-        stores_open := stores_open - 1;
       end;
       switch s.d.kind
       case SLOT_GRANT:
@@ -687,6 +844,19 @@ begin
             responses[l] := responses[l] + 1;
             assert responses[l] <= 1 "two responses for one port in one cycle";
             loads_open[l] := loads_open[l] - 1;
+
+            -- The atomic's sum comes from the word read here, not from the
+            -- value it expects, so a wrong order also corrupts the word.
+            if s.d.atomic then
+              s.w.valid := true;
+              s.w.atomic := true;
+              s.w.line := s.d.line;
+              if s.d.line = LOCKED_LINE then
+                s.w.value := (s.locked_data + s.d.operand) % 2;
+              else
+                s.w.value := (s.data + s.d.operand) % 2;
+              end;
+            end;
           end;
         end;
       case SLOT_VICTIM_READ:
@@ -716,13 +886,15 @@ begin
         hit := s.c.line = LOCKED_LINE | (s.valid & s.tag = s.c.line);
         if store_writing[b].valid & !hit then
           cover "miss picks the victim that a store writes in this cycle" s.valid & s.tag = store_writing[b].line;
+          cover "miss picks the victim that an atomic writes in this cycle"
+            !ATOMICS | (store_writing[b].atomic & s.valid & s.tag = store_writing[b].line);
         end;
         if s.c.joins_entry then
           cover "request joins the order of a queued request of its line" hit;
           allocate(b, s.c, true);
           c_queued := true;
         elsif hit then
-          if s.c.member[STORE_PORT] & s.c.line != LOCKED_LINE then
+          if (s.c.member[STORE_PORT] | s.c.atomic) & s.c.line != LOCKED_LINE then
             s.dirty := true;
           end;
           s.d := s.c;
@@ -747,7 +919,7 @@ begin
         if hit then
           s.queue.entry[i].state[p] := REQUEST_ABSENT;
           undefine s.queue.entry[i].value[p];
-          if is_store(p) & s.c.line != LOCKED_LINE then
+          if (is_store(p) | s.c.atomic) & s.c.line != LOCKED_LINE then
             s.dirty := true;
           end;
           s.d := s.c;
@@ -799,6 +971,12 @@ begin
         next_c.line := s.queue.entry[i].line;
         next_c.member[p] := true;
         next_c.value[p] := s.queue.entry[i].value[p];
+        next_c.atomic := s.queue.entry[i].atomic;
+        if next_c.atomic then
+          next_c.operand := s.queue.entry[i].operand;
+        else
+          undefine next_c.operand;
+        end;
       else
         next_c := s.t;
       end;
@@ -868,7 +1046,7 @@ begin
     assert credit[b] + returning[b] <= BANK_QUEUE_DEPTH "credit count above the queue depth";
     two_slot_last[b] := false;
     if has_winner[b] then
-      two_slot_last[b] := is_store(winner[b]);
+      two_slot_last[b] := is_store(winner[b]) | candidate[winner[b]].atomic;
     end;
     ignore_offer[b] := replay_grant[b];
   end;
@@ -901,17 +1079,47 @@ end;
 
 -- Bank 1 holds a single line and takes loads of port 0 only. It is there for
 -- the cases in which one port has requests in two banks.
-function reaches(q: port_t; b: bank_t; l: line_t): boolean;
+--
+-- With atomics the run is cut down to keep it within its time limit. Atomics
+-- come from port 0 to line 0 alone, bank 1 takes only these atomics, only
+-- port 0 reaches line 1, and the locked line takes no requests. An atomic in
+-- bank 1 can still meet the store in bank 0 on the shared data bus.
+function reaches(q: port_t; b: bank_t; l: line_t; a: boolean): boolean;
 begin
+  if ATOMICS then
+    if a & (q != 0 | l != 0) then
+      return false;
+    end;
+    if b = 1 then
+      return a;
+    end;
+    return l = 0 | (l = 1 & q = 0);
+  end;
   if b = 1 then
     return q = 0 & l = 0;
   end;
   return true;
 end;
 
-ruleset q: load_port_t; b: bank_t; l: line_t do
-  rule "load accepted"
-    !port_register[q].valid & open_requests() < OPEN_LIMIT & reaches(q, b, l)
+-- With atomics, requests of one cycle are accepted in port order, so that
+-- each takes its value from the reference after the ports ahead of it.
+function in_port_order(q: port_t): boolean;
+begin
+  if !ATOMICS then
+    return true;
+  end;
+  for o: port_t do
+    if o > q & port_register[o].valid then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+ruleset q: load_port_t; b: bank_t; l: line_t; a: boolean; d: value_t do
+  rule "load or atomic accepted"
+    !port_register[q].valid & open_requests() < OPEN_LIMIT & reaches(q, b, l, a) &
+    (a -> ATOMICS) & (d = 1 -> a & !marked_write_accepted) & in_port_order(q)
   ==>
   begin
     alias r: port_register[q] do
@@ -920,6 +1128,12 @@ ruleset q: load_port_t; b: bank_t; l: line_t do
       r.request.bank := b;
       r.request.line := l;
       r.request.value := reference[b][l];
+      r.request.atomic := a;
+      if a then
+        r.request.operand := d;
+      else
+        undefine r.request.operand;
+      end;
       alias st: port_register[STORE_PORT] do
         if st.valid then
           if st.request.bank = b & st.request.line = l then
@@ -928,16 +1142,21 @@ ruleset q: load_port_t; b: bank_t; l: line_t do
         end;
       end;
     end;
+    if a & d = 1 then
+      reference[b][l] := 1 - reference[b][l];
+      marked_write_accepted := true;
+    end;
     loads_open[q] := loads_open[q] + 1;
   end;
 end;
 
--- Stores write 0, except one store in the run that writes 1. A load that
--- returns data of the wrong store then returns the wrong value in some run.
+-- Stores write 0 and atomics add 0, except one store or atomic in the run
+-- that writes or adds 1. A load that returns data of the wrong store or atomic
+-- then returns the wrong value in some run.
 ruleset b: bank_t; l: line_t; d: value_t do
   rule "store accepted"
-    !port_register[STORE_PORT].valid & open_requests() < OPEN_LIMIT & reaches(STORE_PORT, b, l) &
-    (d = 1 -> !marked_store_accepted)
+    !port_register[STORE_PORT].valid & open_requests() < OPEN_LIMIT & reaches(STORE_PORT, b, l, false) &
+    (d = 1 -> !marked_write_accepted)
   ==>
   begin
     alias r: port_register[STORE_PORT] do
@@ -946,11 +1165,13 @@ ruleset b: bank_t; l: line_t; d: value_t do
       r.request.bank := b;
       r.request.line := l;
       r.request.value := d;
+      r.request.atomic := false;
+      undefine r.request.operand;
       r.replaced := reference[b][l];
     end;
     reference[b][l] := d;
     if d = 1 then
-      marked_store_accepted := true;
+      marked_write_accepted := true;
     end;
     stores_open := stores_open + 1;
   end;
@@ -1004,6 +1225,7 @@ startstate "reset"
         clear_slot(s.c);
         clear_slot(s.d);
         s.w.valid := false;
+        s.w.atomic := false;
         undefine s.w.line;
         undefine s.w.value;
         s.credit_return := 0;
@@ -1017,7 +1239,7 @@ startstate "reset"
       loads_open[l] := 0;
     end;
     stores_open := 0;
-    marked_store_accepted := false;
+    marked_write_accepted := false;
   end;
 
 -- Properties

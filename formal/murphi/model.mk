@@ -2,27 +2,34 @@
 
 MURPHI_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MURPHI_BUILD ?= build/murphi
-MURPHI_MODELS := l2_link grant_pipeline
+MURPHI_MODELS := l2_link grant_pipeline grant_pipeline_atomic
 MURPHI_THREADS := 4
-MURPHI_TIME_LIMIT ?= 300
+
+# One budget for all verifier runs together, so that make model stays within
+# five minutes with its compilations.
+MURPHI_TIME_LIMIT ?= 270
 
 # The grant pipeline has a clock rule that always fires, so its deadlock check
 # is the liveness property in the model.
 MURPHI_DEADLOCK_l2_link := stuck
 MURPHI_DEADLOCK_grant_pipeline := off
+MURPHI_DEADLOCK_grant_pipeline_atomic := off
 
 MURPHI_VERIFIERS := $(foreach m,$(MURPHI_MODELS),$(MURPHI_BUILD)/$(m).verifier)
 
 .PHONY: model
 model: $(MURPHI_VERIFIERS)
-	@for m in $(MURPHI_MODELS); do \
+	@left=$(MURPHI_TIME_LIMIT); \
+	for m in $(MURPHI_MODELS); do \
 	  log=$(MURPHI_BUILD)/$$m.log; \
 	  echo "model $$m"; \
-	  timeout $(MURPHI_TIME_LIMIT) $(MURPHI_BUILD)/$$m.verifier > $$log 2>&1; \
+	  start=$$(date +%s); \
+	  timeout $$left $(MURPHI_BUILD)/$$m.verifier > $$log 2>&1; \
 	  status=$$?; \
+	  left=$$((left - $$(date +%s) + start)); \
 	  grep -E "states, .* rules fired" $$log; \
-	  if [ $$status -eq 124 ]; then \
-	    echo "model $$m: FAILED, time limit of $(MURPHI_TIME_LIMIT) s reached"; \
+	  if [ $$status -eq 124 ] || [ $$left -le 0 ]; then \
+	    echo "model $$m: FAILED, time limit of $(MURPHI_TIME_LIMIT) s for all models reached"; \
 	    exit 1; \
 	  fi; \
 	  if [ $$status -ne 0 ] || ! grep -q "No error found" $$log; then \
@@ -31,12 +38,23 @@ model: $(MURPHI_VERIFIERS)
 	    exit 1; \
 	  fi; \
 	  echo "model $$m: passed"; \
-	done
+	done; \
+	echo "models: $$(($(MURPHI_TIME_LIMIT) - left)) s of $(MURPHI_TIME_LIMIT) s used"
+
+# The final revision's model is the grant pipeline with ATOMICS set.
+$(MURPHI_BUILD)/grant_pipeline_atomic.m: $(MURPHI_DIR)/grant_pipeline.m
+	@mkdir -p $(MURPHI_BUILD)
+	sed 's/^  ATOMICS: false;/  ATOMICS: true;/' $< > $@
+	@grep -q '^  ATOMICS: true;' $@ || { echo "ATOMICS constant not found in $<"; exit 1; }
 
 $(MURPHI_BUILD)/%.c: $(MURPHI_DIR)/%.m
 	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
 	@mkdir -p $(MURPHI_BUILD)
 	rumur --threads $(MURPHI_THREADS) --deadlock-detection $(MURPHI_DEADLOCK_$*) --output $@ $<
+
+$(MURPHI_BUILD)/grant_pipeline_atomic.c: $(MURPHI_BUILD)/grant_pipeline_atomic.m
+	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
+	rumur --threads $(MURPHI_THREADS) --deadlock-detection off --output $@ $<
 
 $(MURPHI_BUILD)/%.verifier: $(MURPHI_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
