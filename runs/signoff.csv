@@ -2,18 +2,18 @@ name,figure,value
 l1d_sched,bench_load_latency_cycles,7
 l1d_sched,bench_loads_per_cycle,3.237
 l1d_sched,bench_peak_loads_per_cycle,4
-l1d_sched,cell_area_um2,4859.85
-l1d_sched,core_area_um2,10490.3
-l1d_sched,die_area_um2,11033.3
+l1d_sched,cell_area_um2,4822.98
+l1d_sched,core_area_um2,8700.41
+l1d_sched,die_area_um2,9224.91
 l1d_sched,excepted_endpoints,0
 l1d_sched,exceptions,2
-l1d_sched,hold_slack_ns,0.011626
+l1d_sched,hold_slack_ns,0.012264
 l1d_sched,period_ns,1.25
-l1d_sched,power_mw,10.1329
-l1d_sched,setup_slack_ns,0.019688
+l1d_sched,power_mw,9.74368
+l1d_sched,setup_slack_ns,0.013304
 l1d_sched,synth_cells,24401
 l1d_sched,timed_endpoints,19582
-l1d_sched,wire_length_um,474850
+l1d_sched,wire_length_um,454292
 l1d_slice,bench_load_latency_cycles,7
 l1d_slice,bench_loads_per_cycle,3.237
 l1d_slice,bench_peak_loads_per_cycle,4
