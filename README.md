@@ -23,14 +23,15 @@ electrical and record, `runs/top-signoff-report.txt`). Every miss stands in
 
 ## RTL freeze
 
-The RTL is frozen at commit `e01c871`. A later RTL change needs a reason from
+The RTL is frozen at commit `e01c871`, and changed since only in the L2 link
+(`96a2dd8`, for the top's route, `runs/top-route.rst`). A later RTL change needs a reason from
 a report, a review or a failing test, named in its commit. The outlines at
 freeze, from the routed layouts:
 
 | level | die (um) | core (um) | start utilization on the base netlist |
 |---|---|---|---|
 | `l1d_slice` | 95.472 x 211.950 | 93.420 x 209.790 | 48.0% (the SRAM escape channels set the width) |
-| `l1d_sched` | 52.056 x 211.950 | 50.004 x 209.790 | 34.0% (at 50%, 36.1 um wide, it does not route) |
+| `l1d_sched` | 43.524 x 211.950 | see the floorplan check | 41% (at 50%, 36.1 um wide, it does not route) |
 | `diadem_l1d` | 505.224 x 235.830 | 503.118 x 233.550 | channels of 10.4 to 12.0 um |
 
 ## Targets
@@ -96,18 +97,20 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
 
 ## Open items
 
-- The top's detailed route does not close: 94% of its violations lie beside
-  the scheduler below y = 72 um, where the lower banks' buses, the L2 request
-  and fill wires and about 4,000 top cells per channel meet. The L2 link's
-  FIFOs do not fit in the middle of the south channel, and no floorplan or
-  router setting closed the route (`runs/top-route.rst`), so the cure is an L2
-  link or slice pin change.
-- The top's grid drops 2.41% against its 2% share.
-- Top timing: setup -128.6 ps on the L2 request from `u_slice3` and the fill
-  broadcast; shift-mode hold at FF -66.1 ps on the reset synchronizers' inputs
-  and -45.9 ps from `clk_reg` to `clk`, because the flow repairs hold under the
-  functional constraints only.
-- Clock skew over the flow's 25 ps aim at every level (slice 47.6 ps, scheduler
-  55.0 ps, top 110 ps at SS).
-- The partitions start below 50% utilization (slice 48.0%, scheduler 34.0%).
-- The final revision (fetch-and-add) is not started.
+- The top's detailed route does not close: 57,875 violations on the run of
+  `15afa5a`, nearly all in the south channel and on M6 and M7 over the slices'
+  south bands. The L2 link now reaches its request register through a chain of
+  selects and has a fill register per pair of slices (global routing 667
+  tracks over against 6,380), but hold buffers fill 50 to 75% of the channel
+  (`runs/top-route.rst`). The top's tree against the partitions' insertion
+  delays is the next step.
+- The scheduler is 43.5 um wide (9,225 um2, 41% start) against its 7,700 um2
+  goal: about 1,500 nets cross its middle (`runs/sched-route.rst`). Its whole
+  run on that outline gives SIGNOFF OPEN with only the goal open.
+- The slice is still 95.5 um wide (20,235 um2 against 19,500): at 11.6 um
+  escape channels it kept 8 to 24 router violations at the channels' middle
+  closure.
+- Clock skew over the flow's 25 ps aim (slice 39.5 ps, scheduler 51.0 ps).
+- The final revision has its specification and grant-pipeline model with
+  atomics; its RTL patch, bench cases and layout are not started.
+- Every miss stands in `signoff/pending` with its figure.
