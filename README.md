@@ -11,14 +11,12 @@ partition (`l1d_slice`, ten SRAMs each).
 
 ![Routed top level](runs/pictures/top_final.png)
 
-The design is **not signed off**. Both partitions are routed and pass their
-whole sign-off runs on their own: the bank slice (SIGNOFF PASS,
-`runs/slice-signoff.rst`) and the scheduler (SIGNOFF PASS,
-`runs/sched-route.rst`). The top level is taken through clock tree, routing,
-ECO, fill and GDS, but its detailed route does not close (44,492 violations
-left beside the scheduler, `runs/top-route.rst`), and its whole sign-off run
-fails (SIGNOFF FAIL on structure, crossings, routing, IR, DRC, LVS, slack,
-electrical and record, `runs/top-signoff-report.txt`). Every miss stands in
+The design is **not signed off**. Both partitions are routed and their whole
+sign-off runs pass on their own: the bank slice (SIGNOFF PASS on the layout of
+`00327bd`, `runs/slice-signoff.rst`) and the scheduler (SIGNOFF OPEN on the
+43.5 um outline of `15afa5a`, only its area goal open, `runs/sched-route.rst`).
+The top level is taken to GDS, but its detailed route does not close (57,875
+violations in the south channel, `runs/top-route.rst`). Every miss stands in
 `signoff/pending` with its figure.
 
 ## RTL freeze
