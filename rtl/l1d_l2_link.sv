@@ -137,7 +137,13 @@ module l1d_l2_link
   assign east_entry = grant[2] ? head_entry[2] : head_entry[3];
   assign send_entry = grant_slice[1] ? east_entry : west_entry;
 
-  assign send_write = send_entry[282];
+  // The write bit is taken from the grant, so that it is 0 rather than unknown when nothing is sent.
+  always_comb begin
+    send_write = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      send_write = send_write | (grant[s] & head_write[s]);
+    end
+  end
   assign send_line = send_entry[281:258];
   assign send_bank = send_entry[257];
   assign send_buffer = send_entry[256];

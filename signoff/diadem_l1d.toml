@@ -8,6 +8,8 @@ patience = 3
 # The landing check reads the placed layout (-D stage=place) for its area goals.
 [vars]
 stage = "final"
+# the partitions' routed views; the landing check gives the placed ones (-D views=.)
+views = "views"
 
 [files]
 synth = "build/diadem_l1d/synth.v"
@@ -65,15 +67,15 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # Hardened partitions, by their routed views
 [[macro]]
 name = "l1d_sched"
-lef = "build/l1d_sched/views/l1d_sched.lef"
+lef = "build/l1d_sched/$views/l1d_sched.lef"
 gds = "build/l1d_sched/final.gds"
-lib = { slow = "build/l1d_sched/views/l1d_sched_ss.lib", typical = "build/l1d_sched/views/l1d_sched_tt.lib", fast = "build/l1d_sched/views/l1d_sched_ff.lib" }
+lib = { slow = "build/l1d_sched/$views/l1d_sched_ss.lib", typical = "build/l1d_sched/$views/l1d_sched_tt.lib", fast = "build/l1d_sched/$views/l1d_sched_ff.lib" }
 
 [[macro]]
 name = "l1d_slice"
-lef = "build/l1d_slice/views/l1d_slice.lef"
+lef = "build/l1d_slice/$views/l1d_slice.lef"
 gds = "build/l1d_slice/final.gds"
-lib = { slow = "build/l1d_slice/views/l1d_slice_ss.lib", typical = "build/l1d_slice/views/l1d_slice_tt.lib", fast = "build/l1d_slice/views/l1d_slice_ff.lib" }
+lib = { slow = "build/l1d_slice/$views/l1d_slice_ss.lib", typical = "build/l1d_slice/$views/l1d_slice_tt.lib", fast = "build/l1d_slice/$views/l1d_slice_ff.lib" }
 
 [[allow]]
 what = "unread_input"
