@@ -263,7 +263,7 @@ GOAL_CHECKS = goals,placement$(if $(filter diadem_l1d,$(1)),$(comma)bench)
 comma := ,
 
 $(foreach d,$(SIGNOFF_DESIGNS),goals-$(d)): goals-%: $(BUILD)/%/place.def
-	signoff run signoff/$*.toml -D stage=place --only $(call GOAL_CHECKS,$*) $(if $(filter place,$(PARTITION_VIEWS)),-D views=.) --out $(SIGNOFF_OUT)/$*-goals
+	signoff run signoff/$*.toml -D stage=place --only $(call GOAL_CHECKS,$*) $(if $(filter place,$(PARTITION_VIEWS)),$(if $(filter diadem_l1d,$*),-D views=.)) --out $(SIGNOFF_OUT)/$*-goals
 
 ci-goals: $(foreach d,$(SIGNOFF_DESIGNS),goals-$(d))
 
