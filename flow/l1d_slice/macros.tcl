@@ -54,8 +54,10 @@ set pair_x [list $core_x0 [expr {$core_x0 + $data_width + $channel}] \
 
 # Data rows
 # The placement snaps each SRAM so that its pins sit on M4 tracks. A mirrored SRAM needs its origin half a
-# track off that of an unmirrored one, so the rows meet with a gap of 72 nm rather than flush.
-set row_gap 0.072
+# track off that of an unmirrored one, so the rows stand an odd number of half tracks apart. The gap of
+# 1.128 um (23.5 tracks) holds the channel closures below, clear of the lowest pins of both rows.
+set row_gap 1.128
+set sram_edges {}
 foreach word {0 1 2 3} x $pair_x {
   set x [snap $x $core_x0 $site_width]
   # Even words face east, odd words west, so each pair opens onto its channel.
@@ -69,7 +71,10 @@ foreach word {0 1 2 3} x $pair_x {
   set north_sram [find_sram $data_master u_bank0/u_data$word]
   place_sram $north_sram $x $middle $north
   set north_y [expr {[[$north_sram getBBox] yMin] / double($dbu)}]
-  place_sram [find_sram $data_master u_bank1/u_data$word] $x [expr {$north_y - $data_height - $row_gap}] $south
+  set south_sram [find_sram $data_master u_bank1/u_data$word]
+  place_sram $south_sram $x [expr {$north_y - $data_height - $row_gap}] $south
+  set south_top [expr {[[$south_sram getBBox] yMax] / double($dbu)}]
+  lappend sram_edges [expr {[[$north_sram getBBox] xMin] / double($dbu)}] [expr {[[$north_sram getBBox] xMax] / double($dbu)}]
 }
 set middle $north_y
 
@@ -82,20 +87,23 @@ place_sram [find_sram $tag_master u_bank0/u_tag] $core_x0 $north_tag_y MY
 place_sram [find_sram $tag_master u_bank1/u_tag] $core_x0 $south_tag_y R180
 
 # Channel closures
-# The escape channels need their width for the SRAM pins, so wires between the two bands may not pass
-# through them: a strip across the middle of each channel closes M3 and M5, the only vertical layers
-# there, and the traffic between the bands crosses over the SRAMs on M5. No SRAM pin wire needs to pass
-# the middle, because each bank's pins leave through its own end of the channel. The strip stops short of
-# the SRAM edges, so that the lowest read data pins of both rows keep their way out.
-set closure_height 1.0
-set closure_clearance 1.0
-foreach x [list [lindex $pair_x 0] [lindex $pair_x 2]] {
-  set x0 [expr {round(($x + $data_width + $closure_clearance) * $dbu)}]
-  set x1 [expr {round(($x + $data_width + $channel - $closure_clearance) * $dbu)}]
-  set y0 [expr {round(($north_y - $row_gap / 2.0 - $closure_height / 2.0) * $dbu)}]
-  set y1 [expr {round(($north_y - $row_gap / 2.0 + $closure_height / 2.0) * $dbu)}]
-  foreach layer {M3 M5} {
-    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
+# Wires between the two bands cross over the SRAMs on M5, so a strip across each channel closes M3 and M5,
+# the channel's vertical layers. The strip lies in the gap between the rows and covers no pin, so the
+# lowest read data pins keep their own way out. Its 4 um opening in the middle of the channel, where the
+# channel's own wires are fewest, passes the read data that bank 1 sends to evict buffers in the north
+# band (about 140 nets), which can leave the channel nowhere else.
+set closure_clearance 0.064
+set closure_opening 4.0
+set closure_y0 [expr {round(($south_top + $closure_clearance) * $dbu)}]
+set closure_y1 [expr {round(($north_y - $closure_clearance) * $dbu)}]
+foreach {west east} [concat [lrange $sram_edges 1 2] [lrange $sram_edges 5 6]] {
+  set centre [expr {($west + $east) / 2.0}]
+  set strips [list $west [expr {$centre - $closure_opening / 2.0}] [expr {$centre + $closure_opening / 2.0}] $east]
+  foreach {x0 x1} $strips {
+    foreach layer {M3 M5} {
+      odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+        [expr {round($x0 * $dbu)}] $closure_y0 [expr {round($x1 * $dbu)}] $closure_y1
+    }
   }
 }
 
@@ -112,12 +120,14 @@ foreach x [list [lindex $pair_x 0] [lindex $pair_x 2]] {
   create_blockage -soft -region [list $x0 [expr {$data_bottom - $macro_halo - $mouth_depth}] $x1 $data_bottom]
 }
 
-puts [format "macros: escape channels %.2f um, rows meet at y %.2f um, bands %.2f um" $channel $middle $band_height]
+puts [format "macros: escape channels %.2f um, rows %.3f um apart at y %.2f um, bands %.2f um" $channel $row_gap $middle \
+  $band_height]
 
 # SRAM nets
-# Nets on SRAM pins weigh more in placement, so their drivers and loads stay in the SRAM's own band. Left
-# at the plain weight, the placer drew bank 0's evict buffers towards the L2 pins on the south edge, and
-# the read data of bank 0's SRAMs then ran the whole length of the escape channels, which overflowed.
+# Nets on SRAM pins weigh more in placement, so most of their drivers and loads stay in the SRAM's own
+# band. Left at the plain weight, the placer drew bank 0's evict buffers towards the L2 pins on the south
+# edge, and the read data of bank 0's SRAMs then ran the whole length of the escape channels, which
+# overflowed.
 set sram_net_weight 4
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

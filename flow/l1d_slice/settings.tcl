@@ -3,12 +3,15 @@
 # floorplan
 set die_height 212.0
 set target_utilization 0.50
-set core_margin 1.0
+# The outline is held to 19,500 um2: die 91.746 x 211.950 um (19,446 um2), core 90.666 um wide, 49.2% at
+# the start with 11.62 um escape channels.
+set core_margin 0.5
 set macro_halo 2.0
 set min_row_width 14.0
 # Each escape channel carries the 282 pins of its two SRAMs. The 10.5 um that a 50% outline leaves
-# overflowed at the channel mouths in global routing, so the channels set the slice's width.
-set escape_channel_min 13.0
+# overflowed at the channel mouths in global routing, so the channels set the slice's width. 11.6 um routes
+# with the channel closures of macros.tcl.
+set escape_channel_min 11.6
 # The two middle SRAMs of a row stand back to back. Their M4 supply pins run to within 48 nm of the
 # outline, so they need a gap that a legal placement alone does not leave.
 set back_to_back_gap 0.54
