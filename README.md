@@ -105,9 +105,11 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
 - The scheduler is 43.5 um wide (9,225 um2, 41% start) against its 7,700 um2
   goal: about 1,500 nets cross its middle (`runs/sched-route.rst`). Its whole
   run on that outline gives SIGNOFF OPEN with only the goal open.
-- The slice is still 95.5 um wide (20,235 um2 against 19,500): at 11.6 um
-  escape channels it kept 8 to 24 router violations at the channels' middle
-  closure.
+- The slice now has its 91.7 um outline (19,446 um2, 49.2% start), with the
+  channel closure strips moved between the SRAM rows (`runs/slice-floorplan.rst`).
+  Routed on its branch before the shared line-bus pin order, it ended at 0
+  violations with hold +20.13 ps at FF, 0.17 ps under the earlier layout's. It
+  has not been routed or signed off with that pin order.
 - Clock skew over the flow's 25 ps aim (slice 39.5 ps, scheduler 51.0 ps).
 - The final revision has its specification and grant-pipeline model with
   atomics; its RTL patch, bench cases and layout are not started.
