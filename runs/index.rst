@@ -164,3 +164,43 @@ record of the run.
      - 20,275
      - \-
      - ``hold-modes-scan.rst``
+   * - 13
+     - ``diadem_l1d``
+     - L2 select chain, placed and routed on the partitions of ``00327bd``
+     - -80.7 flow
+     - -183.9 flow
+     - +15.8 flow
+     - 667 at placement (0.10)
+     - 96,735
+     - \-
+     - ``top-route.rst``
+   * - 14
+     - ``l1d_sched``
+     - 43.5 um outline, shared line-bus order, whole sign-off (``15afa5a``)
+     - +13.3
+     - 0
+     - +12.3
+     - 6,706 at placement
+     - 0
+     - 4,823
+     - ``sched-route.rst``
+   * - 15
+     - ``diadem_l1d``
+     - merged flow, L2 chain, 43.5 um scheduler, 95.5 um slices (``15afa5a``)
+     - -118.4 flow
+     - -323.7 flow
+     - +15.2 flow
+     - 3,210 at routing (0.10)
+     - 57,875
+     - \-
+     - ``top-route.rst``
+   * - 16
+     - ``l1d_slice``
+     - 91.7 um outline, closure strips between the rows (branch run before the shared line-bus order)
+     - +31.9
+     - \-
+     - +20.13
+     - 134
+     - 0
+     - \-
+     - ``slice-floorplan.rst``

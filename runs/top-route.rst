@@ -295,6 +295,22 @@ therefore the hold that the buffers repair (the top's clock tree against the
 partitions' insertion delays, chain order against the tree's leaves), not a
 further change of the link.
 
+The merged flow at the top
+--------------------------
+
+With the L2 chain, the flow changes of ``runs/hold-modes-scan.rst``, the
+nine-pair grid, the 43.5 um scheduler and 95.5 um slices rebuilt on the shared
+line-bus order, the top went to GDS at commit ``15afa5a`` (``make top-gds
+NUM_CORES=8``). Global routing read 3,210 tracks over at the routing stage, and
+the detailed route again stops::
+
+    [WARNING DRT-9910] 57875 violations are left after 9 rounds; this layout does not close.
+    Violations left: 7049 Lef58EolKeepOut on M4, 6798 Short on M6, 4712 Lef58EolKeepOut on M2, 4287 Short on M2, ...
+
+The flow's final report gives setup -118.4 ps at SS and hold +15.2 ps at FF in
+both modes, on a layout with shorts. No sign-off run was made on it. The
+picture ``pictures/top_final.png`` is this layout.
+
 What is open
 ------------
 

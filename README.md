@@ -34,29 +34,33 @@ freeze, from the routed layouts:
 
 ## Targets
 
-Figures come from the runs recorded in `runs/` (named in the last column), on
-the layouts of commit `00327bd` for the partitions and `756fd94` for the top,
-and from the bench in CI on commit `5370806` (and in every whole run). SRAM timing rests on the kit's typical-only view, so
-every slack is an estimate. The top's timing rests on a layout with shorts.
+Each figure names its run and commit. The scheduler's come from its whole
+sign-off run on the 43.5 um outline (layout of `15afa5a`, runs/signoff.csv),
+the slice's timing from its whole run on the layout of `00327bd` (95.5 um; the
+91.7 um slice has only flow figures so far), the top's from the flow on the run
+of `15afa5a` and flat timing on the run of `runs/hold-modes-scan.rst`, and the
+bench figures from CI on the head of main. SRAM timing rests on the kit's
+typical-only view, so every slack is an estimate. The top's timing rests on a
+layout with shorts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +30.3 ps, scheduler +19.7 ps; top flat -128.6 ps (L2 request from `u_slice3` to the L2 link) | slice and scheduler sign-off, `make check-flat-timing` |
-| hold | at FF as well | slice +20.3 ps, scheduler +11.6 ps; top flat +11.5 ps in func, -66.1 ps in shift (`rst_n` to `u_rst_sync_core.stage1`) | sign-off runs, flat timing |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +30.3 ps (`00327bd`), scheduler +13.3 ps (`15afa5a`); top flat -72.6 ps (L2 request paths), top flow -118.4 ps | sign-off runs; `make check-flat-timing` (`runs/hold-modes-scan.rst`); `runs/top-route.rst` |
+| hold | at FF as well | slice +20.3 ps (`00327bd`), scheduler +12.3 ps (`15afa5a`); top flat +12.5 ps in func and shift | sign-off runs, flat timing (`runs/hold-modes-scan.rst`) |
 | register port clock | 200 MHz, asynchronous | constrained; its tree is delayed to the core clock's arrival for shift | `runs/top-route.rst` |
-| scan shift | 100 MHz | every chain of every final netlist shifts correctly in simulation (slice 2, scheduler 4, top 16 chains) | `make check-scan CHECK_STAGE=final` |
+| scan shift | 100 MHz | every chain of every placed netlist shifts correctly; chains change clock only through lock-up latches | `make check-scan`, CI; `runs/hold-modes-scan.rst` |
 | uncertainty | 35 ps setup, 8 ps hold | in every SDC | sign-off `sdc` |
-| port budgets | 500/560 ps core, 680 ps L2, 625 ps ring, 2.0 ns register port | partitions pass their own budgets; at the top the output budgets pass (ring +131 ps at SS), and its 6 setup misses lie inside, between the slices and the L2 link | sign-off `slack` |
+| port budgets | 500/560 ps core, 680 ps L2, 625 ps ring, 2.0 ns register port | partitions pass their own budgets; the top's were not judged by sign-off since `756fd94` | sign-off `slack` |
 | load latency | at most 8 cycles | 7 | bench workload, CI |
 | loads per cycle | about 3 on a uniform random stream, peak 4 | 3.237, peak 4.0 | bench workload, CI |
-| size | about 109,000 cells, 40 SRAMs | 109,737 synthesized (4 x 18,942 slice, 24,401 scheduler, 9,568 top); 40 SRAMs | sign-off `size` |
-| shape | about twice as wide as tall | die 505.2 x 235.8 um (2.14) | `make check-layout` |
-| partition utilization | 50% on the base netlist | slice 48.0%, scheduler 34.0% at the start | `make check-layout` |
-| top channels | at most 12 um | 10.4 to 12.0 um | `make check-layout` |
+| size | about 109,000 cells, 40 SRAMs | 109,737 synthesized at `756fd94` (4 x 18,942 slice, 24,401 scheduler, 9,568 top); 40 SRAMs | sign-off `size` |
+| area goals | slice 19,500, scheduler 7,700, top 112,000 um2 | slice 19,446, scheduler 9,225 (missed), top 113,620 placed (missed) | sign-off `goals` in CI |
+| partition utilization | 50% on the base netlist | slice 49.2%, scheduler 41% at the start | floorplan logs, `runs/slice-floorplan.rst`, `runs/sched-route.rst` |
+| top channels | at most 12 um | 10.4 to 12.0 um | `make check-layout` (`756fd94`) |
 | routing layers | partitions M1 to M5, top to M7 | as specified | sign-off `routing` |
-| SLVT share | at most 25% of cells | 0% at every level | `make check-layout` |
-| static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21%, scheduler 0.38%, top 2.41% against its 2% share; 2.71% summed over the levels | sign-off `ir`, `make check-ir-levels` |
-| routing | no violations | slice 0, scheduler 0, top 44,492 | router, sign-off `routing` |
+| SLVT share | at most 25% of cells | 0% at every level | `make check-layout` (`756fd94`) |
+| static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21% (`00327bd`), scheduler 0.49% (`15afa5a`); top 1.22% VDD with the nine-pair grid rebuilt on the routed top of `756fd94` | sign-off `ir` |
+| routing | no violations | slice 0 (91.7 um, flow), scheduler 0 (`15afa5a`), top 57,875 (`15afa5a`) | router, sign-off `routing` |
 
 ## Using it
 
