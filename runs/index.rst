@@ -204,3 +204,13 @@ record of the run.
      - 0
      - \-
      - ``slice-floorplan.rst``
+   * - 17
+     - ``diadem_l1d``
+     - merged flow, L2 chain, 43.5 um scheduler, 91.7 um slices (``72f6589``)
+     - -38.0 flow
+     - -72.9 flow
+     - +12.8 flow
+     - 69 at routing (0.10)
+     - 1,758 after routing, 13,330 after the ECO
+     - \-
+     - ``top-route.rst``

@@ -308,8 +308,22 @@ the detailed route again stops::
     Violations left: 7049 Lef58EolKeepOut on M4, 6798 Short on M6, 4712 Lef58EolKeepOut on M2, 4287 Short on M2, ...
 
 The flow's final report gives setup -118.4 ps at SS and hold +15.2 ps at FF in
-both modes, on a layout with shorts. No sign-off run was made on it. The
-picture ``pictures/top_final.png`` is this layout.
+both modes, on a layout with shorts. No sign-off run was made on it.
+
+With the 91.7 um slice merged as well (its rows 1.128 um apart and the channel
+closures between them, rebuilt on the shared line-bus order: 0 router
+violations, flow setup +3.4 ps at SS, hold +18.6 ps at FF), the top ran again at
+commit ``72f6589`` (``make top-gds NUM_CORES=8``, about 20 minutes). The narrower
+partitions leave the channels their cells. Global routing read 69 tracks over,
+and the detailed route came within reach::
+
+    [WARNING DRT-9910] 1758 violations are left after 18 rounds; this call does not close the route.
+
+The ECO stage then made it worse: it added or resized 1,360 cells, routed 2,630
+nets again and left 13,330 violations. The final layout reads setup -38.0 ps at
+SS and hold +12.8 ps at FF in the flow. The picture ``pictures/top_final.png`` is
+this layout. The next steps are an ECO stage that is skipped or bounded while
+the route is not clean, and a route that closes the last 1,758.
 
 What is open
 ------------

@@ -15,8 +15,9 @@ The design is **not signed off**. Both partitions are routed and their whole
 sign-off runs pass on their own: the bank slice (SIGNOFF PASS on the layout of
 `00327bd`, `runs/slice-signoff.rst`) and the scheduler (SIGNOFF OPEN on the
 43.5 um outline of `15afa5a`, only its area goal open, `runs/sched-route.rst`).
-The top level is taken to GDS, but its detailed route does not close (57,875
-violations in the south channel, `runs/top-route.rst`). Every miss stands in
+The top level is taken to GDS, but its detailed route does not close (1,758
+violations after routing and 13,330 after the ECO stage on the run of `72f6589`,
+`runs/top-route.rst`). Every miss stands in
 `signoff/pending` with its figure.
 
 ## RTL freeze
@@ -45,7 +46,7 @@ layout with shorts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +30.3 ps (`00327bd`), scheduler +13.3 ps (`15afa5a`); top flat -72.6 ps (L2 request paths), top flow -118.4 ps | sign-off runs; `make check-flat-timing` (`runs/hold-modes-scan.rst`); `runs/top-route.rst` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +30.3 ps (`00327bd`), scheduler +13.3 ps (`15afa5a`); top flat -72.6 ps (L2 request paths), top flow -38.0 ps on the run of `72f6589` | sign-off runs; `make check-flat-timing` (`runs/hold-modes-scan.rst`); `runs/top-route.rst` |
 | hold | at FF as well | slice +20.3 ps (`00327bd`), scheduler +12.3 ps (`15afa5a`); top flat +12.5 ps in func and shift | sign-off runs, flat timing (`runs/hold-modes-scan.rst`) |
 | register port clock | 200 MHz, asynchronous | constrained; its tree is delayed to the core clock's arrival for shift | `runs/top-route.rst` |
 | scan shift | 100 MHz | every chain of every placed netlist shifts correctly; chains change clock only through lock-up latches | `make check-scan`, CI; `runs/hold-modes-scan.rst` |
@@ -60,7 +61,7 @@ layout with shorts.
 | routing layers | partitions M1 to M5, top to M7 | as specified | sign-off `routing` |
 | SLVT share | at most 25% of cells | 0% at every level | `make check-layout` (`756fd94`) |
 | static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21% (`00327bd`), scheduler 0.49% (`15afa5a`); top 1.22% VDD with the nine-pair grid rebuilt on the routed top of `756fd94` | sign-off `ir` |
-| routing | no violations | slice 0 (91.7 um, flow), scheduler 0 (`15afa5a`), top 57,875 (`15afa5a`) | router, sign-off `routing` |
+| routing | no violations | slice 0 (91.7 um, flow), scheduler 0 (`15afa5a`), top 1,758 after routing, 13,330 after the ECO (`72f6589`) | router, `runs/top-route.rst` |
 
 ## Using it
 
@@ -99,13 +100,11 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
 
 ## Open items
 
-- The top's detailed route does not close: 57,875 violations on the run of
-  `15afa5a`, nearly all in the south channel and on M6 and M7 over the slices'
-  south bands. The L2 link now reaches its request register through a chain of
-  selects and has a fill register per pair of slices (global routing 667
-  tracks over against 6,380), but hold buffers fill 50 to 75% of the channel
-  (`runs/top-route.rst`). The top's tree against the partitions' insertion
-  delays is the next step.
+- The top's detailed route does not close: 1,758 violations after routing and
+  13,330 after the ECO stage on the run of `72f6589`, with the L2 link's select
+  chain, the 43.5 um scheduler and the 91.7 um slices (global routing 69 tracks
+  over). The ECO stage must be bounded while the route is not clean
+  (`runs/top-route.rst`).
 - The scheduler is 43.5 um wide (9,225 um2, 41% start) against its 7,700 um2
   goal: about 1,500 nets cross its middle (`runs/sched-route.rst`). Its whole
   run on that outline gives SIGNOFF OPEN with only the goal open.
