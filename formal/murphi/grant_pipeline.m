@@ -1081,19 +1081,21 @@ end;
 -- the cases in which one port has requests in two banks.
 --
 -- With atomics the run is cut down to keep it within its time limit. Atomics
--- come from port 0 to line 0 alone, bank 1 takes only these atomics, only
--- port 0 reaches line 1, and the locked line takes no requests. An atomic in
--- bank 1 can still meet the store in bank 0 on the shared data bus.
+-- come from port 0, to line 0 of either bank and to the locked line, and they
+-- are the only requests that bank 1 and the locked line take. Only port 0
+-- reaches line 1, and the store and port 1 reach line 0 alone. An atomic in
+-- bank 1 can still meet the store in bank 0 on the shared data bus, and an
+-- atomic on the locked line hits while a fill of line 0 or 1 holds a slot.
 function reaches(q: port_t; b: bank_t; l: line_t; a: boolean): boolean;
 begin
   if ATOMICS then
-    if a & (q != 0 | l != 0) then
+    if a & (q != 0 | l = 1) then
       return false;
     end;
     if b = 1 then
-      return a;
+      return a & l = 0;
     end;
-    return l = 0 | (l = 1 & q = 0);
+    return l = 0 | (l = 1 & q = 0) | (l = LOCKED_LINE & a);
   end;
   if b = 1 then
     return q = 0 & l = 0;

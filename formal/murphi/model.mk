@@ -10,15 +10,21 @@ MURPHI_THREADS := 4
 MURPHI_TIME_LIMIT ?= 270
 
 # The grant pipeline has a clock rule that always fires, so its deadlock check
-# is the liveness property in the model.
+# is the liveness property in the model. Unpacked states make its liveness
+# pass about a tenth faster, in more memory.
 MURPHI_DEADLOCK_l2_link := stuck
 MURPHI_DEADLOCK_grant_pipeline := off
 MURPHI_DEADLOCK_grant_pipeline_atomic := off
+MURPHI_FLAGS_grant_pipeline := --pack-state off
 
 MURPHI_VERIFIERS := $(foreach m,$(MURPHI_MODELS),$(MURPHI_BUILD)/$(m).verifier)
 
-.PHONY: model
-model: $(MURPHI_VERIFIERS)
+.PHONY: model model-verifiers
+model-verifiers: $(MURPHI_VERIFIERS)
+
+# The three verifiers compile side by side, each on one core.
+model:
+	@$(MAKE) --no-print-directory -j 3 model-verifiers
 	@left=$(MURPHI_TIME_LIMIT); \
 	for m in $(MURPHI_MODELS); do \
 	  log=$(MURPHI_BUILD)/$$m.log; \
@@ -50,11 +56,11 @@ $(MURPHI_BUILD)/grant_pipeline_atomic.m: $(MURPHI_DIR)/grant_pipeline.m
 $(MURPHI_BUILD)/%.c: $(MURPHI_DIR)/%.m
 	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
 	@mkdir -p $(MURPHI_BUILD)
-	rumur --threads $(MURPHI_THREADS) --deadlock-detection $(MURPHI_DEADLOCK_$*) --output $@ $<
+	rumur --threads $(MURPHI_THREADS) --deadlock-detection $(MURPHI_DEADLOCK_$*) $(MURPHI_FLAGS_$*) --output $@ $<
 
 $(MURPHI_BUILD)/grant_pipeline_atomic.c: $(MURPHI_BUILD)/grant_pipeline_atomic.m
 	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
-	rumur --threads $(MURPHI_THREADS) --deadlock-detection off --output $@ $<
+	rumur --threads $(MURPHI_THREADS) --deadlock-detection off $(MURPHI_FLAGS_grant_pipeline) --output $@ $<
 
 $(MURPHI_BUILD)/%.verifier: $(MURPHI_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
