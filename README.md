@@ -74,7 +74,7 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 | `make top-gds` | the top on the routed partitions' views (`PARTITION_VIEWS=place` uses the placed ones) |
 | `make slice-place`, `sched-place`, `top-place` | one level up to placement (also `-synth`, `-floorplan`, `-views`, `-congestion`, `-check`, `-picture`, `-cts`, `-route`, `-eco`, `-finish`, `-final-picture`) |
 | `make check-layout`, `check-flat-timing`, `check-ir-levels` | the project's own checks of the final layouts, each with a `-case` target that must fail |
-| `make model` | the Murphi models of the L2 link and the grant pipeline (outside CI) |
+| `make model` | the Murphi models of the L2 link and the grant pipeline, the latter with and without the final revision's atomics (outside CI, about 4 minutes) |
 
 Build products go to `build/`, which is best made a link to a scratch folder.
 Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
@@ -110,4 +110,6 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
 - Clock skew over the flow's 25 ps aim at every level (slice 47.6 ps, scheduler
   55.0 ps, top 110 ps at SS).
 - The partitions start below 50% utilization (slice 48.0%, scheduler 34.0%).
-- The final revision (fetch-and-add) is not started.
+- The final revision (fetch-and-add) is specified and model-checked
+  (`doc/interface.rst`, `formal/murphi/README.rst`); its RTL patch, its
+  testbench cases and its layout are not started.
