@@ -9,7 +9,10 @@ the first twelve. A third review (R3) covered the closure changes after the firs
 full layout pass, against the requirements and the plan with the change written
 out: the L2 link's chain of selects, request fields shared by the banks of a slice,
 and three changes already made (the scheduler's wider outline, the 250/850 ps
-split of the bank request crossing and the partitions' track-grid placement). Bench runs are named by their ``+test`` argument, and runs in
+split of the bank request crossing and the partitions' track-grid placement). A fourth review (R4) covered the final
+revision's atomic rules as the specification and the interface specification
+give them in their Final revision sections, with the shared store-data bus
+already dropped (R3-2), against the requirements and the plan. Bench runs are named by their ``+test`` argument, and runs in
 ``runs/`` by what they measure.
 
 .. list-table::
@@ -245,3 +248,95 @@ split of the bank request crossing and the partitions' track-grid placement). Be
      - Outlines are taken from the goals in um2: a slice of 91.746 x 211.950 um
        (19,446 um2).
      - sign-off ``goals`` on each placed outline in CI
+   * - R4-1
+     - Atomics on ports 0 to 3 to banks 3, 5, 1 and 7, the two bottom rows of
+       the scheduler, are granted in one cycle. Without the shared bus every
+       port's operand must reach every row of bank request fields, so 256
+       operand nets run from the port registers and replay queue at the north
+       edge down the whole height of the scheduler. They are constant in the
+       base and absent from its crossing count, and they add about 17% to the
+       1,548 nets of the worst cut in R3-1, in an outline that is frozen and
+       was chosen as the narrowest that routes.
+     - high
+     - The crossing count is taken again on the final revision's netlist at
+       the frozen outline before it is laid out. If the worst cut is then
+       over, the operand goes to its bank in two 32-bit halves on the same
+       pins, the upper half in the held second slot from a register at the
+       port, and a port is not granted an atomic in the cycle after its own
+       atomic (a registered term). That halves the added nets.
+     - run: scheduler crossing count and global route of the final revision
+       at the frozen outline (to be made)
+   * - R4-2
+     - Atomics on ports 0 and 2 win banks 3 and 6 in one cycle. Each bank's
+       data field must then come from its winning port, so the winner bits,
+       the last signals of the grant loop, gain a 64-bit select in every row
+       copy and about three times their fan-out. In the base a bank's data
+       field takes the store port's candidate with no grant term at all. The
+       change gives depth figures only for the dropped bus, while the loop has
+       about one level to spare on the paths from the bank pins.
+     - medium
+     - Each bank's data field is loaded from the oldest store or atomic among
+       the port candidates to that bank that passes the same-word wait, picked
+       with the age matrix in parallel with the loop. Every other eligibility
+       term is the same for all writes to one bank, so when a write wins it is
+       that one, and when a load or a bank replay wins the field is unused.
+       The pick must use the candidates and not each port's oldest entry,
+       because a port that offers a bank replay leaves its own write waiting
+       while another port's store wins.
+     - run: placed grant-loop timing at SS on the final revision (to be made),
+       ``+test=atomic_banks`` (to be written)
+   * - R4-3
+     - A testbench written from the interface specification's table (row
+       "other banks") expects all but one of the atomics and the store of R4-1
+       to respond later than e+7, while the RTL without the bus grants all
+       five in one cycle. The specification's Final revision section still
+       builds the patch on a base round with the bus, sends the operand on it,
+       counts its depth, and limits four ports to one atomic per cycle in its
+       throughput paragraph, and its grant rules keep the shared data bus rule.
+     - medium
+     - The bus rule, its depth paragraph and the bus clause of the model's
+       findings are removed, and the operand is sent on the bank's own request
+       pins. The interface row states that each bank grants on its own, so
+       atomics and a store to different banks are granted in one cycle, and
+       the throughput paragraph gives one atomic every two cycles per bank.
+     - ``+test=atomic_banks`` (to be written): atomics on ports 0 to 3 and a
+       store to five banks at one edge, each to respond at e+7
+   * - R4-4
+     - The grant pipeline model settled the atomic points with the bus rule in
+       it, so it never reached two writes granted in one cycle, for example
+       atomics on ports 0 and 1 to banks 0 and 1 at one edge, both granted at
+       once and both banks held in the next slot. Its order and deadlock
+       results therefore do not cover the rule that the RTL will have.
+     - medium
+     - The model drops the bus rule and is run again with atomics before the
+       patch's RTL is written, within the five minutes of ``make model``, and
+       the findings in the specification are restated from that run.
+     - ``model grant_pipeline`` with atomics and without the bus rule (to be
+       run)
+
+Cases of the fourth review that found no fault were these. On one word, an
+atomic followed by a load at the next edge is granted at t and the load at t+2,
+so the load reads at t+5 after the sum is written at t+4. A load on a lower
+port, an atomic and a store at one edge go in port order through the same-word
+wait, whether each is offered from its port register or the replay queue, and
+four ports adding to one counter are granted one every two cycles in acceptance
+order. A load to another word of the atomic's line never shares its slot, and a
+load to the atomic's own word is not eligible to combine behind an older load.
+The rule that a bank takes no grant after a two-slot grant also closes the
+second slot to bank replays. A reservation decided before the grant shows on
+``bkB_rsv_next``, and a fill write or victim read in slot t+2 uses the data
+SRAMs at t+5, after the sum, so an evict carries it. A miss granted before the
+atomic that takes its line as a victim makes the atomic miss and wait behind
+that open miss. An atomic that misses keeps its credit in an entry of its own,
+replays after the fill in arrival order with ``bkB_replay_two_slot`` set and
+without a credit, and returns the credit when the entry retires. Ready and the
+replay queue are unchanged, because atomics enter like loads. A core reset at
+any stage of an atomic clears every valid bit, the sum register included, and
+empties the cache, the register port reset does not touch the ``clk`` side, and
+an atomic in the first cycle after a core reset misses. Apart from R4-2, the
+atomic adds only registered terms to the grant loop (the opcode in the
+same-word and combining terms and the two-slot bit of a port candidate). The
+counter rule was checked only against the final revision's own text, because
+the register table was not part of what this review read, and the replay of an
+atomic against a reserved next slot, which the model does not reach, is left
+to the testbench as the specification says.
