@@ -17,15 +17,15 @@ l1d_sched,wire_length_um,454292
 l1d_slice,bench_load_latency_cycles,7
 l1d_slice,bench_loads_per_cycle,3.237
 l1d_slice,bench_peak_loads_per_cycle,4
-l1d_slice,cell_area_um2,4596.36
-l1d_slice,core_area_um2,19598.6
-l1d_slice,die_area_um2,20235.3
+l1d_slice,cell_area_um2,4271.44
+l1d_slice,core_area_um2,19118.7
+l1d_slice,die_area_um2,19445.6
 l1d_slice,excepted_endpoints,0
 l1d_slice,exceptions,2
-l1d_slice,hold_slack_ns,0.02029
+l1d_slice,hold_slack_ns,0.021161
 l1d_slice,period_ns,1.25
-l1d_slice,power_mw,46.7502
-l1d_slice,setup_slack_ns,0.030289
+l1d_slice,power_mw,46.6299
+l1d_slice,setup_slack_ns,0.036215
 l1d_slice,synth_cells,18942
 l1d_slice,timed_endpoints,28998
-l1d_slice,wire_length_um,367046
+l1d_slice,wire_length_um,347800
