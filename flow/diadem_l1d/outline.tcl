@@ -13,8 +13,8 @@ set partition_height [expr {[$slice_master getHeight] / double($dbu)}]
 # every 0.048 um, and the scheduler's on M2, whose tracks repeat with the rows every 0.27 um. Each sits as
 # high as its grid allows within the south channel, and the die ends one channel above the lower one.
 set m4_pitch 0.048
-set slice_y [expr {floor($channel_width / $m4_pitch + 1e-6) * $m4_pitch}]
-set scheduler_y [expr {floor($channel_width / $row_height + 1e-6) * $row_height}]
+set slice_y [expr {floor($south_channel_height / $m4_pitch + 1e-6) * $m4_pitch}]
+set scheduler_y [expr {floor($south_channel_height / $row_height + 1e-6) * $row_height}]
 
 # Each partition also moves west by less than 0.144 um, the common multiple of the M3 and M5 pitches,
 # to put its north and south pins on the top's tracks (macros.tcl). The die gives up that much for each

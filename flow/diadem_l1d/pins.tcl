@@ -23,7 +23,7 @@ set_io_pin_constraint -pin_names [pins_like {l2_* reg_* clk_reg rst_n rst_reg_n 
 # because the L2 request and fill wires spill onto M6 there.
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set ring_width 576
-set ring_y0 [expr {$channel_width + 24.0}]
+set ring_y0 [expr {$south_channel_height + 24.0}]
 set ring_pitch [expr {($die_y1 - $channel_width - $ring_y0) / $ring_width}]
 for {set bit 0} {$bit < $ring_width} {incr bit} {
   set y [expr {$ring_y0 + ($bit + 0.5) * $ring_pitch}]

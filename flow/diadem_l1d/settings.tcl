@@ -2,6 +2,10 @@
 
 # floorplan
 set channel_width 12.0
+# The south channel holds the L2 link: four request FIFOs, the request register, two fill registers and
+# their hold buffers. At 12 um its middle was 60-65% full and detailed routing stopped at 1,758
+# violations there; fenced under their slices, the FIFOs' heads overflowed it in global routing.
+set south_channel_height 20.0
 set core_margin 1.0
 set macro_halo 0.5
 set min_row_width 4.0

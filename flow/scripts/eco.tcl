@@ -81,6 +81,30 @@ puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets 
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
+# The ECO keeps the routed layout when it leaves more router violations than routing did. On a route that
+# had not closed, its new wires through the crowded channel once raised 1,758 violations to 13,330.
+proc violation_count {report} {
+  set count 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+set route_violations [violation_count $report_dir/route_drc.rpt]
+set eco_violations [violation_count $report_dir/eco_drc.rpt]
+puts "eco: $eco_violations router violations after the ECO, $route_violations after routing"
+if {$eco_violations > $route_violations} {
+  foreach suffix {odb def spef} {
+    file copy -force $::env(BUILD_DIR)/route.$suffix $::env(BUILD_DIR)/eco.$suffix
+  }
+  puts "eco: routed layout kept, the ECO's changes are dropped"
+  exit
+}
+
 write_db $::env(BUILD_DIR)/eco.odb
 write_def $::env(BUILD_DIR)/eco.def
 
