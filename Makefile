@@ -491,6 +491,15 @@ check-flat-timing-case: $(foreach d,$(SIGNOFF_DESIGNS),$(BUILD)/$(d)/final.v) $(
 	test -n "$$without" && test -n "$$with" && test "$$with" -gt "$$without" || \
 		{ echo "flat timing missed the fault"; exit 1; }
 	@echo "flat timing rejected the fault, as it must"
+	@# A top SPEF without the parasitics of one loaded net must fail as well.
+	@python3 -c 'import sys; s = open(sys.argv[1]).read(); i = s.index("*D_NET", len(s) // 2); \
+		j = s.index("*END", i) + 4; open(sys.argv[2], "w").write(s[:i] + s[j:])' \
+		$(BUILD)/diadem_l1d/final.spef $(FLAT_CASE)/missing_net.spef
+	@if $(call flat_timing,func,ss,$(FLAT_CASE)/missing_net,TOP_SPEF=$(FLAT_CASE)/missing_net.spef); then \
+		echo "flat timing passed a SPEF with a net left out"; exit 1; fi
+	@grep '^FAIL .* drivers with loads have no parasitics' $(FLAT_CASE)/missing_net/flat_timing_func_ss.rpt || \
+		{ tail -n 5 $(FLAT_CASE)/missing_net/flat_timing_func_ss.log; echo "flat timing missed the lost net"; exit 1; }
+	@echo "flat timing rejected the SPEF with a net left out, as it must"
 
 # Static IR per rail: 3% over the levels, of which 2% for the top grid and 1% for each partition
 ir_levels = python3 $(ROOT)/scripts/ir_levels.py --top diadem_l1d --limit 3 --top-share 2 --partition-share 1

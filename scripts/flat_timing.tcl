@@ -106,12 +106,34 @@ if {[llength $failures] > 0} {
 if {[info exists ::env(FAULTS)]} {
   source $::env(FAULTS)
 }
-with_output_to_variable text {report_parasitic_annotation}
+# Drivers without parasitics
+# A driver with no load has no wire and no path, such as the unused outputs of the tag SRAMs, so only
+# drivers with a load count.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   lappend failures "parasitic annotation not reported"
-} elseif {$unannotated + $partial > 0} {
-  lappend failures "$unannotated drivers without parasitics and $partial with part of them"
+} else {
+  set unloaded 0
+  foreach line [split $text "\n"] {
+    set driver [string trim $line]
+    if {$driver eq "" || [string match "Found *" $driver]} {
+      continue
+    }
+    set pin [get_pins -quiet $driver]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $driver]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == false"]] == 0} {
+      incr unloaded
+    }
+  }
+  set loaded [expr {$unannotated + $partial - $unloaded}]
+  lappend notes "$unannotated drivers without parasitics and $partial with part of them, $unloaded of them with no load"
+  if {$loaded > 0} {
+    lappend failures "$loaded drivers with loads have no parasitics or only part of them"
+  }
 }
 
 # Slack
