@@ -4,8 +4,9 @@
 set die_height 212.0
 # With the line buses in word-select order, the placed global route reads 6,706 tracks over at 41% (43.5 um),
 # and the router clears it. At 43% and 44% it reads 17,189 to 18,409, and the router leaves 23 to 58
-# violations, also with a 16.2 um strap pitch.
-set target_utilization 0.41
+# violations, also with a 16.2 um strap pitch. The core width is fixed at that 41% of the base netlist's
+# 3,566 um2 (768 sites), so that the final revision keeps the outline.
+set core_width 41.472
 set core_margin 1.0
 set macro_halo 2.0
 set min_row_width 14.0

@@ -2,9 +2,9 @@
 
 # floorplan
 set die_height 212.0
-set target_utilization 0.50
 # The outline is held to 19,500 um2: die 91.746 x 211.950 um (19,446 um2), core 90.666 um wide, 49.2% at
-# the start with 11.62 um escape channels.
+# the start with 11.62 um escape channels. The core width below is what the SRAM rows need, and it stays
+# fixed when the netlist grows.
 set core_margin 0.5
 set macro_halo 2.0
 set min_row_width 14.0
@@ -15,7 +15,7 @@ set escape_channel_min 11.6
 # The two middle SRAMs of a row stand back to back. Their M4 supply pins run to within 48 nm of the
 # outline, so they need a gap that a legal placement alone does not leave.
 set back_to_back_gap 0.54
-set min_core_width [expr {4 * 16.72 + 2 * $escape_channel_min + $back_to_back_gap}]
+set core_width [expr {4 * 16.72 + 2 * $escape_channel_min + $back_to_back_gap}]
 set signal_layers M2-M5
 set clock_layers M2-M5
 set pin_layers_horizontal M4

@@ -12,9 +12,9 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # Outline
-# A partition takes the top's core height. Its width follows from the synthesized area at the target
-# utilization, counting macros, and is never less than what the macro placement needs. The top's outline
-# follows from its partitions.
+# A partition takes the top's core height and the core width of its settings, which was fixed at RTL freeze.
+# It does not follow the netlist, because the final revision must fill the same outline with more logic. The
+# top's outline follows from its partitions.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,10 +33,7 @@ if {[file exists $::env(LEVEL_DIR)/outline.tcl]} {
   set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
   set core_rows [expr {int(($die_height - 2 * $margin_y) / $row_height)}]
   set core_height [expr {$core_rows * $row_height}]
-  set core_sites [expr {int(ceil(($cell_area + $macro_area) / ($target_utilization * $core_height) / $site_width))}]
-  if {[info exists min_core_width]} {
-    set core_sites [expr {max($core_sites, int(ceil($min_core_width / $site_width)))}]
-  }
+  set core_sites [expr {int(ceil($core_width / $site_width - 1e-6))}]
   set core_width [expr {$core_sites * $site_width}]
   set die_width [expr {$core_width + 2 * $margin_x}]
   set die_height [expr {$core_height + 2 * $margin_y}]
