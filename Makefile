@@ -25,7 +25,7 @@ $(foreach d,l1d_slice l1d_sched diadem_l1d,$(eval SDC_$(d) ?= $(ROOT)/constraint
 
 .PHONY: all clean $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-place $(l)-views $(l)-picture $(l)-clean) \
 	$(foreach l,$(LEVELS),$(l)-cts $(l)-route $(l)-eco $(l)-finish $(l)-gds $(l)-final-views) \
-	$(foreach l,$(LEVELS),$(l)-check $(l)-congestion $(l)-final-picture) ci-slice ci-slice-checks check-floorplan check-floorplan-case
+	$(foreach l,$(LEVELS),$(l)-check $(l)-congestion $(l)-final-picture $(l)-freeze-pins) ci-slice ci-slice-checks check-floorplan check-floorplan-case
 
 all: $(foreach l,$(LEVELS),$(l)-place) slice-views sched-views
 
@@ -184,6 +184,12 @@ $(1)-check: $(BUILD)/$(2)/place.odb $(ROOT)/scripts/check_floorplan.tcl
 	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" \
 		$(LAYOUT_RUN) $(ROOT)/scripts/check_floorplan.tcl,check_floorplan)
 	@tail -n 1 $(BUILD)/$(2)/reports/check_floorplan.rpt
+
+# Frozen pins: flow/DESIGN/pins.frozen.tcl from the floorplan's pins (see floorplan.tcl)
+$(1)-freeze-pins: $(BUILD)/$(2)/floorplan.odb
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/freeze_pins.tcl,freeze_pins)
+	@tail -n 1 $(BUILD)/$(2)/logs/freeze_pins.log
 
 # Global route of the placed level, for its congestion
 $(1)-congestion: $(BUILD)/$(2)/place.odb

@@ -68,7 +68,18 @@ source $::env(FLOW_DIR)/scripts/$power_grid_script
 pdngen
 
 # Pins
-source $::env(LEVEL_DIR)/pins.tcl
+# The pin placer works for wire length on a trial placement of the cells, so its result follows the netlist.
+# Once a level's pins are final, make LEVEL-freeze-pins writes their places to pins.frozen.tcl beside its
+# pins.tcl, and that file then stands in for pins.tcl, so that the final revision gets the base's pins. To
+# change frozen pins, delete the file, rebuild the floorplan and freeze again.
+set frozen_pins $::env(LEVEL_DIR)/pins.frozen.tcl
+if {[file exists $frozen_pins]} {
+  puts "pins: frozen places from $frozen_pins"
+  source $::env(FLOW_DIR)/scripts/pin_groups.tcl
+  source $frozen_pins
+} else {
+  source $::env(LEVEL_DIR)/pins.tcl
+}
 
 # Cells placed by hand
 if {[file exists $::env(LEVEL_DIR)/cells.tcl]} {

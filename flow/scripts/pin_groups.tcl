@@ -34,3 +34,35 @@ proc pins_like {patterns} {
   }
   return [lsort -dictionary $names]
 }
+
+# One pin of a frozen pin file, by its shape in database units. place_pin takes a centre, which cannot hold
+# a shape of an odd size exactly, so the shape is made directly.
+proc frozen_pin {name layer x0 y0 x1 y1 status} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "frozen pin $name is not a port of [$block getName]"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus $status
+}
+
+# A frozen pin file names the sum of the pins.tcl that it came from, and stops the floorplan once pins.tcl has
+# changed, since the change would otherwise be lost without a word.
+proc pins_script_sum {path} {
+  set file [open $path rb]
+  set sum [zlib crc32 [read $file]]
+  close $file
+  return $sum
+}
+
+proc frozen_from {sum} {
+  set path $::env(LEVEL_DIR)/pins.tcl
+  if {[pins_script_sum $path] != $sum} {
+    error "$path changed since its pins were frozen: delete pins.frozen.tcl, rebuild the floorplan and freeze again"
+  }
+}
