@@ -243,6 +243,42 @@ ci-slice-checks:
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$($(l)_DESIGN)) $(BUILD)/ci
 
+# Final revision
+# The final revision is this checkout's tracked files with eco/final.patch applied, copied to build/final/tree
+# and built there by the same Makefile, with its products in build/final. Every target has a twin named
+# final-TARGET (final-slice-place, final-top-gds, ...). The copy is refreshed on each call, and only files
+# whose contents changed get a new time, so the final build is not redone for nothing. A patch in a scratch
+# file can stand in through FINAL_PATCH=...
+REVISION    ?= base
+FINAL_PATCH ?= $(ROOT)/eco/final.patch
+FINAL_BUILD := $(BUILD)/final
+FINAL_TREE  := $(FINAL_BUILD)/tree
+FINAL_PARTS := Makefile constraints designs flow formal rtl scripts signoff tb tests tools
+
+# The sign-off configurations of the final revision read its design files from here, with paths into the copy.
+FINAL_DESIGNS := $(FINAL_BUILD)/designs
+
+final_make = $(MAKE) --no-print-directory -C $(FINAL_TREE) BUILD=$(FINAL_BUILD) REVISION=final \
+	HANDOFF_ROOT=$(HANDOFF_ROOT) $(foreach d,$(SIGNOFF_DESIGNS),IR_RUN_$(d)=$(BUILD)/signoff/$(d)-final)
+
+# $(1): folder to fill with the tracked files of $(2)
+copy_tracked = rm -rf $(1) && mkdir -p $(1) && cd $(ROOT) && git ls-files -z -- $(2) | xargs -0 tar -cf - | tar -xf - -C $(1)
+
+.PHONY: final-tree
+
+final-tree:
+	@test -f $(FINAL_PATCH) || { echo "no final revision: $(FINAL_PATCH) is missing"; exit 1; }
+	@$(call copy_tracked,$(FINAL_BUILD)/tree.new,$(FINAL_PARTS))
+	@patch -p1 -d $(FINAL_BUILD)/tree.new --batch --no-backup-if-mismatch < $(FINAL_PATCH) > $(FINAL_BUILD)/patch.log 2>&1 || \
+		{ cat $(FINAL_BUILD)/patch.log; echo "$(FINAL_PATCH) does not apply"; exit 1; }
+	@mkdir -p $(FINAL_TREE) && rsync -rcp --delete $(FINAL_BUILD)/tree.new/ $(FINAL_TREE)/ && rm -rf $(FINAL_BUILD)/tree.new
+	@python3 $(ROOT)/scripts/revision_designs.py --tree $(FINAL_TREE) --prefix $(patsubst $(ROOT)/%,%,$(FINAL_TREE)) \
+		--out $(FINAL_DESIGNS) $(FINAL_TREE)/designs/*.json
+	@echo "final revision: $$(grep -c '^+++ ' $(FINAL_PATCH)) files patched in $(FINAL_TREE)"
+
+final-%: final-tree
+	+$(final_make) $*
+
 # Murphi models, run outside CI
 MURPHI_BUILD := $(BUILD)/murphi
 include formal/murphi/model.mk
@@ -285,9 +321,11 @@ ci:
 test: ci
 
 # Whole sign-off
-# Every level is built to GDS from this checkout, the partitions with their routed views first, and the
-# sign-off command runs whole on each, partitions first because the top's run reads theirs. The project's
-# own checks then run on the final layouts. Every step runs, and the target fails at the end if any failed.
+# Every level of both revisions is built to GDS from this checkout, the partitions with their routed views
+# first. The sign-off command then runs whole on each level, one run at a time, partitions first because the
+# top's run reads theirs, the base revision before the final one, whose [frozen] tables read the base's
+# layouts. The project's own checks then run on the final layouts of both revisions. Every step runs, and
+# the target fails at the end if any failed.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 .PHONY: signoff signoff-layouts signoff-checks
@@ -304,11 +342,14 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-layouts || status=1; \
-	for design in $(SIGNOFF_DESIGNS); do \
-		signoff run signoff/$$design.toml > $(SIGNOFF_LOGS)/$$design.log 2>&1 || status=1; \
-		tail -n 1 $(SIGNOFF_LOGS)/$$design.log; \
+	$(MAKE) --no-print-directory final-signoff-layouts || status=1; \
+	for config in $(SIGNOFF_DESIGNS) $(addprefix final/,$(SIGNOFF_DESIGNS)); do \
+		log=$(SIGNOFF_LOGS)/$$(echo $$config | sed 's|final/\(.*\)|\1-final|').log; \
+		signoff run signoff/$$config.toml > $$log 2>&1 || status=1; \
+		echo "$$config: $$(tail -n 1 $$log)"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory final-signoff-checks || status=1; \
 	exit $$status
 
 # Scan shift and four-state reset checks
