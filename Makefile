@@ -316,7 +316,8 @@ ci-early: $(foreach d,$(SIGNOFF_DESIGNS),early-$(d))
 ci:
 	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-function ci-slice all
 	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-early ci-goals check-floorplan check-scan check-scan-case \
-		check-reset-x check-reset-x-case check-ir-levels-case check-two-slot check-two-slot-case
+		check-reset-x check-reset-x-case check-ir-levels-case check-two-slot check-two-slot-case \
+		check-same-floorplan check-same-floorplan-case
 
 test: ci
 
@@ -324,8 +325,8 @@ test: ci
 # Every level of both revisions is built to GDS from this checkout, the partitions with their routed views
 # first. The sign-off command then runs whole on each level, one run at a time, partitions first because the
 # top's run reads theirs, the base revision before the final one, whose [frozen] tables read the base's
-# layouts. The project's own checks then run on the final layouts of both revisions. Every step runs, and
-# the target fails at the end if any failed.
+# layouts. The project's own checks then run on the final layouts of both revisions, and the floorplans of
+# the two are compared. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 .PHONY: signoff signoff-layouts signoff-checks
@@ -350,6 +351,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory final-signoff-checks || status=1; \
+	$(MAKE) --no-print-directory check-same-floorplan check-same-floorplan-case || status=1; \
 	exit $$status
 
 # Scan shift and four-state reset checks
@@ -557,3 +559,44 @@ check-ir-levels-case:
 	@if grep '^FAIL diadem_l1d' $(CHECKS_BUILD)/ir_levels_case.rpt; then \
 		echo "IR check failed the top within its 2 % share"; exit 1; fi
 	@echo "IR check rejected the faulty runs, as it must"
+
+# Identical floorplans of the two revisions
+# The final revision must read the base's floorplan inputs unchanged, and its floorplan DEFs must equal the
+# base's in every physical part: die, rows, tracks, pins with their shapes, placed macros, partitions, taps
+# and hand-placed cells, blockages and the supply nets. The netlist (nets and unplaced cells) is left out.
+FLOORPLAN_INPUTS := Makefile constraints flow tools/layout.tcl tools/tools.mk
+
+same_floorplan = python3 $(ROOT)/scripts/same_floorplan.py --base $(ROOT) --final $(1) --inputs $(FLOORPLAN_INPUTS) \
+	--report $(2) $(3)
+
+.PHONY: check-same-floorplan check-same-floorplan-case
+
+check-same-floorplan: final-tree $(foreach d,$(SIGNOFF_DESIGNS),$(BUILD)/$(d)/floorplan.odb)
+	+@$(final_make) $(foreach d,$(SIGNOFF_DESIGNS),$(FINAL_BUILD)/$(d)/floorplan.odb)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call same_floorplan,$(FINAL_TREE),$(CHECKS_BUILD)/same_floorplan.rpt,\
+		$(foreach d,$(SIGNOFF_DESIGNS),--def $(d) $(BUILD)/$(d)/floorplan.def $(FINAL_BUILD)/$(d)/floorplan.def))
+
+# Three bad inputs: a copy of the floorplan inputs with a changed slice setting, and the base slice's floorplan
+# DEF with physical faults put in, must fail; the same DEF with only netlist parts changed must pass.
+SAME_FLOORPLAN_CASE := $(CHECKS_BUILD)/same_floorplan_case
+
+check-same-floorplan-case: $(BUILD)/l1d_slice/floorplan.odb $(ROOT)/tests/cases/same_floorplan_inputs.patch \
+		$(ROOT)/tests/cases/floorplan_def_faults.py
+	@$(call copy_tracked,$(SAME_FLOORPLAN_CASE)/tree,$(FLOORPLAN_INPUTS))
+	@patch -p1 -s -d $(SAME_FLOORPLAN_CASE)/tree --batch < $(ROOT)/tests/cases/same_floorplan_inputs.patch
+	@if $(call same_floorplan,$(SAME_FLOORPLAN_CASE)/tree,$(SAME_FLOORPLAN_CASE)/inputs.rpt) > /dev/null; then \
+		echo "floorplan comparison passed a changed slice setting"; exit 1; fi
+	@grep '^FAIL input flow/l1d_slice/settings.tcl: differs' $(SAME_FLOORPLAN_CASE)/inputs.rpt || \
+		{ tail -n 3 $(SAME_FLOORPLAN_CASE)/inputs.rpt; echo "floorplan comparison missed the changed setting"; exit 1; }
+	@python3 $(ROOT)/tests/cases/floorplan_def_faults.py $(BUILD)/l1d_slice/floorplan.def $(SAME_FLOORPLAN_CASE)
+	@if python3 $(ROOT)/scripts/same_floorplan.py --base $(ROOT) --final $(ROOT) --report $(SAME_FLOORPLAN_CASE)/faults.rpt \
+		--def l1d_slice $(BUILD)/l1d_slice/floorplan.def $(SAME_FLOORPLAN_CASE)/faults.def > /dev/null; then \
+		echo "floorplan comparison passed a DEF with physical faults"; exit 1; fi
+	@for part in 'DIEAREA, ROW, TRACKS' 'COMPONENTS (placed)' 'PINS' 'SPECIALNETS'; do \
+		grep -m 1 "^FAIL l1d_slice $$part: " $(SAME_FLOORPLAN_CASE)/faults.rpt || \
+			{ echo "floorplan comparison missed a fault in $$part"; exit 1; }; done
+	@python3 $(ROOT)/scripts/same_floorplan.py --base $(ROOT) --final $(ROOT) --report $(SAME_FLOORPLAN_CASE)/netlist.rpt \
+		--def l1d_slice $(BUILD)/l1d_slice/floorplan.def $(SAME_FLOORPLAN_CASE)/netlist.def > /dev/null || \
+		{ grep '^FAIL' $(SAME_FLOORPLAN_CASE)/netlist.rpt; echo "floorplan comparison failed a change to the netlist alone"; exit 1; }
+	@echo "floorplan comparison rejected the faults and passed the netlist change, as it must"
