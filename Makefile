@@ -469,8 +469,8 @@ FLAT_RUNS := func:ss shift:ss func:ff shift:ff
 # $(1): design, $(2): folder of reports and logs, $(3): more Liberty files, $(4): more settings
 layout_check = mkdir -p $(2) && rm -f $(2)/check_layout_ff.rpt && \
 	$(call flow_env,$(1)) LIB_FILES="$(LIB_FILES_FF) $(subst _SS_,_FF_,$(3))" MACRO_LIBS="$(MACRO_LIBS_FAST_$(1))" \
-	CORNER=ff REPORT_DIR=$(2) $(4) $(LAYOUT_RUN) $(ROOT)/scripts/check_layout.tcl > $(2)/check_layout_ff.log 2>&1; \
-	$(call flow_env,$(1)) LIB_FILES="$(LIB_FILES_SS) $(3)" CORNER=ss REPORT_DIR=$(2) $(4) \
+	CORNER=ff REPORT_DIR=$(2) REVISION=$(REVISION) $(4) $(LAYOUT_RUN) $(ROOT)/scripts/check_layout.tcl > $(2)/check_layout_ff.log 2>&1; \
+	$(call flow_env,$(1)) LIB_FILES="$(LIB_FILES_SS) $(3)" CORNER=ss REPORT_DIR=$(2) REVISION=$(REVISION) $(4) \
 	$(LAYOUT_RUN) $(ROOT)/scripts/check_layout.tcl > $(2)/check_layout.log 2>&1
 
 layout_report = $(BUILD)/$(1)/reports/check_layout

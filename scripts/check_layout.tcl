@@ -30,6 +30,10 @@ if {![info exists clock_max_skew]} {
   set clock_max_skew 25
 }
 set final_revision_growth 0.08
+# The final revision's own netlist already holds the added logic.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+  set final_revision_growth 0.0
+}
 set final_revision_utilization 0.54
 set aspect_band {1.8 2.2}
 set max_channel 12.0
