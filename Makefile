@@ -19,13 +19,16 @@ sched_DESIGN  := l1d_sched
 top_DESIGN    := diadem_l1d
 PARTITIONS    := l1d_slice l1d_sched
 
+# Revision that this build makes: base here, final in the final revision's copy (see below)
+REVISION ?= base
+
 # Constraints
 # The functional mode drives synthesis and placement. A scratch file can stand in through SDC_l1d_slice=...
 $(foreach d,l1d_slice l1d_sched diadem_l1d,$(eval SDC_$(d) ?= $(ROOT)/constraints/$(d).func.sdc))
 
 .PHONY: all clean $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-place $(l)-views $(l)-picture $(l)-clean) \
 	$(foreach l,$(LEVELS),$(l)-cts $(l)-route $(l)-eco $(l)-finish $(l)-gds $(l)-final-views) \
-	$(foreach l,$(LEVELS),$(l)-check $(l)-congestion $(l)-final-picture $(l)-freeze-pins) ci-slice ci-slice-checks check-floorplan check-floorplan-case
+	$(foreach l,$(LEVELS),$(l)-check $(l)-congestion $(l)-final-picture $(l)-freeze-pins $(l)-handoff) handoff ci-slice ci-slice-checks check-floorplan check-floorplan-case
 
 all: $(foreach l,$(LEVELS),$(l)-place) slice-views sched-views
 
@@ -64,6 +67,21 @@ MACRO_LIBS_FAST_l1d_slice  := $(SRAM_LIBS)
 MACRO_LIBS_FAST_l1d_sched  :=
 MACRO_LIBS_FAST_diadem_l1d := $(foreach p,$(PARTITIONS),$(call partition_view_dir,$(p))/$(p)_ff.lib)
 
+# Libraries at the typical corner, for the routed level's typical view
+MACRO_LIBS_TT_l1d_slice  := $(SRAM_LIBS)
+MACRO_LIBS_TT_l1d_sched  :=
+MACRO_LIBS_TT_diadem_l1d := $(foreach p,$(PARTITIONS),$(call partition_view_dir,$(p))/$(p)_tt.lib)
+
+# Hand-off views
+# One folder for each revision and level holds the GDS, the abstract LEF, the netlist, Liberty and SPEF for
+# each corner and the SDC of each mode. make handoff fills build/handoff/base/DESIGN/ for every level, and
+# make final-handoff fills build/handoff/final/DESIGN/.
+HANDOFF_ROOT    ?= $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+handoff_views = $(BUILD)/$(1)/views/$(1).lef $(foreach c,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(c).lib \
+	$(BUILD)/$(1)/views/$(1)_$(c).spef) $(foreach m,$(HANDOFF_MODES),$(BUILD)/$(1)/views/$(1).$(m).sdc)
+
 # Cell layouts for the GDS, and the partitions' own at the top. The kit has no layout of the SRAMs, so
 # they stay empty cells.
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -95,6 +113,11 @@ $(1)-eco: $(BUILD)/$(2)/eco.odb
 $(1)-finish: $(BUILD)/$(2)/final.odb
 $(1)-gds: $(BUILD)/$(2)/final.gds
 $(1)-final-views: $(BUILD)/$(2)/views/$(2).lef $(foreach c,ss tt ff,$(BUILD)/$(2)/views/$(2)_$(c).lib)
+$(1)-handoff: $(BUILD)/$(2)/final.gds $(BUILD)/$(2)/final.v $(call handoff_views,$(2))
+	@rm -rf $(HANDOFF_ROOT)/$(REVISION)/$(2) && mkdir -p $(HANDOFF_ROOT)/$(REVISION)/$(2)
+	cp $(BUILD)/$(2)/final.gds $(HANDOFF_ROOT)/$(REVISION)/$(2)/$(2).gds
+	cp $(BUILD)/$(2)/final.v $(HANDOFF_ROOT)/$(REVISION)/$(2)/$(2).v
+	cp $(call handoff_views,$(2)) $(HANDOFF_ROOT)/$(REVISION)/$(2)/
 
 $(BUILD)/$(2)/synth.v: $(RTL_FILES) $(SDC_$(2)) $(ROOT)/tools/synth.tcl $(ROOT)/flow/$(2)/settings.tcl \
 		$(MACRO_LIBS_$(2))
@@ -153,19 +176,27 @@ $(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/final.def $(ROOT)/flow/scripts/gds.py $(G
 		LEF_FILES="$(SC_LEFS) $(MACRO_LEFS_$(2))" GDS_FILES="$(GDS_FILES_$(2))" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
 		LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt $(PYTHON_EXE) $(ROOT)/flow/scripts/gds.py,gds)
 
-# Views of the routed partition, one corner a run, as for the placed views above
-$(BUILD)/$(2)/views/$(2).lef $(BUILD)/$(2)/views/$(2)_ss.lib &: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) \
-		$(ROOT)/flow/scripts/final_views.tcl
+# Views of the routed level, one corner a run, as for the placed views above, with the extracted wires
+$(BUILD)/$(2)/views/$(2).lef $(BUILD)/$(2)/views/$(2)_ss.lib $(BUILD)/$(2)/views/$(2)_ss.spef &: \
+		$(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/final_views.tcl
 	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" CORNER=ss TIMING_VIEW=1 \
 		WRITE_ABSTRACT=1 $(LAYOUT_RUN) $(ROOT)/flow/scripts/final_views.tcl,final_views_ss)
 
-$(BUILD)/$(2)/views/$(2)_tt.lib: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/final_views.tcl
-	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_TT)" CORNER=tt TIMING_VIEW=1 \
-		$(LAYOUT_RUN) $(ROOT)/flow/scripts/final_views.tcl,final_views_tt)
+$(BUILD)/$(2)/views/$(2)_tt.lib $(BUILD)/$(2)/views/$(2)_tt.spef &: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) \
+		$(ROOT)/flow/scripts/final_views.tcl $(MACRO_LIBS_TT_$(2))
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_TT)" MACRO_LIBS="$(MACRO_LIBS_TT_$(2))" \
+		CORNER=tt TIMING_VIEW=1 $(LAYOUT_RUN) $(ROOT)/flow/scripts/final_views.tcl,final_views_tt)
 
-$(BUILD)/$(2)/views/$(2)_ff.lib: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/final_views.tcl
+$(BUILD)/$(2)/views/$(2)_ff.lib $(BUILD)/$(2)/views/$(2)_ff.spef &: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) \
+		$(ROOT)/flow/scripts/final_views.tcl
 	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_FF)" MACRO_LIBS="$(MACRO_LIBS_FAST_$(2))" \
 		CORNER=ff TIMING_VIEW=1 $(LAYOUT_RUN) $(ROOT)/flow/scripts/final_views.tcl,final_views_ff)
+
+# Constraints of each mode for the hand-off, written from the routed level
+$(foreach m,$(HANDOFF_MODES),$(BUILD)/$(2)/views/$(2).$(m).sdc): $(BUILD)/$(2)/views/$(2).%.sdc: \
+		$(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) $(wildcard $(ROOT)/constraints/$(2).*.sdc)
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" SDC_FILE=$(ROOT)/constraints/$(2).$$*.sdc \
+		MODE=$$* $(LAYOUT_RUN) $(ROOT)/flow/scripts/handoff_sdc.tcl,handoff_sdc_$$*)
 
 $(ROOT)/runs/pictures/$(1)_place.png: $(BUILD)/$(2)/place.odb $(ROOT)/flow/scripts/picture.tcl \
 		$(ROOT)/flow/scripts/png_palette.py
@@ -202,6 +233,8 @@ $(1)-clean:
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l),$($(l)_DESIGN))))
+
+handoff: $(foreach l,$(LEVELS),$(l)-handoff)
 
 # The top reads every partition's abstract and timing view.
 $(BUILD)/diadem_l1d/synth.v $(BUILD)/diadem_l1d/floorplan.odb: $(MACRO_LEFS_diadem_l1d) $(MACRO_LIBS_diadem_l1d)
@@ -249,7 +282,6 @@ clean:
 # final-TARGET (final-slice-place, final-top-gds, ...). The copy is refreshed on each call, and only files
 # whose contents changed get a new time, so the final build is not redone for nothing. A patch in a scratch
 # file can stand in through FINAL_PATCH=...
-REVISION    ?= base
 FINAL_PATCH ?= $(ROOT)/eco/final.patch
 FINAL_BUILD := $(BUILD)/final
 FINAL_TREE  := $(FINAL_BUILD)/tree
