@@ -1,49 +1,89 @@
 Diadem-L1D integration notes
 ============================
 
-Diadem-L1D is delivered as one hard block, closed in ASAP7 at 800 MHz at SS
-(0.63 V, 100 C), with hold met at FF. Its outline at RTL freeze is
-505.2 x 235.8 um. The core connects
-on the north edge, L2 and the register host on the south edge, and the
-cluster's packet-data ring enters on the west edge and leaves on the east. Port
-behaviour is specified in the interface specification (``doc/interface.rst``).
-These notes give what the chip must provide around the block.
+Diadem-L1D is delivered as one hard block, closed in ASAP7 for 800 MHz at SS
+(0.63 V, 100 C), with hold checked at FF. The floorplan stage builds its
+outline from the partitions' outlines, at 481.8 x 235.8 um with the 91.7 um
+slices. The core connects on the north edge, L2 and the register host on the
+south edge, and the cluster's packet-data ring enters on the west edge and
+leaves on the east. Port behaviour is specified in the interface specification
+(``doc/interface.rst``). These notes give what the chip must provide around the
+block.
+
+Revisions
+---------
+
+The block ships in two revisions. The base revision is what the RTL freeze
+holds. The final revision adds a 64-bit fetch-and-add on the load ports, inside
+the banks and the scheduler's grant rule (see the interface specification,
+section "Final revision"). Both have the same outline, pins, partition shapes,
+macro placement and power grid, so the chip can take either one without a
+change to its own floorplan. In the base revision ``ldN_req_op`` and
+``ldN_req_operand`` are read by nothing and are best tied to 0.
+
+The final revision is the committed tree with ``eco/final.patch`` applied,
+which touches only the RTL and the testbench. Make copies the tree to
+``build/final/tree``, applies the patch there and builds it with the same
+Makefile into ``build/final``, so every target has a twin named
+``final-TARGET``. Synthesis, placement, clock trees, routing and the ECO stage
+are redone. The floorplan stage runs again as well, on exactly the base's
+floorplan inputs. The partitions' core widths are fixed in their settings, and
+a level's pin places are frozen in ``pins.frozen.tcl`` beside its ``pins.tcl``
+(``make LEVEL-freeze-pins`` writes it from the base's floorplan), because the
+pin placer would otherwise follow the larger netlist. The slice's and the
+scheduler's pins are frozen; the top's must be frozen the same way before the
+check below can pass at the top. ``make check-same-floorplan`` fails where a
+floorplan input differs between the two trees, or where the two floorplan DEFs
+differ in die, rows, tracks, pins, placed macros and cells, blockages or supply
+nets. CI and ``make signoff`` run it on every level.
 
 Views
 -----
 
-The block and each of its hardened partitions are delivered with a netlist,
-routed database, GDS, LEF, SPEF, SDC and Liberty for the slow and fast corners,
-for both the base and the final revision. The partitions' views exist for the
-base revision (``make slice-final-views sched-final-views`` writes
-``build/PARTITION/views/``: the abstract LEF, and Liberty and SPEF at SS, TT and
-FF, beside ``final.v``, ``final.gds`` and ``final.odb``, with the SDC in
-``constraints/``). The top's own views wait for a layout that routes. The two revisions share the outline,
-pins, partition shapes, macro placement and power grid, so one floorplan serves
-both.
+``make handoff`` collects the views of every level of the base revision in
+``build/handoff/base/DESIGN/``, and ``make final-handoff`` those of the final
+revision in ``build/handoff/final/DESIGN/``. Each folder holds the following.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 58
+   :widths: 18 24 58
 
-   * - level
-     - instances
-     - notes
-   * - ``diadem_l1d``
-     - the block
-     - top level, routes M1 to M7
-   * - ``l1d_sched``
-     - ``u_sched``
-     - scheduler and crossbar, routes M1 to M5
-   * - ``l1d_slice``
-     - ``u_slice0`` to ``u_slice3``
-     - one hardened block placed four times, the east two mirrored, routes M1
-       to M5, ten SRAMs each
-
-The partitions' timing views are written one corner at a time, from an SDC
-without driving cells, so that no view carries another corner's clock-to-output
-or the clock port's driver in its arcs. The SRAM models have a typical view
-only, so every figure through an SRAM is an estimate.
+   * - view
+     - file
+     - how it is made
+   * - GDS
+     - ``DESIGN.gds``
+     - the finished DEF streamed out by KLayout with the kit's cell layouts
+       (``flow/scripts/gds.py``). The top's GDS holds the partitions' own. The
+       kit has no SRAM layout, so the SRAMs are empty cells.
+   * - abstract
+     - ``DESIGN.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the finished level, in
+       the slow corner's view run
+   * - netlist
+     - ``DESIGN.v``
+     - the finished netlist with scan stitched, written without the filler
+       cells
+   * - Liberty
+     - ``DESIGN_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``write_timing_model`` on the extracted level, one corner in each run
+       with only that corner's libraries loaded (with several loaded, every
+       view takes the slow clock-to-output). The SDC is read with
+       ``TIMING_VIEW`` set, which leaves out ``set_driving_cell``, because a
+       driver on a clock pin would enter every arc of the view.
+   * - SPEF
+     - ``DESIGN_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``extract_parasitics`` with the kit's rules, in each corner's view run.
+       The kit's rules have one RC corner, so the three files hold the same
+       parasitics. Sign-off extracts its own, with maximum RC at SS and
+       minimum RC at FF.
+   * - SDC
+     - ``DESIGN.func.sdc``, ``DESIGN.shift.sdc``
+     - the mode's constraints read on the finished level with the clock tree
+       built, and written back by ``write_sdc`` (``flow/scripts/handoff_sdc.tcl``).
+       They are plain commands in ps and fF, with propagated clocks, port
+       delays referenced to the register clock pin nearest the mean arrival,
+       and the driving cells.
 
 Clocks
 ------
@@ -190,16 +230,138 @@ delays outside the block are taken as 0 for hold.
 Every output of the block comes from a register, so nothing in the chip's
 timing passes through the block in one cycle.
 
+Partitions
+----------
+
+The top holds one scheduler and four slices, each at the full core height, and
+drives every partition's ``clk`` from its own tree and its ``rst`` from a
+register. A partition therefore has one clock and one synchronous, active-high
+reset, and nothing to synchronize at its boundary. In ``shift`` mode its
+``clk`` runs at 10 ns from the tester, and ``scan_en`` holds its flops in shift.
+The timing views leave the clock pin undriven, since the top's tree drives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - partition
+     - die (um)
+     - pins by edge
+   * - ``l1d_slice``
+     - 91.746 x 211.950
+     - east, on M4: ``bk0_*`` and ``bk1_*``, each bank level with its own logic
+       band and in the scheduler's pin order, ``clk``, ``rst`` and ``scan_en``.
+       South, on M3: ``l2_*``, ``fill_*``, ``way_lock``, ``ev_miss``, ``scan_in``
+       and ``scan_out``.
+   * - ``l1d_sched``
+     - 43.524 x 211.950
+     - north, on M3 and M5: ``ldN_req_*``, ``st_req_*`` and ``clk``. West, on M2:
+       ``bk0_*`` to ``bk3_*``, ``ld0_rsp_*`` and ``ld1_rsp_*``. East, on M2:
+       ``bk4_*`` to ``bk7_*``, ``ld2_rsp_*`` and ``ld3_rsp_*``. South: ``rst``,
+       ``scan_*`` and ``ev_*``.
+
+Every partition output comes from a register. The budgets below are the time
+outside the partition, counted from the mean clock arrival at its registers: an
+input arrives that late, and an output must be taken by the top in that time
+before the next edge. A path between levels is split into 200 ps from the
+sending register to its pin, 150 ps of top channel and repeater, and 900 ps in
+the receiver, so an input arrives at 350 ps (400 ps for the scheduler's bank
+requests, which take 250 ps to leave it) and an output has 1050 ps. Minimum
+delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - partition
+     - ports
+     - input (ns)
+     - output (ns)
+   * - ``l1d_slice``
+     - ``bk*`` (scheduler)
+     - 0.40
+     - 1.05
+   * - ``l1d_slice``
+     - ``l2_*``
+     - 0.35
+     - 1.05
+   * - ``l1d_slice``
+     - ``fill_*``, ``rst``, ``way_lock``
+     - 0.35
+     -
+   * - ``l1d_slice``
+     - ``ev_*``
+     -
+     - 1.05
+   * - ``l1d_sched``
+     - ``ld*``, ``st_*`` (core)
+     - 0.65
+     - 0.71
+   * - ``l1d_sched``
+     - ``bk*`` (slices)
+     - 0.35
+     - 1.00
+   * - ``l1d_sched``
+     - ``rst``
+     - 0.35
+     -
+   * - ``l1d_sched``
+     - ``ev_*``
+     -
+     - 1.05
+   * - both
+     - ``scan_*`` in ``func``
+     - 0.775
+     - 0.775
+   * - both
+     - every port in ``shift``
+     - 5.5
+     - 5.5
+
+The core ports of the scheduler get the block's 500 ps in and 560 ps out plus
+150 ps of top routing. In ``shift`` the top keeps 5.0 ns outside its own pins,
+and a partition adds 0.5 ns of top routing to that.
+
 Power
 -----
 
 The block's supply pins (``VDD``, ``VSS``) are on M7. The top straps M6 and M7
 over the whole die and feeds the partitions, whose own grids have their pins on
-M5. Of the 3% static IR budget per rail, 2% belongs to the top's grid and 1% to
-each partition, measured from the block's M7 pins, so the chip's own grid up to
-those pins is outside it. The SRAMs draw 73.6 mW in all (2.0 mW for each of the
-32 data SRAMs and 1.2 mW for each of the 8 tag SRAMs), and the logic's share
-comes from the workload run.
+M5. The static IR budget is shared between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - level
+     - static IR drop per rail
+   * - top grid, from the block's M7 pins
+     - 2%
+   * - each partition, from its M5 pins
+     - 1%
+   * - the sum over the levels
+     - 3%
+
+Each level's sign-off run holds it to its own share, and ``make
+check-ir-levels`` sums the levels' drops per rail. The chip's own grid up to
+the block's pins is outside this budget. The SRAMs draw 73.6 mW in all
+(2.0 mW for each of the 32 data SRAMs and 1.2 mW for each of the 8 tag SRAMs),
+and the logic's share comes from the workload run. Both revisions have the same
+grid, and each is judged on its own workload.
+
+Figures on the SRAM models
+--------------------------
+
+The kit gives its SRAMs one typical timing view, which the flow and sign-off
+use at every corner, with a derate of 10% each way on the SRAMs in place of the
+cells' 5%. The following are therefore estimates, in both revisions:
+
+* every setup and hold slack on a path into or out of an SRAM, at SS and at FF,
+  in the slices and in flat timing of the top,
+* the arcs of the slice's Liberty views that pass an SRAM, at every corner, and
+  with them the top's timing through the slices,
+* the SRAM power, which is the specification's fixed figure per macro, and the
+  IR drops that rest on it.
 
 What the block expects of the core
 ----------------------------------

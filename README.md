@@ -72,8 +72,12 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed (the top on placed partition views), with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input, the IR sum's bad-input case, and the count of the testbench's replayed store case (`make check-two-slot`) with its bad input. This is the test command |
-| `make signoff` | every level from this checkout to GDS and routed views, the sign-off command whole on each level, then the project's own checks on the final layouts (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store count, and their bad-input cases. Its parts have been run one by one, not yet as one run |
+| `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed (the top on placed partition views), with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input, the IR sum's bad-input case, the count of the testbench's replayed store case (`make check-two-slot`) with its bad input, and the floorplan comparison of the two revisions with its bad inputs. This is the test command |
+| `make signoff` | every level of both revisions from this checkout to GDS and routed views, the sign-off command whole on each level (`signoff/NAME.toml`, then `signoff/final/NAME.toml`), then the project's own checks on the final layouts of both (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store count, the floorplan comparison of the revisions, and their bad-input cases. Its parts have been run one by one, not yet as one run |
+| `make final-TARGET` | any target on the final revision: `eco/final.patch` applied to a copy of the tracked files in `build/final/tree`, built into `build/final` (`make final-slice-place`, `final-top-gds`, ...) |
+| `make handoff`, `make final-handoff` | GDS, abstract LEF, netlist, Liberty and SPEF for SS, TT and FF, and SDC for each mode, of every level, in `build/handoff/base/DESIGN/` and `build/handoff/final/DESIGN/` (also `slice-handoff` and so on; `doc/integration.rst`) |
+| `make check-same-floorplan` | the floorplan inputs and floorplan DEFs of both revisions compared, with a `-case` target that must fail |
+| `make slice-freeze-pins` | writes a level's pin places to `flow/DESIGN/pins.frozen.tcl`, which then stands in for its `pins.tcl` (also `sched-`, `top-`) |
 | `make slice-gds slice-final-views` | one partition through clock tree, routing, ECO, fill, GDS and its routed views (also `sched-`) |
 | `make top-gds` | the top on the routed partitions' views (`PARTITION_VIEWS=place` uses the placed ones) |
 | `make slice-place`, `sched-place`, `top-place` | one level up to placement (also `-synth`, `-floorplan`, `-views`, `-congestion`, `-check`, `-picture`, `-cts`, `-route`, `-eco`, `-finish`, `-final-picture`) |
@@ -115,5 +119,8 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
   has not been routed or signed off with that pin order.
 - Clock skew over the flow's 25 ps aim (slice 39.5 ps, scheduler 51.0 ps).
 - The final revision has its specification and grant-pipeline model with
-  atomics; its RTL patch, bench cases and layout are not started.
+  atomics, and its build, sign-off configurations, floorplan comparison and
+  hand-off targets. Its RTL patch (`eco/final.patch`), bench cases and layout
+  are not in yet, and the floorplan comparison in CI fails until the patch is
+  there and the top's pins are frozen.
 - Every miss stands in `signoff/pending` with its figure.
