@@ -19,13 +19,16 @@ sched_DESIGN  := l1d_sched
 top_DESIGN    := diadem_l1d
 PARTITIONS    := l1d_slice l1d_sched
 
+# Revision that this build makes: base here, final in the final revision's copy (see below)
+REVISION ?= base
+
 # Constraints
 # The functional mode drives synthesis and placement. A scratch file can stand in through SDC_l1d_slice=...
 $(foreach d,l1d_slice l1d_sched diadem_l1d,$(eval SDC_$(d) ?= $(ROOT)/constraints/$(d).func.sdc))
 
 .PHONY: all clean $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-place $(l)-views $(l)-picture $(l)-clean) \
 	$(foreach l,$(LEVELS),$(l)-cts $(l)-route $(l)-eco $(l)-finish $(l)-gds $(l)-final-views) \
-	$(foreach l,$(LEVELS),$(l)-check $(l)-congestion $(l)-final-picture) ci-slice ci-slice-checks check-floorplan check-floorplan-case
+	$(foreach l,$(LEVELS),$(l)-check $(l)-congestion $(l)-final-picture $(l)-freeze-pins $(l)-handoff) handoff ci-slice ci-slice-checks check-floorplan check-floorplan-case
 
 all: $(foreach l,$(LEVELS),$(l)-place) slice-views sched-views
 
@@ -64,6 +67,21 @@ MACRO_LIBS_FAST_l1d_slice  := $(SRAM_LIBS)
 MACRO_LIBS_FAST_l1d_sched  :=
 MACRO_LIBS_FAST_diadem_l1d := $(foreach p,$(PARTITIONS),$(call partition_view_dir,$(p))/$(p)_ff.lib)
 
+# Libraries at the typical corner, for the routed level's typical view
+MACRO_LIBS_TT_l1d_slice  := $(SRAM_LIBS)
+MACRO_LIBS_TT_l1d_sched  :=
+MACRO_LIBS_TT_diadem_l1d := $(foreach p,$(PARTITIONS),$(call partition_view_dir,$(p))/$(p)_tt.lib)
+
+# Hand-off views
+# One folder for each revision and level holds the GDS, the abstract LEF, the netlist, Liberty and SPEF for
+# each corner and the SDC of each mode. make handoff fills build/handoff/base/DESIGN/ for every level, and
+# make final-handoff fills build/handoff/final/DESIGN/.
+HANDOFF_ROOT    ?= $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift
+handoff_views = $(BUILD)/$(1)/views/$(1).lef $(foreach c,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(c).lib \
+	$(BUILD)/$(1)/views/$(1)_$(c).spef) $(foreach m,$(HANDOFF_MODES),$(BUILD)/$(1)/views/$(1).$(m).sdc)
+
 # Cell layouts for the GDS, and the partitions' own at the top. The kit has no layout of the SRAMs, so
 # they stay empty cells.
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -95,6 +113,11 @@ $(1)-eco: $(BUILD)/$(2)/eco.odb
 $(1)-finish: $(BUILD)/$(2)/final.odb
 $(1)-gds: $(BUILD)/$(2)/final.gds
 $(1)-final-views: $(BUILD)/$(2)/views/$(2).lef $(foreach c,ss tt ff,$(BUILD)/$(2)/views/$(2)_$(c).lib)
+$(1)-handoff: $(BUILD)/$(2)/final.gds $(BUILD)/$(2)/final.v $(call handoff_views,$(2))
+	@rm -rf $(HANDOFF_ROOT)/$(REVISION)/$(2) && mkdir -p $(HANDOFF_ROOT)/$(REVISION)/$(2)
+	cp $(BUILD)/$(2)/final.gds $(HANDOFF_ROOT)/$(REVISION)/$(2)/$(2).gds
+	cp $(BUILD)/$(2)/final.v $(HANDOFF_ROOT)/$(REVISION)/$(2)/$(2).v
+	cp $(call handoff_views,$(2)) $(HANDOFF_ROOT)/$(REVISION)/$(2)/
 
 $(BUILD)/$(2)/synth.v: $(RTL_FILES) $(SDC_$(2)) $(ROOT)/tools/synth.tcl $(ROOT)/flow/$(2)/settings.tcl \
 		$(MACRO_LIBS_$(2))
@@ -153,19 +176,27 @@ $(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/final.def $(ROOT)/flow/scripts/gds.py $(G
 		LEF_FILES="$(SC_LEFS) $(MACRO_LEFS_$(2))" GDS_FILES="$(GDS_FILES_$(2))" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
 		LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt $(PYTHON_EXE) $(ROOT)/flow/scripts/gds.py,gds)
 
-# Views of the routed partition, one corner a run, as for the placed views above
-$(BUILD)/$(2)/views/$(2).lef $(BUILD)/$(2)/views/$(2)_ss.lib &: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) \
-		$(ROOT)/flow/scripts/final_views.tcl
+# Views of the routed level, one corner a run, as for the placed views above, with the extracted wires
+$(BUILD)/$(2)/views/$(2).lef $(BUILD)/$(2)/views/$(2)_ss.lib $(BUILD)/$(2)/views/$(2)_ss.spef &: \
+		$(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/final_views.tcl
 	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" CORNER=ss TIMING_VIEW=1 \
 		WRITE_ABSTRACT=1 $(LAYOUT_RUN) $(ROOT)/flow/scripts/final_views.tcl,final_views_ss)
 
-$(BUILD)/$(2)/views/$(2)_tt.lib: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/final_views.tcl
-	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_TT)" CORNER=tt TIMING_VIEW=1 \
-		$(LAYOUT_RUN) $(ROOT)/flow/scripts/final_views.tcl,final_views_tt)
+$(BUILD)/$(2)/views/$(2)_tt.lib $(BUILD)/$(2)/views/$(2)_tt.spef &: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) \
+		$(ROOT)/flow/scripts/final_views.tcl $(MACRO_LIBS_TT_$(2))
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_TT)" MACRO_LIBS="$(MACRO_LIBS_TT_$(2))" \
+		CORNER=tt TIMING_VIEW=1 $(LAYOUT_RUN) $(ROOT)/flow/scripts/final_views.tcl,final_views_tt)
 
-$(BUILD)/$(2)/views/$(2)_ff.lib: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/final_views.tcl
+$(BUILD)/$(2)/views/$(2)_ff.lib $(BUILD)/$(2)/views/$(2)_ff.spef &: $(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) \
+		$(ROOT)/flow/scripts/final_views.tcl
 	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_FF)" MACRO_LIBS="$(MACRO_LIBS_FAST_$(2))" \
 		CORNER=ff TIMING_VIEW=1 $(LAYOUT_RUN) $(ROOT)/flow/scripts/final_views.tcl,final_views_ff)
+
+# Constraints of each mode for the hand-off, written from the routed level
+$(foreach m,$(HANDOFF_MODES),$(BUILD)/$(2)/views/$(2).$(m).sdc): $(BUILD)/$(2)/views/$(2).%.sdc: \
+		$(BUILD)/$(2)/final.odb $(LAYOUT_SCRIPTS) $(wildcard $(ROOT)/constraints/$(2).*.sdc)
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" SDC_FILE=$(ROOT)/constraints/$(2).$$*.sdc \
+		MODE=$$* $(LAYOUT_RUN) $(ROOT)/flow/scripts/handoff_sdc.tcl,handoff_sdc_$$*)
 
 $(ROOT)/runs/pictures/$(1)_place.png: $(BUILD)/$(2)/place.odb $(ROOT)/flow/scripts/picture.tcl \
 		$(ROOT)/flow/scripts/png_palette.py
@@ -185,6 +216,12 @@ $(1)-check: $(BUILD)/$(2)/place.odb $(ROOT)/scripts/check_floorplan.tcl
 		$(LAYOUT_RUN) $(ROOT)/scripts/check_floorplan.tcl,check_floorplan)
 	@tail -n 1 $(BUILD)/$(2)/reports/check_floorplan.rpt
 
+# Frozen pins: flow/DESIGN/pins.frozen.tcl from the floorplan's pins (see floorplan.tcl)
+$(1)-freeze-pins: $(BUILD)/$(2)/floorplan.odb
+	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" \
+		$(LAYOUT_RUN) $(ROOT)/flow/scripts/freeze_pins.tcl,freeze_pins)
+	@tail -n 1 $(BUILD)/$(2)/logs/freeze_pins.log
+
 # Global route of the placed level, for its congestion
 $(1)-congestion: $(BUILD)/$(2)/place.odb
 	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" \
@@ -196,6 +233,8 @@ $(1)-clean:
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l),$($(l)_DESIGN))))
+
+handoff: $(foreach l,$(LEVELS),$(l)-handoff)
 
 # The top reads every partition's abstract and timing view.
 $(BUILD)/diadem_l1d/synth.v $(BUILD)/diadem_l1d/floorplan.odb: $(MACRO_LEFS_diadem_l1d) $(MACRO_LIBS_diadem_l1d)
@@ -237,6 +276,41 @@ ci-slice-checks:
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$($(l)_DESIGN)) $(BUILD)/ci
 
+# Final revision
+# The final revision is this checkout's tracked files with eco/final.patch applied, copied to build/final/tree
+# and built there by the same Makefile, with its products in build/final. Every target has a twin named
+# final-TARGET (final-slice-place, final-top-gds, ...). The copy is refreshed on each call, and only files
+# whose contents changed get a new time, so the final build is not redone for nothing. A patch in a scratch
+# file can stand in through FINAL_PATCH=...
+FINAL_PATCH ?= $(ROOT)/eco/final.patch
+FINAL_BUILD := $(BUILD)/final
+FINAL_TREE  := $(FINAL_BUILD)/tree
+FINAL_PARTS := Makefile constraints designs flow formal rtl scripts signoff tb tests tools
+
+# The sign-off configurations of the final revision read its design files from here, with paths into the copy.
+FINAL_DESIGNS := $(FINAL_BUILD)/designs
+
+final_make = $(MAKE) --no-print-directory -C $(FINAL_TREE) BUILD=$(FINAL_BUILD) REVISION=final \
+	HANDOFF_ROOT=$(HANDOFF_ROOT) $(foreach d,$(SIGNOFF_DESIGNS),IR_RUN_$(d)=$(BUILD)/signoff/$(d)-final)
+
+# $(1): folder to fill with the tracked files of $(2)
+copy_tracked = rm -rf $(1) && mkdir -p $(1) && cd $(ROOT) && git ls-files -z -- $(2) | xargs -0 tar -cf - | tar -xf - -C $(1)
+
+.PHONY: final-tree
+
+final-tree:
+	@test -f $(FINAL_PATCH) || { echo "no final revision: $(FINAL_PATCH) is missing"; exit 1; }
+	@$(call copy_tracked,$(FINAL_BUILD)/tree.new,$(FINAL_PARTS))
+	@patch -p1 -d $(FINAL_BUILD)/tree.new --batch --no-backup-if-mismatch < $(FINAL_PATCH) > $(FINAL_BUILD)/patch.log 2>&1 || \
+		{ cat $(FINAL_BUILD)/patch.log; echo "$(FINAL_PATCH) does not apply"; exit 1; }
+	@mkdir -p $(FINAL_TREE) && rsync -rcp --delete $(FINAL_BUILD)/tree.new/ $(FINAL_TREE)/ && rm -rf $(FINAL_BUILD)/tree.new
+	@python3 $(ROOT)/scripts/revision_designs.py --tree $(FINAL_TREE) --prefix $(patsubst $(ROOT)/%,%,$(FINAL_TREE)) \
+		--out $(FINAL_DESIGNS) $(FINAL_TREE)/designs/*.json
+	@echo "final revision: $$(grep -c '^+++ ' $(FINAL_PATCH)) files patched in $(FINAL_TREE)"
+
+final-%: final-tree
+	+$(final_make) $*
+
 # Murphi models, run outside CI
 MURPHI_BUILD := $(BUILD)/murphi
 include formal/murphi/model.mk
@@ -274,14 +348,17 @@ ci-early: $(foreach d,$(SIGNOFF_DESIGNS),early-$(d))
 ci:
 	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-function ci-slice all
 	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-early ci-goals check-floorplan check-scan check-scan-case \
-		check-reset-x check-reset-x-case check-ir-levels-case check-two-slot check-two-slot-case
+		check-reset-x check-reset-x-case check-ir-levels-case check-two-slot check-two-slot-case \
+		check-same-floorplan check-same-floorplan-case
 
 test: ci
 
 # Whole sign-off
-# Every level is built to GDS from this checkout, the partitions with their routed views first, and the
-# sign-off command runs whole on each, partitions first because the top's run reads theirs. The project's
-# own checks then run on the final layouts. Every step runs, and the target fails at the end if any failed.
+# Every level of both revisions is built to GDS from this checkout, the partitions with their routed views
+# first. The sign-off command then runs whole on each level, one run at a time, partitions first because the
+# top's run reads theirs, the base revision before the final one, whose [frozen] tables read the base's
+# layouts. The project's own checks then run on the final layouts of both revisions, and the floorplans of
+# the two are compared. Every step runs, and the target fails at the end if any failed.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 .PHONY: signoff signoff-layouts signoff-checks
@@ -298,11 +375,15 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-layouts || status=1; \
-	for design in $(SIGNOFF_DESIGNS); do \
-		signoff run signoff/$$design.toml > $(SIGNOFF_LOGS)/$$design.log 2>&1 || status=1; \
-		tail -n 1 $(SIGNOFF_LOGS)/$$design.log; \
+	$(MAKE) --no-print-directory final-signoff-layouts || status=1; \
+	for config in $(SIGNOFF_DESIGNS) $(addprefix final/,$(SIGNOFF_DESIGNS)); do \
+		log=$(SIGNOFF_LOGS)/$$(echo $$config | sed 's|final/\(.*\)|\1-final|').log; \
+		signoff run signoff/$$config.toml > $$log 2>&1 || status=1; \
+		echo "$$config: $$(tail -n 1 $$log)"; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory final-signoff-checks || status=1; \
+	$(MAKE) --no-print-directory check-same-floorplan check-same-floorplan-case || status=1; \
 	exit $$status
 
 # Scan shift and four-state reset checks
@@ -420,8 +501,8 @@ FLAT_RUNS := func:ss shift:ss func:ff shift:ff
 # $(1): design, $(2): folder of reports and logs, $(3): more Liberty files, $(4): more settings
 layout_check = mkdir -p $(2) && rm -f $(2)/check_layout_ff.rpt && \
 	$(call flow_env,$(1)) LIB_FILES="$(LIB_FILES_FF) $(subst _SS_,_FF_,$(3))" MACRO_LIBS="$(MACRO_LIBS_FAST_$(1))" \
-	CORNER=ff REPORT_DIR=$(2) $(4) $(LAYOUT_RUN) $(ROOT)/scripts/check_layout.tcl > $(2)/check_layout_ff.log 2>&1; \
-	$(call flow_env,$(1)) LIB_FILES="$(LIB_FILES_SS) $(3)" CORNER=ss REPORT_DIR=$(2) $(4) \
+	CORNER=ff REPORT_DIR=$(2) REVISION=$(REVISION) $(4) $(LAYOUT_RUN) $(ROOT)/scripts/check_layout.tcl > $(2)/check_layout_ff.log 2>&1; \
+	$(call flow_env,$(1)) LIB_FILES="$(LIB_FILES_SS) $(3)" CORNER=ss REPORT_DIR=$(2) REVISION=$(REVISION) $(4) \
 	$(LAYOUT_RUN) $(ROOT)/scripts/check_layout.tcl > $(2)/check_layout.log 2>&1
 
 layout_report = $(BUILD)/$(1)/reports/check_layout
@@ -519,3 +600,44 @@ check-ir-levels-case:
 	@if grep '^FAIL diadem_l1d' $(CHECKS_BUILD)/ir_levels_case.rpt; then \
 		echo "IR check failed the top within its 2 % share"; exit 1; fi
 	@echo "IR check rejected the faulty runs, as it must"
+
+# Identical floorplans of the two revisions
+# The final revision must read the base's floorplan inputs unchanged, and its floorplan DEFs must equal the
+# base's in every physical part: die, rows, tracks, pins with their shapes, placed macros, partitions, taps
+# and hand-placed cells, blockages and the supply nets. The netlist (nets and unplaced cells) is left out.
+FLOORPLAN_INPUTS := Makefile constraints flow tools/layout.tcl tools/tools.mk
+
+same_floorplan = python3 $(ROOT)/scripts/same_floorplan.py --base $(ROOT) --final $(1) --inputs $(FLOORPLAN_INPUTS) \
+	--report $(2) $(3)
+
+.PHONY: check-same-floorplan check-same-floorplan-case
+
+check-same-floorplan: final-tree $(foreach d,$(SIGNOFF_DESIGNS),$(BUILD)/$(d)/floorplan.odb)
+	+@$(final_make) $(foreach d,$(SIGNOFF_DESIGNS),$(FINAL_BUILD)/$(d)/floorplan.odb)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call same_floorplan,$(FINAL_TREE),$(CHECKS_BUILD)/same_floorplan.rpt,\
+		$(foreach d,$(SIGNOFF_DESIGNS),--def $(d) $(BUILD)/$(d)/floorplan.def $(FINAL_BUILD)/$(d)/floorplan.def))
+
+# Three bad inputs: a copy of the floorplan inputs with a changed slice setting, and the base slice's floorplan
+# DEF with physical faults put in, must fail; the same DEF with only netlist parts changed must pass.
+SAME_FLOORPLAN_CASE := $(CHECKS_BUILD)/same_floorplan_case
+
+check-same-floorplan-case: $(BUILD)/l1d_slice/floorplan.odb $(ROOT)/tests/cases/same_floorplan_inputs.patch \
+		$(ROOT)/tests/cases/floorplan_def_faults.py
+	@$(call copy_tracked,$(SAME_FLOORPLAN_CASE)/tree,$(FLOORPLAN_INPUTS))
+	@patch -p1 -s -d $(SAME_FLOORPLAN_CASE)/tree --batch < $(ROOT)/tests/cases/same_floorplan_inputs.patch
+	@if $(call same_floorplan,$(SAME_FLOORPLAN_CASE)/tree,$(SAME_FLOORPLAN_CASE)/inputs.rpt) > /dev/null; then \
+		echo "floorplan comparison passed a changed slice setting"; exit 1; fi
+	@grep '^FAIL input flow/l1d_slice/settings.tcl: differs' $(SAME_FLOORPLAN_CASE)/inputs.rpt || \
+		{ tail -n 3 $(SAME_FLOORPLAN_CASE)/inputs.rpt; echo "floorplan comparison missed the changed setting"; exit 1; }
+	@python3 $(ROOT)/tests/cases/floorplan_def_faults.py $(BUILD)/l1d_slice/floorplan.def $(SAME_FLOORPLAN_CASE)
+	@if python3 $(ROOT)/scripts/same_floorplan.py --base $(ROOT) --final $(ROOT) --report $(SAME_FLOORPLAN_CASE)/faults.rpt \
+		--def l1d_slice $(BUILD)/l1d_slice/floorplan.def $(SAME_FLOORPLAN_CASE)/faults.def > /dev/null; then \
+		echo "floorplan comparison passed a DEF with physical faults"; exit 1; fi
+	@for part in 'DIEAREA, ROW, TRACKS' 'COMPONENTS (placed)' 'PINS' 'SPECIALNETS'; do \
+		grep -m 1 "^FAIL l1d_slice $$part: " $(SAME_FLOORPLAN_CASE)/faults.rpt || \
+			{ echo "floorplan comparison missed a fault in $$part"; exit 1; }; done
+	@python3 $(ROOT)/scripts/same_floorplan.py --base $(ROOT) --final $(ROOT) --report $(SAME_FLOORPLAN_CASE)/netlist.rpt \
+		--def l1d_slice $(BUILD)/l1d_slice/floorplan.def $(SAME_FLOORPLAN_CASE)/netlist.def > /dev/null || \
+		{ grep '^FAIL' $(SAME_FLOORPLAN_CASE)/netlist.rpt; echo "floorplan comparison failed a change to the netlist alone"; exit 1; }
+	@echo "floorplan comparison rejected the faults and passed the netlist change, as it must"
