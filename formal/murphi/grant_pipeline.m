@@ -518,14 +518,7 @@ var
   f: buffer_t;
   hit: boolean;
   two_slot: boolean;
-  has_bus_owner: boolean;
-  bus_owner: port_t;
-  bus_waits: boolean;
-  store_bus_waits: boolean;
-  queued: array [port_t] of boolean;
-  write_waiting: array [port_t] of boolean;
-  waiting_age: array [port_t] of 0..REPLAY_ENTRIES + STORE_PORT + 1;
-  bus_writes: 0..BANK_COUNT;
+  writes_granted: 0..BANK_COUNT;
   atomic_replay_granted: boolean;
   returning: array [bank_t] of 0..2;
   store_writing: array [bank_t] of store_write_t;
@@ -644,68 +637,8 @@ begin
     end;
   end;
 
-  -- Shared data bus. Each port's oldest replay entry, or else its port
-  -- register, is a write in waiting when it is a store or an atomic that has a
-  -- credit, no two-slot grant before it and no older request to its word. Only
-  -- the oldest write in waiting may use the bus, and it is chosen from the
-  -- scheduler's own registers, without the bank pins. A bank replay keeps its
-  -- data in the bank and needs no bus.
-  for q: port_t do
-    queued[q] := false;
-    write_waiting[q] := false;
-    undefine waiting_age[q];
-  end;
-  for k: replay_index_t do
-    if k < replay_queue.count then
-      alias r: replay_queue.entry[k] do
-        if !queued[r.port] then
-          queued[r.port] := true;
-          write_waiting[r.port] := writes(r) & credit[r.bank] > 0 & !two_slot_last[r.bank] &
-                                   !older_conflict(r.bank, r.line, true, k, 0, false);
-          waiting_age[r.port] := k + 1;
-        end;
-      end;
-    end;
-  end;
-  for q: port_t do
-    if !queued[q] & port_register[q].valid then
-      alias r: port_register[q].request do
-        write_waiting[q] := writes(r) & credit[r.bank] > 0 & !two_slot_last[r.bank] &
-                            !older_conflict(r.bank, r.line, true, replay_queue.count, q, true);
-        waiting_age[q] := REPLAY_ENTRIES + 1 + q;
-      end;
-    end;
-  end;
-  has_bus_owner := false;
-  undefine bus_owner;
-  for q: port_t do
-    if write_waiting[q] then
-      if !has_bus_owner then
-        has_bus_owner := true;
-        bus_owner := q;
-      elsif waiting_age[q] < waiting_age[bus_owner] then
-        bus_owner := q;
-      end;
-    end;
-  end;
-  bus_waits := false;
-  store_bus_waits := false;
-  for q: port_t do
-    if eligible[q] & (is_store(q) | candidate[q].atomic) & candidate[q].kind != CANDIDATE_BANK_REPLAY then
-      if !has_bus_owner then
-        error "eligible store or atomic is not a write in waiting";
-      elsif q != bus_owner then
-        bus_waits := true;
-        store_bus_waits := store_bus_waits | is_store(q);
-        eligible[q] := false;
-      end;
-    end;
-  end;
-  cover "atomic waits for the shared data bus" !ATOMICS | (bus_waits & !store_bus_waits);
-  cover "store waits for the shared data bus behind an atomic" !ATOMICS | store_bus_waits;
-
   -- Bank arbitration, oldest eligible candidate, then load combining
-  bus_writes := 0;
+  writes_granted := 0;
   atomic_replay_granted := false;
   for b: bank_t do
     has_winner[b] := false;
@@ -744,8 +677,7 @@ begin
           undefine grant[b].operand;
         end;
         if is_store(p) | candidate[p].atomic then
-          bus_writes := bus_writes + 1;
-          assert bus_writes <= 1 "shared data bus carries two stores or atomics in one cycle";
+          writes_granted := writes_granted + 1;
         end;
         if !is_store(p) & !candidate[p].atomic then
           for q: port_t do
@@ -762,8 +694,10 @@ begin
     end;
   end;
 
-  cover "atomic replay granted beside a store or atomic on the bus"
-    !ATOMICS | (atomic_replay_granted & bus_writes = 1);
+  -- Store data, mask and word reach each bank on its own request pins, so
+  -- stores and atomics to different banks are granted in one cycle.
+  cover "store and atomic granted to two banks in one cycle" !ATOMICS | writes_granted = 2;
+  cover "atomic replay granted beside a store or atomic" !ATOMICS | (atomic_replay_granted & writes_granted = 1);
 
   -- Replay queue update: granted entries leave, losing port registers enter
   next_queue.count := 0;
@@ -1084,8 +1018,8 @@ end;
 -- come from port 0, to line 0 of either bank and to the locked line, and they
 -- are the only requests that bank 1 and the locked line take. Only port 0
 -- reaches line 1, and the store and port 1 reach line 0 alone. An atomic in
--- bank 1 can still meet the store in bank 0 on the shared data bus, and an
--- atomic on the locked line hits while a fill of line 0 or 1 holds a slot.
+-- bank 1 can still be granted with the store in bank 0, and an atomic on the
+-- locked line hits while a fill of line 0 or 1 holds a slot.
 function reaches(q: port_t; b: bank_t; l: line_t; a: boolean): boolean;
 begin
   if ATOMICS then
