@@ -283,7 +283,9 @@ already dropped (R3-2), against the requirements and the plan. Bench runs are na
        The pick must use the candidates and not each port's oldest entry,
        because a port that offers a bank replay leaves its own write waiting
        while another port's store wins.
-     - run: placed grant-loop timing at SS on the final revision (to be made),
+     - run: synthesis of the final scheduler (grant loop -110.7 ps against
+       -111.4 ps on the base, -157.2 ps with the winner as the select), placed
+       grant-loop timing at SS on the final revision (to be made),
        ``+test=atomic_banks`` (to be written)
    * - R4-3
      - A testbench written from the interface specification's table (row
@@ -311,8 +313,8 @@ already dropped (R3-2), against the requirements and the plan. Bench runs are na
      - The model drops the bus rule and is run again with atomics before the
        patch's RTL is written, within the five minutes of ``make model``, and
        the findings in the specification are restated from that run.
-     - ``model grant_pipeline`` with atomics and without the bus rule (to be
-       run)
+     - ``model grant_pipeline_atomic`` without the bus rule (passes, with a
+       cover of a store and an atomic granted to two banks in one cycle)
 
 Cases of the fourth review that found no fault were these. On one word, an
 atomic followed by a load at the next edge is granted at t and the load at t+2,

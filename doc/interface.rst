@@ -745,10 +745,9 @@ leaves 101.
        it then respond later than e+7. Order free between words.
    * - other banks
      - stores and atomics in one cycle
-     - At most one store or atomic is granted per cycle in the whole block
-       (the replays that a bank offers excepted). The older one is granted
-       first, port order at one edge. The others respond later than e+7.
-       Order free between words.
+     - Each bank decides alone. A store and atomics to different banks can
+       all be granted in the same cycle, and one that loses only loses to a
+       request to its own bank. Order free between words.
    * - same line
      - atomic to a line that has an open miss in its bank
      - The atomic waits behind the miss and is performed after the fill, in

@@ -238,16 +238,15 @@ The grant rules are these.
   bank replay needs no credit. A two-slot candidate (a store, an atomic, or a
   bank replay with ``bkB_replay_two_slot`` set) also needs ``bkB_rsv_next``
   low. A bank replay shown in the cycle right after its grant is ignored.
-* **Shared data bus.** A store or atomic taken from a replay queue entry or a
-  port register brings its data over the one store-data bus, so at most one is
-  granted per cycle in the whole block. Each port's oldest replay queue entry,
-  or its port register when it has none, is a *write in waiting* when it is a
-  store or an atomic whose bank has a credit and had no two-slot grant in the
-  previous cycle, and which passes the same-word wait. Only the oldest write in
-  waiting may be granted, and every other store or atomic is not eligible in
-  that cycle. These terms come from the scheduler's own registers alone. A
-  bank replay keeps its data in the bank and is not limited. In the base
-  revision only the store port sends writes, so the rule never binds there.
+* **Write data.** A store's data, mask and word reach its bank on that bank's
+  own request pins (``bkB_req_data``, ``bkB_req_mask``, ``bkB_req_word``) with
+  the grant, and so does an atomic's operand in the final revision. No rule
+  joins the banks, so stores and atomics to different banks can be granted in
+  the same cycle, each under its own bank's rules. One store-data bus shared
+  by all banks was considered for the scheduler's wiring and rejected (design
+  review, R3-2). It would have allowed one store or atomic per cycle in the
+  whole block, made one bank's grant depend on another's, and put about three
+  logic levels into the grant loop.
 * **Replay queue update.** Every port register that is valid and not granted
   in G moves into the replay queue in that cycle, whether or not it was its
   port's candidate, so at most five enter per cycle. A replay queue entry that
@@ -1175,18 +1174,24 @@ the four load ports. It keeps the base outline, partition shapes, pins, macro
 placement and power grid at about 54% utilization, and may redo placement and
 clock trees. It is built from a patch in ``eco/`` that make applies to a copy
 of the frozen RTL, with its own sign-off configuration, and the frozen RTL and
-scripts stay as they are. The patch follows the base RTL round that brings in
-the shared store-data bus.
+scripts stay as they are. The patch changes no port of ``l1d_slice``,
+``l1d_sched`` or ``diadem_l1d``.
 
 In the scheduler a load port register also holds the opcode and the operand.
 An atomic that loses moves into the replay queue like any port register, and
 its entry keeps the operand in the data field that a store's entry uses. The
 atomic competes as its port's candidate and is a two-slot candidate. It counts
-as a write in the same-word wait and on the shared data bus, and it never
-combines. When it is granted, its bank request marks it as an atomic and names
-its port, and its operand, word and opcode travel on the shared store-data bus.
-The slot record gives it size 3, no sign extension and offset 0, so the
-response path returns the whole word.
+as a write in the same-word wait, against replay entries and against the port
+registers of its own cycle that are ahead of it, and it never combines. When
+it is granted, its bank request sets ``bkB_req_op`` to 1, names its port on
+``bkB_req_load`` with that port's tag, and carries its operand on
+``bkB_req_data`` and its word on ``bkB_req_word``. These are the pins that a
+store uses, and the base revision leaves ``bkB_req_op`` unread. In the base
+revision one word, data and mask register per row of facing banks serves
+both banks, since only the store port writes. In the final revision each bank
+has its own, loaded from its own winner. The port register records an atomic
+with size 3, no sign extension and offset 0, so the response path returns the
+whole word.
 
 In the bank an atomic takes the store's path with an adder in it. An atomic
 that hits sets the dirty bit in C and reads its word in D, which goes out on
@@ -1197,8 +1202,8 @@ path for synthesis to watch. An atomic that misses takes a queue entry of its
 own, since an entry holds one store, one atomic or up to four combined loads,
 and the entry keeps the operand, port and tag. After the fill the bank offers
 it for its port with ``bkB_replay_two_slot`` set, size 3, no sign and offset 0.
-The scheduler then holds it to the two-slot eligibility. It needs no credit and
-no bus, because its operand stays in the bank.
+The scheduler then holds it to the two-slot eligibility. It needs no credit,
+and its operand stays in the bank.
 
 The timing of the two slots is that of a store. An atomic granted in G at t
 holds slots t and t+1, reads in D at t+3 and writes at t+4. A load to its word
@@ -1207,27 +1212,76 @@ hold keeps the bank from any grant at t+1, so the load is granted at t+2 at
 the earliest and reads in D at t+5, after the write. Requests already granted
 keep their order through the bank's line match in T, as before.
 
-The shared data bus is chosen from registered terms, because the grant loop
-has about one level to spare on the paths from the bank pins (see Grant loop
-depth). The oldest write in waiting is found with the age matrix that the
-bank arbitration uses, in parallel with the bank pins, and enters the
-eligibility as one more term. The paths from the registers grow by about three
-levels, to about 24 of 25. The cost is a lost bus cycle when the chosen write
-then loses its bank to an older request, finds its bank reserved, or is not
-its port's candidate because the port offers a bank replay. Choosing the
-oldest eligible write instead would lose no cycle but would put the age pick
-after the bank pins, about three levels over that budget.
+The grant loop takes the atomics in three places. An atomic candidate checks
+``bkB_rsv_next`` as the store port's candidate does. Its two-slot bit comes
+from registers, so the eligibility AND on the path from the bank pins only
+gains an input. The pairs of candidates that may combine leave out atomics
+before the line match reaches the loop, and the two-slot hold register takes
+one more OR. With no rule across banks no write waits for another bank's.
 
-Throughput changes only where atomics are sent. With one store port the bus
-rule never binds in the base. In the final revision stores and atomics
-together are granted at most once per cycle, and each holds its bank for two
-slots, so four ports sending atomics to different banks reach at most one
-atomic per cycle. The throughput figures of the final revision are measured
-on its own RTL with the bus rule in place, and a load-only stream should
-repeat the base figures there.
+A bank's word and data registers do not take the bank's winner as their
+select, since that would give the last signals of the loop a 64-bit mux in
+every bank. They take the oldest store or atomic candidate to the bank whose
+port offers it (rather than a bank replay) and which passes the same-word
+wait, found with the age matrix beside the loop. The bank's own terms
+(reservations, the last two-slot grant, credits) are the same for every write
+to it, so a write that wins is always this one, and when a load or a bank
+replay wins the registers are not used (design review, R4-2).
 
-Resets need no change. Every stage's valid bit is reset, the sum register
-included, and a core reset empties the cache, so an atomic cut between its
+Synthesis (``make sched-synth slice-synth``, SS, wires by fan-out, before
+repair) gives these figures for the final RTL of ``7df4eda`` and the base of
+``c282abb``. The worst grant-loop path runs from a bank offer pin to the
+replay queue in both. With the winner as the data select (``7a7d3e9``) it had
+-157.2 ps. The base closes this loop after placement and repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - base
+     - final
+     - change
+   * - scheduler cells
+     - 24,401
+     - 32,383
+     - +32.7%
+   * - scheduler cell area (um2)
+     - 3,566
+     - 4,737
+     - +32.9%
+   * - slice cells
+     - 18,952
+     - 19,867
+     - +4.8%
+   * - slice logic area (um2, SRAMs left out)
+     - 2,924
+     - 3,047
+     - +4.2%
+   * - grant-loop worst slack (ps)
+     - -111.4
+     - -110.7
+     -
+
+The scheduler grows far more than the 8% planned, because every replay entry
+now holds 64 bits of data written from any of five ports, each load port reads
+its oldest entry's operand, and each bank has its own word, data and mask
+register with a five-way select. The operand nets also run down the
+scheduler's height to the rows of bank pins, so its crossing count is taken
+again on the final revision's netlist at the frozen outline before it is laid
+out. If the worst cut is then over, the operand goes to its bank in two 32-bit
+halves on the same pins, the upper half in the held second slot (design
+review, R4-1).
+
+Throughput changes only where atomics are sent. Each atomic holds its bank for
+two slots, so one bank takes at most one atomic every two cycles, and four
+ports sending atomics to four different banks are all granted in the same
+cycle. A load-only stream sees the base's rules and should repeat the base
+figures. The throughput figures of the final revision are measured on its own
+RTL.
+
+Resets need no change. Every stage's valid bit is reset, the D stage's
+atomic bit included (the sum itself is not registered), and a core reset empties the cache, so an atomic cut between its
 read and its write leaves nothing that the ports can see. The minimum reset
 lengths stay as given above.
 
@@ -1238,9 +1292,8 @@ Verification). It settled the following points.
   the store. The scheduler's age order already ranks them so, and the same-word
   wait then keeps a load on a higher port behind an atomic and an atomic behind
   a load on a lower port.
-* A bank replay of an atomic or a store needs neither a credit nor the bus.
-  Counting bank replays against the bus would only delay the oldest requests
-  in the block.
+* A bank replay of an atomic or a store needs no credit, as a store's replay
+  in the base.
 * A misaligned or sub-word atomic is performed on its whole word, because the
   response has no error code and the pins are frozen with the base.
 * The model does not reach an atomic's bank replay that stands while the next
