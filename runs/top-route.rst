@@ -325,6 +325,69 @@ SS and hold +12.8 ps at FF in the flow. The picture ``pictures/top_final.png`` i
 this layout. The next steps are an ECO stage that is skipped or bounded while
 the route is not clean, and a route that closes the last 1,758.
 
+The south channel at 20 um
+--------------------------
+
+The 1,758 violations of that run lay almost all in the south channel between
+x = 160 and 280 um, below y = 20 um (Lef58EolKeepOut 716, shorts 331, end-of-line
+spacing 300, cut spacing 205; M4, M2, M6 and M7 most). The channel's cells filled
+x = 80 to 400 um to 45-65% and left both ends nearly empty: place_pins put the L2
+pins between x = 129 and 326 um, and every FIFO's entries were spread over the
+whole stretch (slice 3's at x = 100 to 260 um), drawn towards the pins. Of the
+5,900 cells there, 1,371 were the FIFOs' flops, 1,100 hold buffers and 1,764
+BUFx2.
+
+Two fixes were tried from placement, each with the rest of the flow unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - global route (tracks over)
+     - router violations
+     - flow setup / hold (ps)
+   * - ``72f6589``
+     - 12 um south channel
+     - 69
+     - 1,758
+     - -38.0 / +12.8
+   * - fence
+     - each slice's FIFO held in an inclusive region under its own slice
+     - 517,783 at the first routes, 155,844 after
+     - 391,612 (the router rests)
+     - -350.1 / -70.0
+   * - ``93cfc35``
+     - 20 um south channel (partitions 8 um higher)
+     - 295
+     - 0
+     - +52.9 / +13.0
+
+With the FIFOs fenced, the four heads (4 x 283 bits) all run along the channel
+to the select chain and the request register near the pins, and the channel
+overflowed at once, so the fence was dropped. The taller channel gives the link
+two thirds more tracks and room: the detailed route ends at 0 violations
+after routing, and the ECO stage ends at 0 as well. The die grows to 481.8 x
+243.9 um (117,516 um2), which widens the miss of the top's area goal (listed in
+``signoff/pending``).
+
+The ECO stage now keeps the routed layout when its own route leaves more
+violations than routing did. The whole sign-off run of this layout
+(``signoff run signoff/diadem_l1d.toml --record``, 43 min) passed every check
+but three: electrical (one pin at 0.352 ns against 0.32 ns, below), levels (the
+scheduler's GDS had no whole run of its own yet) and the area goal. Setup
++54.9 ps at SS and hold +12.9 ps at FF, 198.7 mW. Flat timing of the same
+layout (``make check-flat-timing``) passes in both modes: setup +5.9 ps at SS,
+hold +12.3 ps at FF, +63.5 ps and +34.0 ps across the partition boundaries.
+
+The slew miss sits at the end of a 95 um wire over slice 2, from a BUFx10 in the
+channel between slices 2 and 3 to a buffer in the channel beside the scheduler.
+The router took it down into the south channel and back. A larger driver takes
+off only 18 ps (BUFx24: 0.339 ns), because the wire sets the slew, and the
+repair cannot place a buffer over a partition. The ECO stage therefore gives
+such a load a buffer of its own half way to its driver, which legalization puts
+in the nearest channel.
+
 What is open
 ------------
 

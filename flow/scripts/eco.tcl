@@ -21,68 +21,94 @@ read_constraints
 set report_stage eco_before
 source $::env(FLOW_DIR)/scripts/report.tcl
 
-# Cells before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Cells and places before a change
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
 }
 
-# Repair
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-source $::env(FLOW_DIR)/scripts/port_buffers.tcl
-source $::env(FLOW_DIR)/scripts/hold_repair.tcl
-
-# Placement of the changed cells
-# Every cell that the repair left alone is locked, so that legalization moves only new and resized ones.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
-
-# Wires of the changed nets
-# A net whose cells were added, resized or moved loses its wires and is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# Placement and wires of the changed cells
+# Every cell that a change left alone is locked, so that legalization moves only new and resized ones. A
+# net whose cells were added, resized or moved loses its wires and is routed again.
+proc route_changes {block before drc_report} {
+  global route_time_limit
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+  check_placement
 
-# The ECO keeps the routed layout when it leaves more router violations than routing did. On a route that
-# had not closed, its new wires through the crowded channel once raised 1,758 violations to 13,330.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $changed cells added or resized, [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -droute_time_limit $route_time_limit -verbose 1
+}
+
+# Slew misses across a partition
+# repair_design buffers along a wire and finds no row over a partition, so a wire that crosses one can keep
+# its slew miss. Each such load gets a buffer of its own half way to its driver, which legalization moves to
+# the nearest free row, in a channel. On the top of 93cfc35 one load in the channel beside slice 2 read
+# 357 ps against 320 at the end of a 95 um wire over slice 2, and a larger driver took off only 18 ps.
+proc buffer_slew_loads {block} {
+  set fixes 0
+  set dbu [$block getDbUnitsPerMicron]
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set load [get_pins -quiet $pin_name]
+    if {[llength $load] == 0 || [get_property $load direction] ne "input"} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set load_xy [[sta::sta_to_db_pin $load] getAvgXY]
+    set driver_xy [[sta::sta_to_db_pin $driver] getAvgXY]
+    set x [expr {([lindex $load_xy 1] + [lindex $driver_xy 1]) / 2.0 / $dbu}]
+    set y [expr {([lindex $load_xy 2] + [lindex $driver_xy 2]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load -location [list $x $y] \
+      -buffer_name eco_slew_buffer -net_name eco_slew_net
+    puts [format "eco: slew buffer for %s at %.1f, %.1f um" $pin_name $x $y]
+    incr fixes
+  }
+  return $fixes
+}
+
 proc violation_count {report} {
   set count 0
   set file [open $report]
@@ -94,6 +120,22 @@ proc violation_count {report} {
   close $file
   return $count
 }
+
+# Repair
+set before [cell_places $block]
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+source $::env(FLOW_DIR)/scripts/hold_repair.tcl
+buffer_slew_loads $block
+route_changes $block $before $report_dir/eco_drc.rpt
+
+# The ECO keeps the routed layout when it leaves more router violations than routing did. On a route that
+# had not closed, its new wires through the crowded channel once raised 1,758 violations to 13,330.
 set route_violations [violation_count $report_dir/route_drc.rpt]
 set eco_violations [violation_count $report_dir/eco_drc.rpt]
 puts "eco: $eco_violations router violations after the ECO, $route_violations after routing"
@@ -103,6 +145,28 @@ if {$eco_violations > $route_violations} {
   }
   puts "eco: routed layout kept, the ECO's changes are dropped"
   exit
+}
+
+# Slew misses of the new wires
+# The ECO's own route can take a new net round a partition. Such a miss gets a second pass, kept only if
+# its route adds no violation.
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extraction_options
+write_db $::env(BUILD_DIR)/eco.odb
+write_def $::env(BUILD_DIR)/eco.def
+write_spef $::env(BUILD_DIR)/eco.spef
+read_spef $::env(BUILD_DIR)/eco.spef
+set before [cell_places $block]
+global_route -start_incremental
+if {[buffer_slew_loads $block] > 0} {
+  route_changes $block $before $report_dir/eco_slew_drc.rpt
+  set slew_violations [violation_count $report_dir/eco_slew_drc.rpt]
+  puts "eco: $slew_violations router violations after the slew pass"
+  if {$slew_violations > $eco_violations} {
+    puts "eco: the slew pass is dropped"
+    exit
+  }
+} else {
+  global_route -end_incremental
 }
 
 write_db $::env(BUILD_DIR)/eco.odb
