@@ -319,8 +319,10 @@ so requests to one line complete in arrival order.
 
 A bank keeps at most one open miss per set. A set is open from the miss until
 the entry that took the fill buffer retires, and a later miss to that set waits
-in its entry and looks the set up again once the first fill is written. On a miss
-the bank picks a victim (an invalid way first, then the LRU way, never a locked
+in its entry and looks the set up again once the first fill is written. A miss
+that finds both fill buffers busy waits in its entry in the same way, without a
+replay, until a buffer is free, and then replays to look its line up again. On
+a miss the bank picks a victim (an invalid way first, then the LRU way, never a locked
 way) and clears its valid bit in C, so later requests to the victim line miss and
 wait behind the open miss. If the victim is dirty, a reserved slot reads it into
 an evict buffer. The bank then sends the L2 read. When the fill arrives it goes
@@ -355,9 +357,10 @@ performs it, which is its place in that order.
 L2 link
 -------
 
-``u_l2_link`` in the top serves the four slices. Each slice arbitrates its two
-banks onto one valid and ready request channel toward the top, whose valid is
-registered in the slice and whose ready is registered in the top. The top keeps
+``u_l2_link`` in the top serves the four slices. Each slice takes its two
+banks' requests in turn (round robin) onto one valid and ready request channel
+toward the top, whose valid is registered in the slice and whose ready is
+registered in the top. The top keeps
 a request FIFO per slice, arbitrates among the slices round robin, spends the
 credits, and sends one request per cycle at most. The winning head reaches the
 request register through a chain of 2:1 selects along the south channel (slice
