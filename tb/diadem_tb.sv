@@ -1948,6 +1948,93 @@ module diadem_tb;
     replay_store_refusals("a victim read", two_slot_refusals - refusals);
   endtask
 
+  // Bank queue depth: six held misses on port 0, and the excess enters the replay queue
+  task automatic measure_bank_depth(logic [2:0] bank, output int depth);
+    logic [31:0] value;
+    register_write(8'h08, 32'h3);
+    u_l2.hold_fills = 1;
+    for (int k = 0; k < 6; k++) begin
+      push_load(0, fresh_line(bank, 7'(80 + k)));
+    end
+    wait_held_reads(2);
+    tick(40);
+    register_read(8'h4C, value);
+    depth = 6 - int'(value);
+    u_l2.stop_holding();
+    wait_quiet();
+  endtask
+
+  // Port p takes the (p+1)-th free replay entry, and at most 11 entries are
+  // valid when it does, so load port p can own entries p to 11 + p. Loads
+  // parked on port 0 behind bank 0, which has no credit, fill entries 0 to k-1,
+  // and two bursts of all five ports follow in consecutive cycles, so over the
+  // rounds every load port gets every entry it can own. Their tags have bit 4
+  // set, and each load is answered from its entry. In the last round the second
+  // store lands in entry 15 and must wait for the older loads of ports 1 to 3.
+  task automatic case_replay_entry_places();
+    logic [31:0] resident [$];
+    int          depth;
+    longint      base;
+    $display("case: tagged loads in every replay entry of their port, and a store in entry 15");
+    measure_bank_depth(3'd0, depth);
+    if (depth < 2 || depth > 6) begin
+      bench_error($sformatf("replay entry case: bank queue depth measured as %0d", depth));
+      return;
+    end
+    for (int s = 0; s < 16; s++) begin
+      resident.push_back(fresh_line(3'd0, 7'(16 + s)));
+    end
+    make_resident(resident);
+
+    for (int parked = 0; parked <= 6; parked++) begin
+      // Held misses take every credit of bank 0
+      for (int p = 0; p < 4; p++) begin
+        tag_pointer[p] = 6'h20;
+      end
+      u_l2.hold_fills = 1;
+      for (int k = 0; k < depth; k++) begin
+        push_load(k % 4, fresh_line(3'd0, 7'(64 + 8 * parked + k)));
+      end
+      wait_held_reads(2);
+      tick(20);
+
+      // Entries 0 to parked - 1, from port 0 alone
+      register_write(8'h08, 32'h3);
+      base = cycle_now + 2;
+      for (int n = 0; n < parked; n++) begin
+        push_load(0, resident[n] + 32'(8 * (n % 4)), 2'd3, 0, 0, base + n);
+      end
+      while (cycle_now < base + parked) begin
+        tick();
+      end
+
+      // Two bursts of four loads and a store, tags 16 and up
+      for (int p = 0; p < 4; p++) begin
+        tag_pointer[p] = 6'h10;
+      end
+      base = cycle_now + 2;
+      for (int burst = 0; burst < 2; burst++) begin
+        for (int p = 0; p < 4; p++) begin
+          push_load(p, resident[6 + 4 * burst + p] + 32'(8 * p), 2'd3, 0, 0, base + burst);
+        end
+        push_store(resident[14 + burst] + 32'd8, rng.next64(), random_mask(), base + burst);
+      end
+      while (cycle_now < base + 2) begin
+        tick();
+      end
+      if (!queues_empty()) begin
+        bench_error($sformatf("replay entry case: bursts after %0d parked loads not accepted in two cycles",
+                              parked));
+      end
+      expect_counter(3, parked + 10, $sformatf("%0d parked loads and two bursts", parked));
+      u_l2.stop_holding();
+      wait_quiet();
+    end
+    check_line(0, resident[14]);
+    check_line(1, resident[15]);
+    wait_quiet();
+  endtask
+
   task automatic case_registers();
     logic [31:0] value;
     logic [31:0] again;
@@ -2316,6 +2403,7 @@ module diadem_tb;
         case_bank_full_of_misses();
         case_queue_merge();
         case_replay_store_reserved();
+        case_replay_entry_places();
         drain_and_compare();
       end
       "random": begin
