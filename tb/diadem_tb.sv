@@ -2035,6 +2035,64 @@ module diadem_tb;
     wait_quiet();
   endtask
 
+  // A miss that finds both fill buffers busy waits in its entry without a
+  // replay, so it replays twice in all, like a later miss to an open set. Two
+  // owners hold the buffers with their fills held, and the miss lands in each
+  // entry of the bank queue in turn: behind joins to the first owner's line,
+  // or in the entry of an owner that has retired while a miss to its set took
+  // over its buffer. Counter 4 must then count exactly one replay for every
+  // other load and two for this miss.
+  task automatic case_miss_without_buffer();
+    logic [31:0] owner [2];
+    logic [31:0] taker;
+    logic [31:0] miss;
+    int          depth;
+    int          replays;
+    longint      base;
+    $display("case: a miss that finds both fill buffers busy, in every entry of every bank queue");
+    measure_bank_depth(3'd0, depth);
+    if (depth < 3 || depth > 6) begin
+      $display("case skipped: with a bank queue of %0d entries no miss finds both fill buffers busy", depth);
+      return;
+    end
+    for (int b = 0; b < 8; b++) begin
+      for (int k = 0; k < depth; k++) begin
+        register_write(8'h08, 32'h3);
+        u_l2.hold_fills = 1;
+        base = cycle_now + 2;
+        for (int n = 0; n < 2; n++) begin
+          owner[n] = fresh_line(3'(b), 7'(20 + 8 * k + n));
+          push_load(n, owner[n], 2'd3, 0, 0, base + n);
+        end
+        if (k < 2) begin
+          // A miss to the set of owner k takes its buffer once owner k retires
+          taker = fresh_line(3'(b), 7'(20 + 8 * k + k));
+          push_load(2, taker, 2'd3, 0, 0, base + 2);
+          wait_held_reads(2);
+          tick(20);
+          u_l2.release_line(owner[k][31:5], 1);
+          tick(10);
+          wait_held_reads(2);
+          replays = 6;
+        end else begin
+          // Joins to owner 0's line take entries 2 to k - 1
+          for (int n = 2; n < k; n++) begin
+            push_load(2, owner[0] + 32'(8 * (n - 1)), 2'd3, 0, 0, base + n);
+          end
+          replays = k + 2;
+        end
+        wait_held_reads(2);
+        tick(10);
+        miss = fresh_line(3'(b), 7'(20 + 8 * k + 2));
+        push_load(3, miss + 32'(8 * (k % 4)), 2'd3, 0, 0, cycle_now + 2);
+        tick(30);
+        u_l2.stop_holding();
+        wait_quiet();
+        expect_counter(4, replays, $sformatf("a miss in entry %0d of bank %0d with both fill buffers busy", k, b));
+      end
+    end
+  endtask
+
   task automatic case_registers();
     logic [31:0] value;
     logic [31:0] again;
@@ -2404,6 +2462,7 @@ module diadem_tb;
         case_queue_merge();
         case_replay_store_reserved();
         case_replay_entry_places();
+        case_miss_without_buffer();
         drain_and_compare();
       end
       "random": begin
