@@ -2093,6 +2093,57 @@ module diadem_tb;
     end
   endtask
 
+  // Banks of each slice in the order their L2 reads leave
+  bit turn_watch = 0;
+  int turn_banks [4][$];
+
+  always @(negedge clk) begin
+    if (turn_watch && l2_req_valid === 1'b1 && l2_req_write === 1'b0) begin
+      turn_banks[l2_req_id[3:2]].push_back(int'(l2_req_id[1]));
+    end
+  end
+
+  // The two banks of a slice take turns on its L2 request channel. Each bank
+  // of one slice gets two misses in the same two cycles, with clean victims so
+  // that no evict comes between, and the four reads must leave alternating.
+  task automatic case_bank_turns();
+    logic [31:0] lines [$];
+    string       order;
+    longint      base;
+    $display("case: the two banks of a slice take turns with their L2 reads");
+    for (int s = 0; s < 4; s++) begin
+      for (int round = 0; round < 2; round++) begin
+        lines.delete();
+        for (int k = 0; k < 8; k++) begin
+          lines.push_back(fresh_line(3'(2 * s + k % 2), 7'(60 + 2 * round + (k / 2) % 2)));
+        end
+        make_resident(lines);
+        turn_banks[s].delete();
+        turn_watch = 1;
+        base = cycle_now + 2;
+        for (int p = 0; p < 4; p++) begin
+          push_load(p, fresh_line(3'(2 * s + p % 2), 7'(60 + 2 * round + p / 2)), 2'd3, 0, 0, base);
+        end
+        wait_quiet();
+        turn_watch = 0;
+        order = "";
+        foreach (turn_banks[s][n]) begin
+          order = {order, $sformatf(" %0d", 2 * s + turn_banks[s][n])};
+        end
+        if (turn_banks[s].size() != 4) begin
+          bench_error($sformatf("slice %0d sent %0d L2 reads for four misses (banks%s)", s, turn_banks[s].size(),
+                                order));
+        end
+        for (int n = 1; n < turn_banks[s].size(); n++) begin
+          if (turn_banks[s][n] == turn_banks[s][n - 1]) begin
+            bench_error($sformatf("slice %0d sent its L2 reads in bank order%s, not taking turns", s, order));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic case_registers();
     logic [31:0] value;
     logic [31:0] again;
@@ -2463,6 +2514,7 @@ module diadem_tb;
         case_replay_store_reserved();
         case_replay_entry_places();
         case_miss_without_buffer();
+        case_bank_turns();
         drain_and_compare();
       end
       "random": begin
