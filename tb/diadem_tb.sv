@@ -2041,13 +2041,15 @@ module diadem_tb;
   // entry of the bank queue in turn: behind joins to the first owner's line,
   // or in the entry of an owner that has retired while a miss to its set took
   // over its buffer. Counter 4 must then count exactly one replay for every
-  // other load and two for this miss.
+  // other load and two for this miss. Each entry gets two rounds, because its
+  // wait bit has no reset and only the first round leaves it in a known state.
   task automatic case_miss_without_buffer();
     logic [31:0] owner [2];
     logic [31:0] taker;
     logic [31:0] miss;
     int          depth;
     int          replays;
+    int          k;
     longint      base;
     $display("case: a miss that finds both fill buffers busy, in every entry of every bank queue");
     measure_bank_depth(3'd0, depth);
@@ -2056,7 +2058,8 @@ module diadem_tb;
       return;
     end
     for (int b = 0; b < 8; b++) begin
-      for (int k = 0; k < depth; k++) begin
+      for (int round = 0; round < 2 * depth; round++) begin
+        k = round / 2;
         register_write(8'h08, 32'h3);
         u_l2.hold_fills = 1;
         base = cycle_now + 2;
