@@ -1948,6 +1948,205 @@ module diadem_tb;
     replay_store_refusals("a victim read", two_slot_refusals - refusals);
   endtask
 
+  // Bank queue depth: six held misses on port 0, and the excess enters the replay queue
+  task automatic measure_bank_depth(logic [2:0] bank, output int depth);
+    logic [31:0] value;
+    register_write(8'h08, 32'h3);
+    u_l2.hold_fills = 1;
+    for (int k = 0; k < 6; k++) begin
+      push_load(0, fresh_line(bank, 7'(80 + k)));
+    end
+    wait_held_reads(2);
+    tick(40);
+    register_read(8'h4C, value);
+    depth = 6 - int'(value);
+    u_l2.stop_holding();
+    wait_quiet();
+  endtask
+
+  // Port p takes the (p+1)-th free replay entry, and at most 11 entries are
+  // valid when it does, so load port p can own entries p to 11 + p. Loads
+  // parked on port 0 behind bank 0, which has no credit, fill entries 0 to k-1,
+  // and two bursts of all five ports follow in consecutive cycles, so over the
+  // rounds every load port gets every entry it can own. Their tags have bit 4
+  // set, and each load is answered from its entry. In the last round the second
+  // store lands in entry 15 and must wait for the older loads of ports 1 to 3.
+  task automatic case_replay_entry_places();
+    logic [31:0] resident [$];
+    int          depth;
+    longint      base;
+    $display("case: tagged loads in every replay entry of their port, and a store in entry 15");
+    measure_bank_depth(3'd0, depth);
+    if (depth < 2 || depth > 6) begin
+      bench_error($sformatf("replay entry case: bank queue depth measured as %0d", depth));
+      return;
+    end
+    for (int s = 0; s < 16; s++) begin
+      resident.push_back(fresh_line(3'd0, 7'(16 + s)));
+    end
+    make_resident(resident);
+
+    for (int parked = 0; parked <= 6; parked++) begin
+      // Held misses take every credit of bank 0
+      for (int p = 0; p < 4; p++) begin
+        tag_pointer[p] = 6'h20;
+      end
+      u_l2.hold_fills = 1;
+      for (int k = 0; k < depth; k++) begin
+        push_load(k % 4, fresh_line(3'd0, 7'(64 + 8 * parked + k)));
+      end
+      wait_held_reads(2);
+      tick(20);
+
+      // Entries 0 to parked - 1, from port 0 alone
+      register_write(8'h08, 32'h3);
+      base = cycle_now + 2;
+      for (int n = 0; n < parked; n++) begin
+        push_load(0, resident[n] + 32'(8 * (n % 4)), 2'd3, 0, 0, base + n);
+      end
+      while (cycle_now < base + parked) begin
+        tick();
+      end
+
+      // Two bursts of four loads and a store, tags 16 and up
+      for (int p = 0; p < 4; p++) begin
+        tag_pointer[p] = 6'h10;
+      end
+      base = cycle_now + 2;
+      for (int burst = 0; burst < 2; burst++) begin
+        for (int p = 0; p < 4; p++) begin
+          push_load(p, resident[6 + 4 * burst + p] + 32'(8 * p), 2'd3, 0, 0, base + burst);
+        end
+        push_store(resident[14 + burst] + 32'd8, rng.next64(), random_mask(), base + burst);
+      end
+      while (cycle_now < base + 2) begin
+        tick();
+      end
+      if (!queues_empty()) begin
+        bench_error($sformatf("replay entry case: bursts after %0d parked loads not accepted in two cycles",
+                              parked));
+      end
+      expect_counter(3, parked + 10, $sformatf("%0d parked loads and two bursts", parked));
+      u_l2.stop_holding();
+      wait_quiet();
+    end
+    check_line(0, resident[14]);
+    check_line(1, resident[15]);
+    wait_quiet();
+  endtask
+
+  // A miss that finds both fill buffers busy waits in its entry without a
+  // replay, so it replays twice in all, like a later miss to an open set. Two
+  // owners hold the buffers with their fills held, and the miss lands in each
+  // entry of the bank queue in turn: behind joins to the first owner's line,
+  // or in the entry of an owner that has retired while a miss to its set took
+  // over its buffer. Counter 4 must then count exactly one replay for every
+  // other load and two for this miss. Each entry gets two rounds, because its
+  // wait bit has no reset and only the first round leaves it in a known state.
+  task automatic case_miss_without_buffer();
+    logic [31:0] owner [2];
+    logic [31:0] taker;
+    logic [31:0] miss;
+    int          depth;
+    int          replays;
+    int          k;
+    longint      base;
+    $display("case: a miss that finds both fill buffers busy, in every entry of every bank queue");
+    measure_bank_depth(3'd0, depth);
+    if (depth < 3 || depth > 6) begin
+      $display("case skipped: with a bank queue of %0d entries no miss finds both fill buffers busy", depth);
+      return;
+    end
+    for (int b = 0; b < 8; b++) begin
+      for (int round = 0; round < 2 * depth; round++) begin
+        k = round / 2;
+        register_write(8'h08, 32'h3);
+        u_l2.hold_fills = 1;
+        base = cycle_now + 2;
+        for (int n = 0; n < 2; n++) begin
+          owner[n] = fresh_line(3'(b), 7'(20 + 8 * k + n));
+          push_load(n, owner[n], 2'd3, 0, 0, base + n);
+        end
+        if (k < 2) begin
+          // A miss to the set of owner k takes its buffer once owner k retires
+          taker = fresh_line(3'(b), 7'(20 + 8 * k + k));
+          push_load(2, taker, 2'd3, 0, 0, base + 2);
+          wait_held_reads(2);
+          tick(20);
+          u_l2.release_line(owner[k][31:5], 1);
+          tick(10);
+          wait_held_reads(2);
+          replays = 6;
+        end else begin
+          // Joins to owner 0's line take entries 2 to k - 1
+          for (int n = 2; n < k; n++) begin
+            push_load(2, owner[0] + 32'(8 * (n - 1)), 2'd3, 0, 0, base + n);
+          end
+          replays = k + 2;
+        end
+        wait_held_reads(2);
+        tick(10);
+        miss = fresh_line(3'(b), 7'(20 + 8 * k + 2));
+        push_load(3, miss + 32'(8 * (k % 4)), 2'd3, 0, 0, cycle_now + 2);
+        tick(30);
+        u_l2.stop_holding();
+        wait_quiet();
+        expect_counter(4, replays, $sformatf("a miss in entry %0d of bank %0d with both fill buffers busy", k, b));
+      end
+    end
+  endtask
+
+  // Banks of each slice in the order their L2 reads leave
+  bit turn_watch = 0;
+  int turn_banks [4][$];
+
+  always @(negedge clk) begin
+    if (turn_watch && l2_req_valid === 1'b1 && l2_req_write === 1'b0) begin
+      turn_banks[l2_req_id[3:2]].push_back(int'(l2_req_id[1]));
+    end
+  end
+
+  // The two banks of a slice take turns on its L2 request channel. Each bank
+  // of one slice gets two misses in the same two cycles, with clean victims so
+  // that no evict comes between, and the four reads must leave alternating.
+  task automatic case_bank_turns();
+    logic [31:0] lines [$];
+    string       order;
+    longint      base;
+    $display("case: the two banks of a slice take turns with their L2 reads");
+    for (int s = 0; s < 4; s++) begin
+      for (int round = 0; round < 2; round++) begin
+        lines.delete();
+        for (int k = 0; k < 8; k++) begin
+          lines.push_back(fresh_line(3'(2 * s + k % 2), 7'(60 + 2 * round + (k / 2) % 2)));
+        end
+        make_resident(lines);
+        turn_banks[s].delete();
+        turn_watch = 1;
+        base = cycle_now + 2;
+        for (int p = 0; p < 4; p++) begin
+          push_load(p, fresh_line(3'(2 * s + p % 2), 7'(60 + 2 * round + p / 2)), 2'd3, 0, 0, base);
+        end
+        wait_quiet();
+        turn_watch = 0;
+        order = "";
+        foreach (turn_banks[s][n]) begin
+          order = {order, $sformatf(" %0d", 2 * s + turn_banks[s][n])};
+        end
+        if (turn_banks[s].size() != 4) begin
+          bench_error($sformatf("slice %0d sent %0d L2 reads for four misses (banks%s)", s, turn_banks[s].size(),
+                                order));
+        end
+        for (int n = 1; n < turn_banks[s].size(); n++) begin
+          if (turn_banks[s][n] == turn_banks[s][n - 1]) begin
+            bench_error($sformatf("slice %0d sent its L2 reads in bank order%s, not taking turns", s, order));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic case_registers();
     logic [31:0] value;
     logic [31:0] again;
@@ -2316,6 +2515,9 @@ module diadem_tb;
         case_bank_full_of_misses();
         case_queue_merge();
         case_replay_store_reserved();
+        case_replay_entry_places();
+        case_miss_without_buffer();
+        case_bank_turns();
         drain_and_compare();
       end
       "random": begin
