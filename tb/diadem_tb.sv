@@ -10,7 +10,7 @@ module diadem_tb;
   localparam int CORE_RESET_MIN = 16;
   localparam int REG_RESET_MIN = 8;
   localparam int LOAD_TIMEOUT = 6000;
-  localparam logic [31:0] ID_WORD = 32'hD1AD_0001;
+  localparam logic [31:0] ID_WORD = FINAL_REVISION ? 32'hD1AD_0002 : 32'hD1AD_0001;
 
   // Clocks
   real    period_ns = 1.25;
@@ -178,6 +178,7 @@ module diadem_tb;
     logic [63:0] operand;
     bit          probe;
     bit          paired;
+    bit          slow;
     longint      not_before;
   } load_request_t;
 
@@ -223,9 +224,12 @@ module diadem_tb;
   // Results
   int unsigned loads_accepted = 0;
   int unsigned stores_accepted = 0;
+  int unsigned atomics_accepted = 0;
   int unsigned responses = 0;
   int          probe_latency_max = -1;
   int unsigned probe_count = 0;
+  int          atomic_latency_max = -1;
+  int unsigned atomic_probe_count = 0;
   logic [16:0] fresh_tag = 17'h1_8000;
   logic [575:0] ring_history [2] = '{default: '0};
 
@@ -314,13 +318,21 @@ module diadem_tb;
         latency = model.respond(p, ld_rsp_tag[p], ld_rsp_data[p]);
         responses++;
         if (latency >= 0 && model.loads[p][ld_rsp_tag[p]].probe) begin
-          probe_count++;
-          if (latency > probe_latency_max) begin
-            probe_latency_max = latency;
+          if (model.loads[p][ld_rsp_tag[p]].atomic) begin
+            atomic_probe_count++;
+            if (latency > atomic_latency_max) begin
+              atomic_latency_max = latency;
+            end
+          end else begin
+            probe_count++;
+            if (latency > probe_latency_max) begin
+              probe_latency_max = latency;
+            end
           end
           if (latency != 7) begin
-            bench_error($sformatf("port %0d tag %0d resident conflict-free load %h answered at A+%0d, not A+7",
-                                  p, ld_rsp_tag[p], model.loads[p][ld_rsp_tag[p]].address, latency));
+            bench_error($sformatf("port %0d tag %0d resident conflict-free %s %h answered at A+%0d, not A+7",
+                                  p, ld_rsp_tag[p], request_kind(model.loads[p][ld_rsp_tag[p]].atomic),
+                                  model.loads[p][ld_rsp_tag[p]].address, latency));
           end
         end
       end else if (ld_rsp_valid[p] !== 1'b0) begin
@@ -367,10 +379,15 @@ module diadem_tb;
         ld_req_operand[p] = load.operand;
         if (ld_req_ready[p] === 1'b1) begin
           if (trace_ports) begin
-            $display("port cycle %0d: ld%0d accepts tag %0d address %h size %0d signed %0d", cycle_now + 1, p, tag,
-                     load.address, load.size, load.sign);
+            $display("port cycle %0d: ld%0d accepts tag %0d address %h size %0d signed %0d op %0d operand %h",
+                     cycle_now + 1, p, tag, load.address, load.size, load.sign, load.op, load.operand);
           end
-          model.accept_load(p, tag, load.address, load.size, load.sign, load.probe);
+          model.accept_load(p, tag, load.address, load.size, load.sign, load.probe, load.op, load.operand,
+                            load.slow);
+          if (model.is_atomic(load.op)) begin
+            stored_lines[load.address[31:5]] = 1;
+            atomics_accepted++;
+          end
           void'(load_queue[p].pop_front());
           tag_pointer[p] = tag + 6'd1;
           loads_accepted++;
@@ -473,7 +490,7 @@ module diadem_tb;
 
   function automatic void push_load(int port, logic [31:0] address, logic [1:0] size = 3, logic sign = 0,
                                     bit probe = 0, longint not_before = 0, logic [1:0] op = 0,
-                                    logic [63:0] operand = 0, bit paired = 0);
+                                    logic [63:0] operand = 0, bit paired = 0, bit slow = 0);
     load_request_t request;
     request.address = address;
     request.size = size;
@@ -482,8 +499,16 @@ module diadem_tb;
     request.operand = operand;
     request.probe = probe;
     request.paired = paired;
+    request.slow = slow;
     request.not_before = not_before;
     load_queue[port].push_back(request);
+  endfunction
+
+  // A fetch-and-add in the final revision. Size and sign are noise, since the word is taken whole.
+  function automatic void push_atomic(int port, logic [31:0] address, logic [63:0] operand, longint not_before = 0,
+                                      bit probe = 0, bit slow = 0);
+    push_load(port, address, 2'(port_rng.below(4)), port_rng.below(2), probe, not_before, OP_FETCH_ADD, operand, 0,
+              slow);
   endfunction
 
   function automatic void push_store(logic [31:0] address, logic [63:0] data, logic [7:0] mask = 8'hFF,
@@ -1507,15 +1532,24 @@ module diadem_tb;
     end
   endtask
 
+  // The final revision takes op 1 as a fetch-and-add, so only the reserved values stay loads there
+  function automatic logic [1:0] ignored_op(int choice);
+    return FINAL_REVISION ? 2'(2 + choice % 2) : 2'(1 + choice % 3);
+  endfunction
+
   task automatic case_ops_ignored();
     logic [31:0] line;
-    $display("case 2: ldN_req_op and ldN_req_operand are ignored in the base revision");
+    if (FINAL_REVISION) begin
+      $display("case 2: reserved ldN_req_op values are loads, and the operand is ignored");
+    end else begin
+      $display("case 2: ldN_req_op and ldN_req_operand are ignored in the base revision");
+    end
     for (int round = 0; round < 8; round++) begin
       line = fresh_line(3'(round), 7'(110 + round));
       push_store(line + 32'd8, rng.next64());
       for (int p = 0; p < 4; p++) begin
-        push_load(p, line + 32'(8 * p), 2'(p), p[0], 0, 0, 2'(1 + (round + p) % 3), rng.next64());
-        push_load(p, line + 32'd8, 2'd3, 0, 0, 0, 2'(1 + p % 3), rng.next64());
+        push_load(p, line + 32'(8 * p), 2'(p), p[0], 0, 0, ignored_op(round + p), rng.next64());
+        push_load(p, line + 32'd8, 2'd3, 0, 0, 0, ignored_op(p), rng.next64());
       end
       wait_quiet();
       check_line(round % 4, line);
@@ -2304,6 +2338,656 @@ module diadem_tb;
     end
   endtask
 
+  // Fetch-and-add of the final revision
+  function automatic logic [31:0] word_address(logic [31:0] line, int word);
+    return {line[31:5], 2'(word), 3'd0};
+  endfunction
+
+  function automatic void expect_word(logic [31:0] address, logic [63:0] expected, string what);
+    if (model.word_value(address[31:3]) !== expected) begin
+      bench_error($sformatf("%s: word %h holds %h in the model, expected %h", what, address,
+                            model.word_value(address[31:3]), expected));
+    end
+  endfunction
+
+  // Threads on all four ports count packets and bytes. Counter 0 is shared by every thread, the
+  // others sit in one line with it, in a second line of its bank, in other banks, and in a line that
+  // starts out of the cache. Every old value is checked at its response, and the sums at the end.
+  task automatic case_atomic_counters();
+    logic [31:0] lines [$];
+    logic [31:0] counters [$];
+    logic [63:0] start [$];
+    logic [63:0] added [$];
+    logic [63:0] length;
+    int          pick;
+    int          port;
+    $display("case A-1: four ports adding to one counter and to a set of counters");
+    lines.push_back(fresh_line(3'd2, 7'd3));
+    lines.push_back(fresh_line(3'd2, 7'd4));
+    lines.push_back(fresh_line(3'd3, 7'd3));
+    lines.push_back(fresh_line(3'd5, 7'd9));
+    make_resident(lines);
+    lines.push_back(fresh_line(3'd6, 7'd10));
+    counters.push_back(word_address(lines[0], 1));
+    counters.push_back(word_address(lines[0], 0));
+    counters.push_back(word_address(lines[0], 3));
+    counters.push_back(word_address(lines[1], 1));
+    counters.push_back(word_address(lines[2], 2));
+    counters.push_back(word_address(lines[3], 0));
+    counters.push_back(word_address(lines[4], 1));
+    counters.push_back(word_address(lines[4], 2));
+    foreach (counters[i]) begin
+      start.push_back(model.word_value(counters[i][31:3]));
+      added.push_back(64'd0);
+    end
+
+    // One counter, back to back from every port
+    for (int i = 0; i < 48; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        push_atomic(p, counters[0] + 32'(rng.below(8)), 64'd1);
+        added[0] += 64'd1;
+      end
+    end
+    wait_quiet();
+
+    // Packet and byte counter pairs, with reads of the counters in between
+    for (int i = 0; i < 96; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (rng.chance(15)) begin
+          push_load(p, counters[rng.below(counters.size())], 2'd3);
+          continue;
+        end
+        pick = 2 * rng.below(counters.size() / 2);
+        length = 64'(rng.range(64, 1518));
+        push_atomic(p, counters[pick], 64'd1);
+        push_atomic(p, counters[pick + 1], length);
+        added[pick] += 64'd1;
+        added[pick + 1] += length;
+      end
+      if (i % 8 == 0) begin
+        push_store(word_address(lines[rng.below(lines.size())], rng.below(4)) ^ 32'h8, rng.next64(), 8'h00);
+      end
+    end
+    wait_quiet();
+    foreach (counters[i]) begin
+      expect_word(counters[i], start[i] + added[i], $sformatf("counter %0d after its adds", i));
+      for (int p = 0; p < 4; p++) begin
+        push_load(p, counters[i], 2'd3);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // An atomic against loads, atomics and stores to its word at its own edge and the edges after it.
+  // A load on a lower port at the same edge returns the word before the add, one on a higher port the
+  // sum, and a load at the next edge waits for the two slots of the atomic.
+  task automatic case_atomic_same_word();
+    logic [31:0] line;
+    logic [31:0] other;
+    logic [31:0] word;
+    logic [31:0] pair [$];
+    int          atomic_port;
+    longint      base;
+    $display("case A-2: atomic and loads, atomics or stores to its word at its edge and the next ones");
+    for (int round = 0; round < 16; round++) begin
+      line = fresh_line(3'(round % 8), 7'(20 + round));
+      other = fresh_line(3'(round % 8), 7'(40 + round));
+      pair.delete();
+      pair.push_back(line);
+      pair.push_back(other);
+      make_resident(pair);
+      word = word_address(line, round % 4);
+
+      // Two slots: a request to the bank one edge later waits, two edges later it does not
+      base = cycle_now + 4;
+      push_atomic(0, word, rng.next64(), base, 1);
+      push_load(1, other + 32'(8 * rng.below(4)), 2'd3, 0, 0, base + 1, 0, 0, 0, 1);
+      wait_quiet();
+      base = cycle_now + 4;
+      push_atomic(0, word, rng.next64(), base, 1);
+      push_load(1, other + 32'(8 * rng.below(4)), 2'd3, 0, 1, base + 2);
+      wait_quiet();
+      base = cycle_now + 4;
+      push_atomic(0, word, rng.next64(), base, 1);
+      push_load(1, word + 32'(rng.below(8)), 2'(rng.below(4)), rng.below(2), 1, base + 2);
+      wait_quiet();
+      base = cycle_now + 4;
+      push_atomic(0, word, rng.next64(), base, 1);
+      push_atomic(2, word_address(other, round % 4), rng.next64(), base + 1, 0, 1);
+      wait_quiet();
+
+      // Loads on every other port at the same edge, then a load, an atomic and a load
+      atomic_port = round % 4;
+      base = cycle_now + 4;
+      push_atomic(atomic_port, word, rng.next64(), base, atomic_port == 0);
+      for (int p = 0; p < 4; p++) begin
+        if (p != atomic_port) begin
+          push_load(p, word + 32'(rng.below(8)), 2'(rng.below(4)), rng.below(2), 0, base, 0, 0, 0, p > atomic_port);
+        end
+      end
+      push_load((atomic_port + 1) % 4, word + 32'(rng.below(8)), 2'(rng.below(4)), rng.below(2), 0, base + 1,
+                0, 0, 0, 1);
+      push_atomic((atomic_port + 2) % 4, word, rng.next64(), base + 2);
+      push_load(atomic_port, word, 2'd3, 0, 0, base + 3);
+      wait_quiet();
+
+      // Two atomics at one edge and a third at the next
+      base = cycle_now + 4;
+      push_atomic(round % 2, word, rng.next64(), base);
+      push_atomic(3 - round % 2, word, rng.next64(), base);
+      push_atomic(2 - round % 2, word, rng.next64(), base + 1, 0, 1);
+      push_load(round % 2, word, 2'd3, 0, 0, base + 2);
+      wait_quiet();
+    end
+
+    // The interface's example: 5, a load on port 1, add 3 on port 2, a load on port 3 and a store of
+    // 100 at one edge, then add 1 at the next edge
+    line = fresh_line(3'd4, 7'd60);
+    word = word_address(line, 2);
+    push_store(word, 64'd5);
+    wait_quiet();
+    base = cycle_now + 4;
+    push_load(1, word, 2'd3, 0, 0, base);
+    push_atomic(2, word, 64'd3, base);
+    push_load(3, word, 2'd3, 0, 0, base);
+    push_store(word, 64'd100, 8'hFF, base);
+    push_atomic(0, word, 64'd1, base + 1);
+    wait_quiet();
+    expect_word(word, 64'd101, "the interface's example");
+    push_load(0, word, 2'd3);
+    wait_quiet();
+  endtask
+
+  // An atomic and a store to one word at one edge: the atomic first, then the store's bytes over the sum
+  task automatic case_atomic_store();
+    logic [7:0]  masks [8] = '{8'hFF, 8'h0F, 8'hF0, 8'h01, 8'h80, 8'h00, 8'h3C, 8'hA5};
+    logic [31:0] line;
+    logic [31:0] word;
+    logic [31:0] single [$];
+    longint      base;
+    $display("case A-3: atomic and store to one word at one edge, and at neighbouring edges");
+    for (int round = 0; round < 16; round++) begin
+      line = fresh_line(3'(round % 8), 7'(64 + round));
+      word = word_address(line, round % 4);
+      // Half the rounds start with the line out of the cache
+      if (round % 2 == 0) begin
+        single.delete();
+        single.push_back(line);
+        make_resident(single);
+      end
+      base = cycle_now + 4;
+      push_atomic(round % 4, word, rng.next64(), base);
+      push_store(word, rng.next64(), masks[round % 8], base);
+      push_load((round + 1) % 4, word, 2'd3, 0, 0, base + 1);
+      push_store(word, rng.next64(), masks[(round + 3) % 8], base + 2);
+      push_atomic((round + 2) % 4, word, rng.next64(), base + 3);
+      push_atomic((round + 3) % 4, word, rng.next64(), base + 4);
+      push_store(word, rng.next64(), masks[(round + 5) % 8], base + 5);
+      push_load(round % 4, word + 32'(rng.below(8)), 2'(rng.below(4)), rng.below(2), 0, base + 6);
+      wait_quiet();
+      check_line(round % 4, line);
+      wait_quiet();
+    end
+  endtask
+
+  // Exact counts: an atomic counts as a load in counters 0, 3, 4, 5 and 6, and never combines
+  task automatic case_atomic_counts();
+    logic [31:0] resident [$];
+    logic [31:0] line;
+    longint      base;
+    $display("case A-4: atomics from four ports to one bank, to words of one line, and their event counts");
+    for (int s = 0; s < 4; s++) begin
+      resident.push_back(fresh_line(3'd1, 7'(96 + s)));
+    end
+    make_resident(resident);
+
+    register_write(8'h08, 32'h3);
+    base = cycle_now + 2;
+    for (int p = 0; p < 4; p++) begin
+      push_atomic(p, word_address(resident[p], p), rng.next64(), base);
+    end
+    wait_quiet();
+    expect_counter(0, 4, "four atomics to four lines of one bank");
+    expect_counter(1, 0, "four atomics to four lines of one bank");
+    expect_counter(2, 0, "four atomics to four lines of one bank");
+    expect_counter(3, 3, "four atomics to four lines of one bank");
+    expect_counter(4, 0, "four atomics to four lines of one bank");
+    expect_counter(5, 4, "four atomics to four lines of one bank");
+    expect_counter(6, 0, "four atomics to four lines of one bank");
+
+    register_write(8'h08, 32'h3);
+    base = cycle_now + 2;
+    for (int p = 0; p < 4; p++) begin
+      push_atomic(p, word_address(resident[0], p) + 32'(p), rng.next64(), base);
+    end
+    wait_quiet();
+    expect_counter(2, 0, "four atomics to four words of one line");
+    expect_counter(3, 3, "four atomics to four words of one line");
+    expect_counter(5, 4, "four atomics to four words of one line");
+
+    register_write(8'h08, 32'h3);
+    base = cycle_now + 2;
+    for (int p = 0; p < 4; p++) begin
+      push_atomic(p, word_address(resident[1], 2), 64'(p + 1), base);
+    end
+    wait_quiet();
+    expect_counter(2, 0, "four atomics to one word");
+    expect_counter(3, 3, "four atomics to one word");
+
+    // Loads to the other words of the atomic's line combine with each other, never with the atomic
+    register_write(8'h08, 32'h3);
+    base = cycle_now + 2;
+    push_atomic(0, word_address(resident[2], 0), rng.next64(), base, 1);
+    for (int p = 1; p < 4; p++) begin
+      push_load(p, word_address(resident[2], p), 2'd3, 0, 0, base, 0, 0, 0, 1);
+    end
+    wait_quiet();
+    expect_counter(0, 4, "an atomic and three loads to one line");
+    expect_counter(2, 3, "an atomic and three loads to one line");
+    expect_counter(3, 3, "an atomic and three loads to one line");
+
+    register_write(8'h08, 32'h3);
+    base = cycle_now + 2;
+    push_load(0, word_address(resident[3], 0), 2'd3, 0, 1, base);
+    push_load(1, word_address(resident[3], 1), 2'd3, 0, 1, base);
+    push_atomic(2, word_address(resident[3], 2), rng.next64(), base, 0, 1);
+    push_load(3, word_address(resident[3], 3), 2'd3, 0, 1, base);
+    wait_quiet();
+    expect_counter(2, 3, "three loads and an atomic to one line");
+    expect_counter(3, 1, "three loads and an atomic to one line");
+
+    // One port, one line, a word an edge: each atomic waits for the two slots of the one before
+    base = cycle_now + 2;
+    for (int w = 0; w < 4; w++) begin
+      push_atomic(0, word_address(resident[0], w), rng.next64(), base + w, w == 0, w > 0);
+    end
+    wait_quiet();
+
+    // Misses
+    register_write(8'h08, 32'h3);
+    line = fresh_line(3'd2, 7'd96);
+    push_atomic(0, word_address(line, 1), rng.next64());
+    wait_quiet();
+    line = fresh_line(3'd3, 7'd96);
+    push_atomic(3, word_address(line, 3), rng.next64());
+    wait_quiet();
+    expect_counter(0, 2, "two atomics to fresh lines");
+    expect_counter(4, 2, "two atomics to fresh lines");
+    expect_counter(5, 2, "two atomics to fresh lines");
+    expect_counter(6, 2, "two atomics to fresh lines");
+    expect_counter(7, 2, "two atomics to fresh lines");
+    expect_counter(9, 2, "two atomics to fresh lines");
+  endtask
+
+  // Wrap-around, and atomics that are misaligned or narrower than a word
+  task automatic case_atomic_arithmetic();
+    logic [63:0] values [6] = '{64'hFFFF_FFFF_FFFF_FFFF, 64'h0000_0000_FFFF_FFFF, 64'h8000_0000_0000_0000,
+                                64'h7FFF_FFFF_FFFF_FFFF, 64'h0000_0000_0000_0000, 64'hFFFF_FFFF_0000_0000};
+    logic [63:0] operands [6] = '{64'd1, 64'd1, 64'h8000_0000_0000_0000, 64'd1, 64'hFFFF_FFFF_FFFF_FFFF,
+                                  64'hFFFF_FFFF_FFFF_FFFF};
+    logic [31:0] line;
+    logic [31:0] word;
+    $display("case A-5: wrap-around, and misaligned and sub-word atomics on the whole word");
+    for (int i = 0; i < 6; i++) begin
+      line = fresh_line(3'(i), 7'd80);
+      word = word_address(line, i % 4);
+      push_store(word, values[i]);
+      push_atomic(i % 4, word, operands[i], cycle_now + 6);
+      push_load((i + 1) % 4, word, 2'd3, 0, 0, cycle_now + 8);
+      wait_quiet();
+      expect_word(word, values[i] + operands[i], "wrap-around");
+    end
+    word = word_address(fresh_line(3'd6, 7'd80), 0);
+    push_store(word, 64'hFFFF_FFFF_FFFF_FFFF);
+    push_atomic(0, word, 64'd1, cycle_now + 6);
+    wait_quiet();
+    expect_word(word, 64'd0, "adding 1 to all ones");
+
+    // Every offset and size; a carry out of bit 31 must reach bytes 4 to 7
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int size = 0; size < 4; size++) begin
+        line = fresh_line(3'((offset + size) % 8), 7'(81 + offset));
+        word = word_address(line, size);
+        push_store(word, 64'h0000_0000_FFFF_FFF0 | 64'(offset));
+        push_load(size, word + 32'(offset), 2'(size), 1'(offset % 2), 0, cycle_now + 6, OP_FETCH_ADD,
+                  64'h20 + 64'(size));
+        push_load((size + 1) % 4, word + 32'(offset), 2'(size), 1'(offset % 2), 0, cycle_now + 7);
+        push_load((size + 2) % 4, word + 32'(offset), 2'(size), 1'(offset % 2), 0, cycle_now + 7,
+                  OP_FETCH_ADD, 64'h1_0000_0000);
+        wait_quiet();
+        expect_word(word, 64'h0000_0002_0000_0010 + 64'(offset) + 64'(size), "sub-word atomic");
+        push_load(offset % 4, word + 32'(4 * (offset % 2)), 2'd2, 1);
+        wait_quiet();
+      end
+    end
+  endtask
+
+  // Atomics that arrive while their line or bank is busy: behind an open miss, and against the slots
+  // that fill writes and victim reads reserve
+  task automatic case_atomic_open_miss();
+    logic [31:0] line;
+    longint      base;
+    $display("case A-6: atomics, loads and stores queued behind one open miss");
+    for (int round = 0; round < 8; round++) begin
+      line = fresh_line(3'(round), 7'(28 + round));
+      u_l2.hold_fills = 1;
+      base = cycle_now + 2;
+      case (round % 3)
+        0: push_load(0, line + 32'd8, 2'd3, 0, 0, base);
+        1: push_store(line + 32'd8, rng.next64(), random_mask(), base);
+        default: push_atomic(0, line + 32'd8, rng.next64(), base);
+      endcase
+      for (int i = 0; i < 8; i++) begin
+        push_atomic(1 + i % 3, word_address(line, (i + round) % 4), rng.next64(), base + 1 + i);
+        push_load(1 + (i + 1) % 3, word_address(line, (i + round) % 4) + 32'(rng.below(8)), 2'(rng.below(4)),
+                  rng.below(2), 0, base + 1 + i);
+        if (i % 2 == 0) begin
+          push_store(word_address(line, (i + round + 1) % 4), rng.next64(), random_mask(), base + 1 + i);
+        end
+        if (i % 3 == 0) begin
+          push_atomic(0, line + 32'(8 * (i % 4)), 64'd1, base + 1 + i);
+        end
+      end
+      wait_held_reads(1);
+      tick(round * 6);
+      u_l2.stop_holding();
+      wait_quiet();
+      check_line(round % 4, line);
+      wait_quiet();
+    end
+  endtask
+
+  // An atomic to a resident line while a fill write of another line of its bank, or a victim read,
+  // takes a slot. The atomic's edge moves one cycle a round across the reservation, with same-word
+  // loads on a higher port at its edge and at the next.
+  task automatic case_atomic_reserved_slots();
+    logic [31:0] resident;
+    logic [31:0] filled;
+    logic [31:0] dirty [2];
+    logic [31:0] miss;
+    logic [31:0] single [$];
+    logic [31:0] word;
+    logic [2:0]  bank;
+    longint      base;
+    int unsigned meets;
+    $display("case A-7: atomics to resident lines across the slots of a fill write and a victim read");
+    register_write(8'h04, 32'd0);
+    meets = atomic_rsv_meets;
+    for (int round = 0; round < 24; round++) begin
+      bank = 3'(round % 8);
+      resident = fresh_line(bank, 7'(100 + round));
+      single.delete();
+      single.push_back(resident);
+      make_resident(single);
+      word = word_address(resident, round % 4);
+      filled = fresh_line(bank, 7'(2 + round));
+      u_l2.hold_fills = 1;
+      push_load(3, filled);
+      wait_held_reads(1);
+      tick(4);
+      u_l2.release_line(filled[31:5], 2);
+      u_l2.stop_holding();
+      base = cycle_now + 1 + round / 2;
+      push_atomic(round % 2, word, rng.next64(), base);
+      push_load(2, word + 32'(rng.below(8)), 2'(rng.below(4)), rng.below(2), 0, base);
+      push_load(1 + round % 2, word, 2'd3, 0, 0, base + 1);
+      push_store(word_address(resident, (round + 1) % 4), rng.next64(), random_mask(), base + 1);
+      push_atomic(round % 2, word_address(resident, (round + 2) % 4), rng.next64(), base + 2);
+      push_load(3, word, 2'd3, 0, 0, base + 3);
+      wait_quiet();
+      check_line(round % 4, filled);
+      wait_quiet();
+    end
+
+    for (int round = 0; round < 16; round++) begin
+      bank = 3'(round % 8);
+      dirty[0] = fresh_line(bank, 7'(120 + round % 4));
+      dirty[1] = fresh_line(bank, 7'(120 + round % 4));
+      resident = fresh_line(bank, 7'(110 + round));
+      for (int k = 0; k < 2; k++) begin
+        push_atomic(k, word_address(dirty[k], k), rng.next64());
+        push_load(k + 2, dirty[k]);
+      end
+      push_load(1, resident);
+      wait_quiet();
+      word = word_address(resident, round % 4);
+      miss = fresh_line(bank, 7'(120 + round % 4));
+      base = cycle_now + 4;
+      push_load(3, miss + 32'(8 * (round % 4)), 2'd3, 0, 0, base);
+      push_atomic(round % 2, word, rng.next64(), base + round / 2);
+      push_load(2, word, 2'd3, 0, 0, base + round / 2);
+      push_load(1 + round % 2, word, 2'd3, 0, 0, base + round / 2 + 1);
+      push_atomic(round % 2, word_address(dirty[round % 2], 3), rng.next64(), base + round / 2 + 1);
+      wait_quiet();
+      check_line(0, dirty[0]);
+      check_line(1, dirty[1]);
+      check_line(2, miss);
+      wait_quiet();
+    end
+    if (two_slot_monitor_bound) begin
+      $display("case A-7: a new atomic found its bank free but for bkB_rsv_next in %0d cycles", atomic_rsv_meets - meets);
+      if (atomic_rsv_meets == meets) begin
+        bench_error("case A-7: no new atomic met bkB_rsv_next alone");
+      end
+    end
+  endtask
+
+  // Atomics that miss in a high bank come back as two-slot replay offers. Port 1 also misses in lower
+  // banks, whose offers it takes first, so the high bank's offer can stand while the fill write of a
+  // second line, or a victim read, moves one cycle a round across it.
+  task automatic atomic_replay_setup(logic [2:0] bank, int lower_banks, logic [6:0] set, logic [1:0] word,
+                                     longint base, output logic [31:0] lower [4], output logic [31:0] line_x);
+    for (int i = 0; i < 4; i++) begin
+      lower[i] = fresh_line(bank - 3'(4 - i), set);
+    end
+    line_x = fresh_line(bank, set);
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 4 - lower_banks; i < 4; i++) begin
+        push_atomic(1, lower[i] + 32'(8 * k), rng.next64(), base);
+      end
+      if (k == 0) begin
+        push_atomic(1, line_x + 32'(8 * word), rng.next64(), base);
+      end
+    end
+    push_load(2, line_x + 32'(8 * word), 2'd3, 0, 0, base + 6);
+  endtask
+
+  function automatic void atomic_replay_refusals(string holder, int unsigned count);
+    if (!two_slot_monitor_bound) begin
+      return;
+    end
+    $display("case A-8: %s alone held a replayed atomic back in %0d %s", holder, count,
+             count == 1 ? "cycle" : "cycles");
+    if (count == 0) begin
+      bench_error($sformatf("case A-8: %s never held a replayed atomic back by bkB_rsv_next alone", holder));
+    end
+  endfunction
+
+  task automatic case_atomic_replay_reserved();
+    logic [31:0] lower [4];
+    logic [31:0] line_x;
+    logic [31:0] line_y;
+    logic [31:0] dirty [2];
+    logic [31:0] miss;
+    logic [2:0]  bank;
+    int          lower_banks;
+    logic [1:0]  word;
+    longint      base;
+    int          late = 0;
+    int unsigned refusals;
+    if ($value$plusargs("replay_store_late=%d", late)) begin
+      $display("case A-8: second fill and miss %0d cycles late", late);
+    end
+    $display("case A-8: replayed atomics offered while a fill write holds a slot of their bank");
+    register_write(8'h04, 32'd0);
+    refusals = two_slot_refusals;
+    for (int round = 0; round < 32; round++) begin
+      bank = round < 16 ? 3'd7 : 3'd6;
+      lower_banks = round < 16 ? 1 : 4;
+      word = 2'(round % 4);
+      u_l2.hold_fills = 1;
+      base = cycle_now + 2;
+      atomic_replay_setup(bank, lower_banks, 7'(8 + round % 16), word, base, lower, line_x);
+      line_y = fresh_line(bank, 7'(24 + round % 16));
+      push_atomic(3, line_y + 32'(8 * (word ^ 2'd1)), rng.next64(), base);
+      push_load(0, line_x + 32'(8 * word) + 32'((3 * round) % 8), 2'd0, 1, 0, base + 1);
+      push_load(2, line_x + 32'(8 * word) + 32'(4 * (round % 2)), 2'd2, 1, 0, base + 16);
+      push_load(3, line_y + 32'(8 * (word ^ 2'd1)), 2'd3, 0, 0, base + 16);
+      wait_held_reads(2 + lower_banks, 200, 0);
+      tick(10);
+      for (int i = 4 - lower_banks; i < 4; i++) begin
+        u_l2.release_line(lower[i][31:5], 1 + i);
+      end
+      u_l2.release_line(line_x[31:5], 5);
+      u_l2.release_line(line_y[31:5], 6 + round % 16 + late);
+      u_l2.stop_holding();
+      wait_quiet();
+      for (int i = 4 - lower_banks; i < 4; i++) begin
+        check_line(i, lower[i]);
+      end
+      check_line(0, line_x);
+      check_line(1, line_y);
+      wait_quiet();
+    end
+    atomic_replay_refusals("a fill write", two_slot_refusals - refusals);
+
+    $display("case A-8: replayed atomics offered while a victim read holds a slot of their bank");
+    refusals = two_slot_refusals;
+    for (int round = 0; round < 16; round++) begin
+      bank = round % 2 == 0 ? 3'd7 : 3'd6;
+      word = 2'(round % 4);
+      dirty[0] = fresh_line(bank, 7'(48 + round));
+      dirty[1] = fresh_line(bank, 7'(48 + round));
+      for (int k = 0; k < 2; k++) begin
+        push_atomic(k, dirty[k] + 32'(8 * k), rng.next64());
+        push_load(k + 2, dirty[k] + 32'(8 * k));
+      end
+      wait_quiet();
+      miss = fresh_line(bank, 7'(48 + round));
+      u_l2.hold_fills = 1;
+      base = cycle_now + 2;
+      atomic_replay_setup(bank, 4, 7'(72 + round), word, base, lower, line_x);
+      push_atomic(3, line_x + 32'(8 * (word ^ 2'd2)), rng.next64(), base);
+      wait_held_reads(5, 200, 0);
+      tick(10);
+      base = cycle_now + 5;
+      for (int i = 0; i < 4; i++) begin
+        u_l2.release_line(lower[i][31:5], 1 + i);
+      end
+      u_l2.release_line(line_x[31:5], 5);
+      push_load(0, miss + 32'(8 * word), 2'd3, 0, 0, base + round - 2 + late);
+      u_l2.stop_holding();
+      wait_quiet();
+      for (int i = 0; i < 4; i++) begin
+        check_line(i, lower[i]);
+      end
+      check_line(0, line_x);
+      check_line(1, dirty[0]);
+      check_line(2, dirty[1]);
+      check_line(3, miss);
+      wait_quiet();
+    end
+    atomic_replay_refusals("a victim read", two_slot_refusals - refusals);
+  endtask
+
+  // Lines dirtied only by atomics, an add of 0 included, must be written back when replaced
+  task automatic case_atomic_evict();
+    logic [31:0] ways [2];
+    logic [31:0] fresh [2];
+    logic [6:0]  set;
+    $display("case A-9: lines dirtied by atomics alone are evicted with their sums");
+    for (int round = 0; round < 8; round++) begin
+      set = 7'(88 + round);
+      register_write(8'h04, round >= 6 ? 32'h1 << (2 * round + round % 2) : 32'd0);
+      for (int k = 0; k < 2; k++) begin
+        ways[k] = fresh_line(3'(round), set);
+        push_atomic(k, word_address(ways[k], (round + k) % 4), round % 2 == 0 && k == 0 ? 64'd0 : rng.next64());
+        wait_quiet();
+      end
+      for (int k = 0; k < 2; k++) begin
+        fresh[k] = fresh_line(3'(round), set);
+        push_load(2 + k, fresh[k]);
+        wait_quiet();
+        push_load(2 + k, fresh[k] + 32'd8);
+        wait_quiet();
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (!u_l2.memory.exists(ways[k][31:5])) begin
+          bench_error($sformatf("case A-9: line %h, dirtied by an atomic adding %0s, was replaced without an evict",
+                                ways[k], round % 2 == 0 && k == 0 ? "0" : "a random operand"));
+        end
+        check_line(k, ways[k]);
+      end
+      wait_quiet();
+    end
+    register_write(8'h04, 32'd0);
+  endtask
+
+  // Each reset in mid-atomic. The core reset falls one cycle later each round, so that it meets the
+  // atomics between acceptance and response, between read and write, and in their replays. Atomics
+  // accepted before it either answer correctly or never, and the next ones start from L2's contents.
+  task automatic case_atomic_resets();
+    logic [31:0] lines [$];
+    logic [31:0] counters [4];
+    logic [31:0] value;
+    longint      base;
+    $display("case A-10: core reset, register port reset and both, in each cycle of a run of atomics");
+    for (int round = 0; round < 30; round++) begin
+      lines.delete();
+      for (int p = 0; p < 4; p++) begin
+        lines.push_back(fresh_line(3'(2 * p + round % 2), 7'(12 + round % 8)));
+      end
+      make_resident(lines);
+      for (int p = 0; p < 4; p++) begin
+        counters[p] = word_address(lines[(p + round) % 4], p);
+      end
+      lines.push_back(fresh_line(3'(round % 8), 7'(30 + round)));
+      base = cycle_now + 2;
+      for (int c = 0; c < 12; c++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (c % 4 == 3 && p == 3) begin
+            push_atomic(p, word_address(lines[4], c / 4), rng.next64(), base + c);
+          end else begin
+            push_atomic(p, counters[(p + c) % 4], 64'd1, base + c);
+          end
+        end
+      end
+      while (cycle_now < base + round / 3) begin
+        tick();
+      end
+      case (round % 3)
+        0: core_reset(CORE_RESET_MIN);
+        1: begin
+          fork
+            core_reset(CORE_RESET_MIN);
+            reg_reset(REG_RESET_MIN);
+          join
+        end
+        default: begin
+          reg_reset(REG_RESET_MIN);
+          wait_quiet();
+          register_read(8'h00, value);
+          register_read(8'h40, value);
+          continue;
+        end
+      endcase
+      // The first requests after the reset: atomics that miss and return L2's word
+      for (int p = 0; p < 4; p++) begin
+        load_queue[p].delete();
+        push_atomic(p, counters[p], 64'd1, cycle_now);
+      end
+      store_queue.delete();
+      wait_quiet();
+      for (int p = 0; p < 4; p++) begin
+        push_load(p, counters[p], 2'd3);
+      end
+      wait_quiet();
+      register_read(8'h00, value);
+      register_read(8'h40, value);
+      register_read(8'h54, value);
+    end
+  endtask
+
   // Workload
   task automatic workload();
     logic [31:0] footprint [$];
@@ -2389,6 +3073,70 @@ module diadem_tb;
     $display("FIGURE loads_per_cycle %0.3f", sustained);
     $display("FIGURE load_latency_cycles %0d", probe_latency_max);
     $display("workload: %0d conflict-free probe loads", probe_count);
+    if (FINAL_REVISION) begin
+      workload_atomics(footprint);
+    end
+  endtask
+
+  // Counters in the resident footprint: conflict-free atomics, four ports sending atomics to distinct
+  // banks, and a uniform random stream in which one request in eight is an atomic
+  task automatic workload_atomics(logic [31:0] footprint [$]);
+    int unsigned atomics_start;
+    int unsigned requests_start;
+    int unsigned reads_start;
+    int          window;
+    real         peak;
+    real         mixed;
+    logic [31:0] line;
+    reads_start = u_l2.reads_seen;
+    for (int round = 0; round < 64; round++) begin
+      tick(12);
+      for (int p = 0; p < 4; p++) begin
+        line = footprint[128 * ((2 * p + round) % 8) + rng.below(128)];
+        push_atomic(p, line + 32'(8 * rng.below(4)) + 32'(rng.below(8)), 64'(rng.range(1, 1518)), cycle_now + 1, 1);
+      end
+      wait_loads();
+    end
+
+    // Each bank gets an atomic every other cycle, which its two slots allow
+    window = 600;
+    for (int c = 0; c < window + 40; c++) begin
+      for (int p = 0; p < 4; p++) begin
+        line = footprint[128 * (4 * (c % 2) + p) + rng.below(128)];
+        push_atomic(p, line + 32'(8 * rng.below(4)), 64'd1);
+      end
+    end
+    tick(20);
+    atomics_start = atomics_accepted;
+    tick(window);
+    peak = real'(atomics_accepted - atomics_start) / real'(window);
+    wait_loads();
+
+    window = 3000;
+    for (int c = 0; c < window * 5 / 4 + 400; c++) begin
+      for (int p = 0; p < 4; p++) begin
+        line = footprint[rng.below(1024)];
+        if (rng.below(8) == 0) begin
+          push_atomic(p, line + 32'(8 * rng.below(4)), 64'(rng.range(1, 1518)));
+        end else begin
+          push_load(p, line + 32'(8 * rng.below(4)) + 32'(rng.below(8)), 2'(rng.below(4)), rng.below(2));
+        end
+      end
+    end
+    tick(300);
+    requests_start = loads_accepted;
+    atomics_start = atomics_accepted;
+    tick(window);
+    mixed = real'(loads_accepted - requests_start) / real'(window);
+    $display("workload: mixed stream with %0.3f atomics a cycle", real'(atomics_accepted - atomics_start) / real'(window));
+    wait_loads(40000);
+    if (u_l2.reads_seen != reads_start) begin
+      bench_error($sformatf("%0d L2 reads during the resident atomic workload", u_l2.reads_seen - reads_start));
+    end
+    $display("FIGURE peak_atomics_per_cycle %0.3f", peak);
+    $display("FIGURE mixed_requests_per_cycle %0.3f", mixed);
+    $display("FIGURE atomic_latency_cycles %0d", atomic_latency_max);
+    $display("workload: %0d conflict-free probe atomics", atomic_probe_count);
   endtask
 
   // End of run
@@ -2400,6 +3148,9 @@ module diadem_tb;
       $display("run %s seed %0d: %0d cycles, %0d loads, %0d stores, %0d responses, %0d L2 reads, %0d evicts, %0d register transfers",
                test_name, seed, cycle_now, loads_accepted, stores_accepted, responses, u_l2.reads_seen,
                u_l2.evicts_seen, u_host.transfers);
+      if (FINAL_REVISION) begin
+        $display("run %s seed %0d: %0d of the loads were atomics", test_name, seed, atomics_accepted);
+      end
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -2545,6 +3296,7 @@ module diadem_tb;
         max_cycles = 150000;
         random_tags = 4;
         random_sets = 2;
+        random_ops = FINAL_REVISION;
         traffic_running = 1;
         for (int round = 0; round < 6; round++) begin
           fork
@@ -2569,6 +3321,24 @@ module diadem_tb;
       "workload": begin
         max_cycles = 150000;
         workload();
+      end
+      "atomic": begin
+        max_cycles = 150000;
+        if (!FINAL_REVISION) begin
+          bench_error("the atomic cases need the final revision (L1D_FINAL)");
+        end else begin
+          case_atomic_counts();
+          case_atomic_counters();
+          case_atomic_same_word();
+          case_atomic_store();
+          case_atomic_arithmetic();
+          case_atomic_open_miss();
+          case_atomic_reserved_slots();
+          case_atomic_replay_reserved();
+          case_atomic_evict();
+          case_atomic_resets();
+          drain_and_compare();
+        end
       end
       default: begin
         bench_error($sformatf("unknown test %s", test_name));

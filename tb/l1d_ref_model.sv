@@ -8,6 +8,14 @@ package l1d_ref_model_pkg;
   localparam int TAGS = 64;
   localparam int L2_CREDITS = 8;
 
+  // Revision under test: the final revision reads ldN_req_op as an opcode
+`ifdef L1D_FINAL
+  localparam bit FINAL_REVISION = 1;
+`else
+  localparam bit FINAL_REVISION = 0;
+`endif
+  localparam logic [1:0] OP_FETCH_ADD = 2'd1;
+
   // Bench-wide state shared by the testbench, the L2 agent and the register host
   longint      cycle_now = 0;
   int unsigned error_count = 0;
@@ -18,6 +26,7 @@ package l1d_ref_model_pkg;
   // scheduler's pin monitor is bound
   bit          two_slot_monitor_bound = 0;
   int unsigned two_slot_refusals = 0;
+  int unsigned atomic_rsv_meets = 0;
 
   // Outputs are judged only once a reset has acted
   function automatic void bench_error(string text);
@@ -91,6 +100,13 @@ package l1d_ref_model_pkg;
     return merged;
   endfunction
 
+  function automatic string request_kind(bit atomic);
+    if (atomic) begin
+      return "atomic";
+    end
+    return "load";
+  endfunction
+
   // Deterministic generator (xorshift64*), independent of the simulator's own
   class l1d_random;
     logic [63:0] state;
@@ -136,6 +152,8 @@ package l1d_ref_model_pkg;
     int          version;
     longint      accepted;
     bit          probe;
+    bit          atomic;
+    bit          slow;
   } load_record_t;
 
   class l1d_ref_model;
@@ -187,18 +205,36 @@ package l1d_ref_model_pkg;
       return loads[port][tag].busy;
     endfunction
 
+    function bit is_atomic(logic [1:0] op);
+      return FINAL_REVISION && op == OP_FETCH_ADD;
+    endfunction
+
+    // A fetch-and-add returns the whole word before the add and writes the sum at once, so the
+    // requests behind it at the same edge see the sum. Bits [2:0], size and sign do not matter.
     function void accept_load(int port, logic [5:0] tag, logic [31:0] address, logic [1:0] size,
-                              logic sign, bit probe);
+                              logic sign, bit probe, logic [1:0] op = 2'd0, logic [63:0] operand = 64'd0,
+                              bit slow = 0);
+      bit          atomic;
+      logic [63:0] old;
       if (loads[port][tag].busy) begin
         bench_error($sformatf("bench reused tag %0d on port %0d", tag, port));
       end
+      atomic = is_atomic(op);
       touched[address[31:5]] = 1;
       loads[port][tag].busy = 1;
       loads[port][tag].address = address;
-      loads[port][tag].size = size;
-      loads[port][tag].sign = sign;
-      loads[port][tag].expected = load_value(address, size, sign);
+      loads[port][tag].size = atomic ? 2'd3 : size;
+      loads[port][tag].sign = atomic ? 1'b0 : sign;
+      loads[port][tag].atomic = atomic;
+      loads[port][tag].slow = slow;
       loads[port][tag].version = version_of(address[31:3]);
+      if (atomic) begin
+        old = word_value(address[31:3]);
+        loads[port][tag].expected = old;
+        store(address, old + operand, 8'hFF);
+      end else begin
+        loads[port][tag].expected = load_value(address, size, sign);
+      end
       loads[port][tag].accepted = cycle_now + 1;
       loads[port][tag].probe = probe;
       outstanding++;
@@ -208,6 +244,7 @@ package l1d_ref_model_pkg;
     function int respond(int port, logic [5:0] tag, logic [63:0] data);
       logic [28:0] word;
       int          latency;
+      int          seen;
       if (!loads[port][tag].busy) begin
         bench_error($sformatf("port %0d response with tag %0d that has no load outstanding (data %h)",
                               port, tag, data));
@@ -216,13 +253,21 @@ package l1d_ref_model_pkg;
       // Both ends counted at the edge where the core samples them
       latency = int'(cycle_now + 1 - loads[port][tag].accepted);
       word = loads[port][tag].address[31:3];
+      // The sum of an answered atomic is in the cache, so L2 must see it after an evict
+      seen = loads[port][tag].version + (loads[port][tag].atomic ? 1 : 0);
       if (data !== loads[port][tag].expected) begin
-        bench_error($sformatf("port %0d tag %0d load %h size %0d signed %0d accepted at %0d: expected %h, seen %h",
-                              port, tag, loads[port][tag].address, loads[port][tag].size,
+        bench_error($sformatf("port %0d tag %0d %s %h size %0d signed %0d accepted at %0d: expected %h, seen %h",
+                              port, tag, request_kind(loads[port][tag].atomic),
+                              loads[port][tag].address, loads[port][tag].size,
                               loads[port][tag].sign, loads[port][tag].accepted,
                               loads[port][tag].expected, data));
-      end else if (!observed.exists(word) || observed[word] < loads[port][tag].version) begin
-        observed[word] = loads[port][tag].version;
+      end else if (!observed.exists(word) || observed[word] < seen) begin
+        observed[word] = seen;
+      end
+      if (loads[port][tag].slow && latency <= 7) begin
+        bench_error($sformatf("port %0d tag %0d %s %h accepted at %0d answered at A+%0d, must be later than A+7",
+                              port, tag, request_kind(loads[port][tag].atomic),
+                              loads[port][tag].address, loads[port][tag].accepted, latency));
       end
       loads[port][tag].busy = 0;
       outstanding--;
@@ -234,6 +279,7 @@ package l1d_ref_model_pkg;
         for (int t = 0; t < TAGS; t++) begin
           loads[p][t].busy = 0;
           loads[p][t].probe = 0;
+          loads[p][t].slow = 0;
         end
       end
       outstanding = 0;
@@ -243,8 +289,9 @@ package l1d_ref_model_pkg;
       for (int p = 0; p < LOAD_PORTS; p++) begin
         for (int t = 0; t < TAGS; t++) begin
           if (loads[p][t].busy && loads[p][t].accepted < older_than) begin
-            bench_error($sformatf("port %0d tag %0d load %h accepted at %0d never answered",
-                                  p, t, loads[p][t].address, loads[p][t].accepted));
+            bench_error($sformatf("port %0d tag %0d %s %h accepted at %0d never answered",
+                                  p, t, request_kind(loads[p][t].atomic), loads[p][t].address,
+                                  loads[p][t].accepted));
             loads[p][t].busy = 0;
             outstanding--;
           end
