@@ -822,6 +822,7 @@ module diadem_tb;
   int unsigned random_tags = 5;
   int unsigned random_sets = 3;
   bit          random_ops = 0;
+  int unsigned random_atomic_percent = 0;
   bit          traffic_running = 0;
 
   function automatic logic [31:0] random_address();
@@ -850,8 +851,12 @@ module diadem_tb;
       for (int p = 0; p < 4; p++) begin
         if (load_queue[p].size() < 2 && rng.chance(random_load_percent)) begin
           address = random_address();
-          push_load(p, address, 2'(rng.below(4)), rng.below(2), 0, 0,
-                    random_ops ? 2'(rng.below(4)) : 2'd0, random_ops ? rng.next64() : 64'd0);
+          if (random_atomic_percent > 0 && rng.chance(random_atomic_percent)) begin
+            push_atomic(p, address, rng.chance(50) ? 64'd1 : rng.next64());
+          end else begin
+            push_load(p, address, 2'(rng.below(4)), rng.below(2), 0, 0,
+                      random_ops ? 2'(rng.below(4)) : 2'd0, random_ops ? rng.next64() : 64'd0);
+          end
         end
       end
       if (store_queue.size() < 2 && rng.chance(random_store_percent)) begin
@@ -2533,6 +2538,7 @@ module diadem_tb;
   // Exact counts: an atomic counts as a load in counters 0, 3, 4, 5 and 6, and never combines
   task automatic case_atomic_counts();
     logic [31:0] resident [$];
+    logic [31:0] banks [$];
     logic [31:0] line;
     longint      base;
     $display("case A-4: atomics from four ports to one bank, to words of one line, and their event counts");
@@ -2595,6 +2601,19 @@ module diadem_tb;
     wait_quiet();
     expect_counter(2, 3, "three loads and an atomic to one line");
     expect_counter(3, 1, "three loads and an atomic to one line");
+
+    // Each bank decides alone: atomics to four banks and a store to a fifth are all granted at once
+    for (int b = 0; b < 5; b++) begin
+      banks.push_back(fresh_line(3'(b + 3), 7'd100));
+    end
+    make_resident(banks);
+    base = cycle_now + 2;
+    for (int p = 0; p < 4; p++) begin
+      push_atomic(p, word_address(banks[p], p), rng.next64(), base, 1);
+    end
+    push_store(word_address(banks[4], 1), rng.next64(), random_mask(), base);
+    push_load(0, word_address(banks[4], 1), 2'd3, 0, 0, base + 2);
+    wait_quiet();
 
     // One port, one line, a word an edge: each atomic waits for the two slots of the one before
     base = cycle_now + 2;
@@ -3327,16 +3346,24 @@ module diadem_tb;
         if (!FINAL_REVISION) begin
           bench_error("the atomic cases need the final revision (L1D_FINAL)");
         end else begin
-          case_atomic_counts();
           case_atomic_counters();
           case_atomic_same_word();
           case_atomic_store();
+          case_atomic_counts();
           case_atomic_arithmetic();
           case_atomic_open_miss();
           case_atomic_reserved_slots();
           case_atomic_replay_reserved();
           case_atomic_evict();
           case_atomic_resets();
+          $display("case A-11: random traffic to two lines a bank, half the load port requests atomics");
+          random_tags = 2;
+          random_sets = 1;
+          random_load_percent = 60;
+          random_atomic_percent = 50;
+          run_random(4000);
+          wait_quiet();
+          read_counters();
           drain_and_compare();
         end
       end
