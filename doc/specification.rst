@@ -1169,6 +1169,12 @@ transfer, and an access in the first cycle after) and ``+test=workload``. The wo
 ``FIGURE loads_per_cycle``, ``FIGURE peak_loads_per_cycle`` and
 ``FIGURE load_latency_cycles`` and gives the activity for power.
 
+The final revision's testbench is the same files built with the define
+``L1D_FINAL``. It takes ``+test=atomic`` in place of ``+test=resets +seed=2``,
+sends atomics in the random runs of odd seeds and in the reset runs, and its
+workload also prints ``FIGURE peak_atomics_per_cycle``, ``FIGURE
+mixed_requests_per_cycle`` and ``FIGURE atomic_latency_cycles``.
+
 Final revision
 --------------
 
@@ -1281,7 +1287,12 @@ two slots, so one bank takes at most one atomic every two cycles, and four
 ports sending atomics to four different banks are all granted in the same
 cycle. A load-only stream sees the base's rules and should repeat the base
 figures. The throughput figures of the final revision are measured on its own
-RTL.
+RTL. On the final RTL of ``7df4eda`` the workload run, built with
+``L1D_FINAL``, gives the base's load figures unchanged (3.237 loads per cycle,
+a peak of 4.0 and 7 cycles of latency), 4.0 atomics per cycle when four ports
+send atomics to distinct banks and each bank is reached every other cycle, 3.007
+requests per cycle on a uniform random stream in which one request in eight is
+an atomic, and 7 cycles for a conflict-free atomic.
 
 Resets need no change. Every stage's valid bit is reset, the D stage's
 atomic bit included (the sum itself is not registered), and a core reset empties the cache, so an atomic cut between its
