@@ -1818,6 +1818,93 @@ module diadem_tb;
     end
   endtask
 
+  // Requests to five different banks at one edge all win at once, so none enters the replay queue.
+  // The banks rotate, so that every port meets every bank. In the final revision the odd rounds
+  // send atomics on the load ports.
+  task automatic case_five_banks_one_edge();
+    logic [31:0] lines [$];
+    longint      base;
+    $display("case: five requests to five banks at one edge, none enters the replay queue");
+    for (int round = 0; round < 8; round++) begin
+      lines.delete();
+      for (int p = 0; p < 5; p++) begin
+        lines.push_back(fresh_line(3'((round + p) % 8), 7'(16 + round)));
+      end
+      make_resident(lines);
+      register_write(8'h08, 32'h3);
+      base = cycle_now + 2;
+      for (int p = 0; p < 4; p++) begin
+        if (FINAL_REVISION && round % 2 == 1) begin
+          push_atomic(p, lines[p] + 32'(8 * rng.below(4)), rng.next64(), base, 1);
+        end else begin
+          push_load(p, lines[p] + 32'(8 * rng.below(4)) + 32'(rng.below(8)), 2'(rng.below(4)), rng.below(2), 1, base);
+        end
+      end
+      push_store(lines[4] + 32'(8 * rng.below(4)), rng.next64(), random_mask(), base);
+      wait_quiet();
+      expect_counter(2, 0, $sformatf("five requests to five banks at one edge, round %0d", round));
+      expect_counter(3, 0, $sformatf("five requests to five banks at one edge, round %0d", round));
+    end
+  endtask
+
+  // Stores, and atomics in the final revision, held in the replay queue because their bank has no
+  // credit must not hold back a request to the same tag, set and word in another bank. The other
+  // ports send writes for three edges, so that they fill many entries, and the probe port sends a
+  // load that must answer at A+7, at an edge that moves across the burst.
+  task automatic case_same_word_other_bank();
+    logic [16:0] tag;
+    logic [6:0]  set;
+    logic [2:0]  bank;
+    logic [2:0]  other;
+    logic [1:0]  word;
+    logic [31:0] held;
+    logic [31:0] probe;
+    logic [31:0] single [$];
+    int          probe_port;
+    longint      base;
+    $display("case: writes held in the replay queue and probes to their tag, set and word in other banks");
+    for (int round = 0; round < 24; round++) begin
+      probe_port = round % 4;
+      bank = 3'(round % 8);
+      other = 3'((round + 3) % 8);
+      word = 2'(round % 4);
+      tag = new_tag();
+      set = 7'(56 + round % 8);
+      held = make_address(tag, set, bank, word, 3'd0);
+      probe = make_address(tag, set, other, word, 3'd0);
+      single.delete();
+      single.push_back(probe);
+      make_resident(single);
+
+      // Six held misses take every credit of the bank
+      u_l2.hold_fills = 1;
+      for (int k = 0; k < 6; k++) begin
+        push_load((probe_port + 1 + k % 3) % 4, fresh_line(bank, 7'(64 + 8 * (round % 2) + k)));
+      end
+      wait_held_reads(2, 200, 0);
+      tick(20);
+      base = cycle_now + 2;
+      for (int c = 0; c < 3; c++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (FINAL_REVISION && p != probe_port) begin
+            push_atomic(p, held, rng.next64(), base + c);
+          end
+        end
+        push_store(held, rng.next64(), random_mask(), base + c);
+      end
+      push_load(probe_port, probe + 32'(rng.below(8)), 2'(rng.below(4)), rng.below(2), 1, base + round / 4);
+      if (FINAL_REVISION) begin
+        push_atomic(probe_port, probe, rng.next64(), base + 8 + round / 4, 1);
+      end
+      tick(30);
+      u_l2.stop_holding();
+      wait_quiet();
+      push_load(probe_port, held, 2'd3);
+      push_load((probe_port + 1) % 4, probe, 2'd3);
+      wait_quiet();
+    end
+  endtask
+
   // Clean lines replaced in set 1 of every bank, both ways
   task automatic case_clean_evicts();
     $display("case: lines that no store has reached are replaced without an evict");
@@ -3288,6 +3375,8 @@ module diadem_tb;
         case_replay_entry_places();
         case_miss_without_buffer();
         case_bank_turns();
+        case_five_banks_one_edge();
+        case_same_word_other_bank();
         drain_and_compare();
       end
       "random": begin
