@@ -305,6 +305,7 @@ final-tree:
 		{ cat $(FINAL_BUILD)/patch.log; echo "$(FINAL_PATCH) does not apply"; exit 1; }
 	@mkdir -p $(FINAL_TREE) && rsync -rcp --delete $(FINAL_BUILD)/tree.new/ $(FINAL_TREE)/ && rm -rf $(FINAL_BUILD)/tree.new
 	@python3 $(ROOT)/scripts/revision_designs.py --tree $(FINAL_TREE) --prefix $(patsubst $(ROOT)/%,%,$(FINAL_TREE)) \
+		--define L1D_FINAL --swap-run '+test=resets +seed=2' '+test=atomic' \
 		--out $(FINAL_DESIGNS) $(FINAL_TREE)/designs/*.json
 	@echo "final revision: $$(grep -c '^+++ ' $(FINAL_PATCH)) files patched in $(FINAL_TREE)"
 

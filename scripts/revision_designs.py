@@ -23,6 +23,9 @@ def main():
     parser.add_argument("--tree", required=True, help="the copy of the project")
     parser.add_argument("--prefix", required=True, help="the copy's path from the project's root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--define", action="append", default=[], help="a bench define of the revision")
+    parser.add_argument("--swap-run", nargs=2, action="append", default=[], metavar=("OLD", "NEW"),
+                        help="a bench run that the revision replaces")
     parser.add_argument("designs", nargs="+")
     args = parser.parse_args()
 
@@ -31,6 +34,13 @@ def main():
         with open(path) as file:
             design = json.load(file)
         moved = repoint(design, args.tree, args.prefix)
+        bench = moved["bench"]
+        if args.define:
+            bench["defines"] = bench.get("defines", []) + args.define
+        for old, new in args.swap_run:
+            if old not in bench["plusargs"]:
+                sys.exit(f"{path}: no bench run {old!r} to replace")
+            bench["plusargs"] = [new if run == old else run for run in bench["plusargs"]]
         for name in moved["files"] + moved["bench"]["files"]:
             if not name.startswith(args.prefix + "/"):
                 sys.exit(f"{path}: {name} is not in {args.tree}")

@@ -1,6 +1,6 @@
 # Diadem-L1D top level, final revision, on the final scheduler and slices. Past its own files, [frozen] table
 # and goals it repeats the base configuration's entries, so change the two together.
-include = "signoff/diadem_l1d.limits.toml"
+include = ["signoff/diadem_l1d.limits.toml", "signoff/final_faults.toml"]
 name = "diadem_l1d-final"
 design = "build/final/designs/diadem_l1d.json"
 # The top times about 2,600 ports with five hardened blocks, and the scheduler alone took over an hour
