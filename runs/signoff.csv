@@ -45,3 +45,21 @@ l1d_slice,setup_slack_ns,0.036215
 l1d_slice,synth_cells,18942
 l1d_slice,timed_endpoints,28998
 l1d_slice,wire_length_um,347800
+l1d_slice-final,bench_atomic_latency_cycles,7
+l1d_slice-final,bench_load_latency_cycles,7
+l1d_slice-final,bench_loads_per_cycle,3.237
+l1d_slice-final,bench_mixed_requests_per_cycle,3.007
+l1d_slice-final,bench_peak_atomics_per_cycle,4
+l1d_slice-final,bench_peak_loads_per_cycle,4
+l1d_slice-final,cell_area_um2,4500.54
+l1d_slice-final,core_area_um2,19118.7
+l1d_slice-final,die_area_um2,19445.6
+l1d_slice-final,excepted_endpoints,0
+l1d_slice-final,exceptions,2
+l1d_slice-final,hold_slack_ns,0.021181
+l1d_slice-final,period_ns,1.25
+l1d_slice-final,power_mw,47.1294
+l1d_slice-final,setup_slack_ns,0.010857
+l1d_slice-final,synth_cells,19857
+l1d_slice-final,timed_endpoints,29054
+l1d_slice-final,wire_length_um,373290
