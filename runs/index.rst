@@ -214,3 +214,63 @@ record of the run.
      - 1,758 after routing, 13,330 after the ECO
      - \-
      - ``top-route.rst``
+   * - 18
+     - ``l1d_slice``
+     - 91.7 um outline, shared line-bus order, whole sign-off (built at ``069b221``)
+     - +36.2
+     - 0
+     - +21.2
+     - \-
+     - 0
+     - 4,271
+     - ``slice-signoff-report.txt``
+   * - 19
+     - ``diadem_l1d``
+     - L2 FIFOs fenced under their slices, 12 um south channel (not kept)
+     - -350.1 flow
+     - -12,842 flow
+     - -70.0 flow
+     - 517,783 at the first routes
+     - 391,612
+     - \-
+     - ``top-route.rst``
+   * - 20
+     - ``diadem_l1d``
+     - 20 um south channel (``93cfc35``), ECO slew pass (``3f593df``), whole sign-off
+     - +53.1
+     - 0
+     - +12.9
+     - 295 at routing (0.10)
+     - 0
+     - 4,119
+     - ``top-signoff-report.txt``
+   * - 21
+     - ``l1d_sched``
+     - whole sign-off rerun on its current GDS
+     - +13.3
+     - 0
+     - +12.3
+     - \-
+     - 0
+     - 4,823
+     - ``sched-signoff-report.txt``
+   * - 22
+     - ``l1d_slice`` final
+     - fetch-and-add, base outline and pins, whole sign-off (``3f593df``)
+     - +10.9
+     - 0
+     - +21.2
+     - \-
+     - 0
+     - 4,501
+     - ``final-slice-signoff-report.txt``
+   * - 23
+     - ``l1d_sched`` final
+     - fetch-and-add, base outline and pins (``714d681``)
+     - -33.6 flow
+     - -4,143 flow
+     - +10.3 flow
+     - 30,575 at routing
+     - 0
+     - \-
+     - ``final-revision.rst``

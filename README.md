@@ -11,14 +11,16 @@ partition (`l1d_slice`, ten SRAMs each).
 
 ![Routed top level](runs/pictures/top_final.png)
 
-The design is **not signed off**. Both partitions are routed and their whole
-sign-off runs pass on their own: the bank slice (SIGNOFF PASS on the layout of
-`00327bd`, `runs/slice-signoff.rst`) and the scheduler (SIGNOFF OPEN on the
-43.5 um outline of `15afa5a`, only its area goal open, `runs/sched-route.rst`).
-The top level is taken to GDS, but its detailed route does not close (1,758
-violations after routing and 13,330 after the ECO stage on the run of `72f6589`,
-`runs/top-route.rst`). Every miss stands in
-`signoff/pending` with its figure.
+The design is **not signed off**, and no release is declared. Every level of
+the base revision is routed clean, and the sign-off command's whole runs give:
+the bank slice SIGNOFF PASS, the scheduler SIGNOFF OPEN (only its area goal),
+and the top SIGNOFF OPEN (27 checks pass; open are its area goal and the
+scheduler's OPEN), `runs/slice-signoff-report.txt`, `runs/sched-signoff-report.txt`,
+`runs/top-signoff-report.txt`. The top needs a 20 um south channel to route,
+against the specification's 12 um. The final revision (fetch-and-add,
+`eco/final.patch`) has its bench and its slice signed off (SIGNOFF PASS); its
+scheduler misses setup and its top stops at placement (`runs/final-revision.rst`).
+Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -29,39 +31,51 @@ freeze, from the routed layouts:
 
 | level | die (um) | core (um) | start utilization on the base netlist |
 |---|---|---|---|
-| `l1d_slice` | 95.472 x 211.950 | 93.420 x 209.790 | 48.0% (the SRAM escape channels set the width) |
-| `l1d_sched` | 43.524 x 211.950 | see the floorplan check | 41% (at 50%, 36.1 um wide, it does not route) |
-| `diadem_l1d` | 505.224 x 235.830 | 503.118 x 233.550 | channels of 10.4 to 12.0 um |
+| `l1d_slice` | 91.746 x 211.950 | 90.666 x 210.870 | 49.2% (the SRAM escape channels set the width) |
+| `l1d_sched` | 43.524 x 211.950 | 41.472 x 209.790 | 41% (at 50%, 36.1 um wide, it does not route) |
+| `diadem_l1d` | 481.788 x 243.918 | 479.682 x 241.650 | channels of 12 um beside the partitions, 18.9 um south of them |
+
+The partitions' core widths and every level's pins (`flow/DESIGN/pins.frozen.tcl`)
+are fixed, so that the final revision keeps the base's floorplans.
 
 ## Targets
 
-Each figure names its run and commit. The scheduler's come from its whole
-sign-off run on the 43.5 um outline (layout of `15afa5a`, runs/signoff.csv),
-the slice's timing from its whole run on the layout of `00327bd` (95.5 um; the
-91.7 um slice has only flow figures so far), the top's from the flow on the run
-of `15afa5a` and flat timing on the run of `runs/hold-modes-scan.rst`, and the
-bench figures from CI on the head of main. SRAM timing rests on the kit's
-typical-only view, so every slack is an estimate. The top's timing rests on a
-layout with shorts.
+Each figure names its run. The whole sign-off runs are: the slice on the
+layout built at `069b221` (91.7 um), the scheduler on the layout of `15afa5a`
+rerun on its current GDS, and the top on the layout of `93cfc35` with the ECO
+pass of `3f593df` (records in `runs/`, figures in `runs/signoff.csv`). Bench
+figures come from CI on the head of main. SRAM timing rests on the kit's
+typical-only view, so every slack is an estimate.
 
-| target | specification | measured | run |
+| target | specification | measured (base) | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +30.3 ps (`00327bd`), scheduler +13.3 ps (`15afa5a`); top flat -72.6 ps (L2 request paths), top flow -38.0 ps on the run of `72f6589` | sign-off runs; `make check-flat-timing` (`runs/hold-modes-scan.rst`); `runs/top-route.rst` |
-| hold | at FF as well | slice +20.3 ps (`00327bd`), scheduler +12.3 ps (`15afa5a`); top flat +12.5 ps in func and shift | sign-off runs, flat timing (`runs/hold-modes-scan.rst`) |
-| register port clock | 200 MHz, asynchronous | constrained; its tree is delayed to the core clock's arrival for shift | `runs/top-route.rst` |
-| scan shift | 100 MHz | every chain of every placed netlist shifts correctly; chains change clock only through lock-up latches | `make check-scan`, CI; `runs/hold-modes-scan.rst` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +36.2 ps, scheduler +13.3 ps, top +53.1 ps; flat +5.9 ps (+63.5 ps across partition boundaries) | whole sign-off runs; `make check-flat-timing` on the top of `93cfc35` |
+| hold | at FF as well | slice +21.2 ps, scheduler +12.3 ps, top +12.9 ps; flat +12.3 ps in func and shift | whole sign-off runs; flat timing |
+| register port clock | 200 MHz, asynchronous | constrained; its tree is delayed to the core clock's arrival for shift | sign-off `clocks` |
+| scan shift | 100 MHz | every chain of every placed netlist shifts; chains change clock only through lock-up latches | `make check-scan`, CI |
 | uncertainty | 35 ps setup, 8 ps hold | in every SDC | sign-off `sdc` |
-| port budgets | 500/560 ps core, 680 ps L2, 625 ps ring, 2.0 ns register port | partitions pass their own budgets; the top's were not judged by sign-off since `756fd94` | sign-off `slack` |
+| port budgets | 500/560 ps core, 680 ps L2, 625 ps ring, 2.0 ns register port | met at every level | sign-off `slack` |
 | load latency | at most 8 cycles | 7 | bench workload, CI |
 | loads per cycle | about 3 on a uniform random stream, peak 4 | 3.237, peak 4.0 | bench workload, CI |
-| size | about 109,000 cells, 40 SRAMs | 109,737 synthesized at `756fd94` (4 x 18,942 slice, 24,401 scheduler, 9,568 top); 40 SRAMs | sign-off `size` |
-| area goals | slice 19,500, scheduler 7,700, top 112,000 um2 | slice 19,446, scheduler 9,225 (missed), top 113,620 placed (missed) | sign-off `goals` in CI |
-| partition utilization | 50% on the base netlist | slice 49.2%, scheduler 41% at the start | floorplan logs, `runs/slice-floorplan.rst`, `runs/sched-route.rst` |
-| top channels | at most 12 um | 10.4 to 12.0 um | `make check-layout` (`756fd94`) |
-| routing layers | partitions M1 to M5, top to M7 | as specified | sign-off `routing` |
-| SLVT share | at most 25% of cells | 0% at every level | `make check-layout` (`756fd94`) |
-| static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21% (`00327bd`), scheduler 0.49% (`15afa5a`); top 1.22% VDD with the nine-pair grid rebuilt on the routed top of `756fd94` | sign-off `ir` |
-| routing | no violations | slice 0 (91.7 um, flow), scheduler 0 (`15afa5a`), top 1,758 after routing, 13,330 after the ECO (`72f6589`) | router, `runs/top-route.rst` |
+| size | about 109,000 cells, 40 SRAMs | 109,977 over the levels (4 x 18,942 slice, 24,401 scheduler, 9,808 top); 40 SRAMs | top sign-off `levels` figure |
+| area goals | slice 19,500, scheduler 7,700, top 112,000 um2 | slice 19,446; scheduler 9,225 and top 117,516 (missed) | sign-off `goals` |
+| partition utilization | 50% on the base netlist | slice 49.2%, scheduler 41% at the start | floorplan logs |
+| top channels | at most 12 um | 12 um between partitions, 18.9 um south of them (missed) | `make check-layout` |
+| routing | no violations | 0 at every level | sign-off `routing` |
+| static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21%, scheduler 0.49%, top 0.79%; summed VDD 1.20%, VSS 1.28% | sign-off `ir`, `make check-ir-levels` |
+| power | reported | slice 46.6 mW each, scheduler 9.7 mW, top 208.4 mW in all | sign-off `power` |
+| clock skew | flow aim 25 ps | sign-off: slice 21.6, scheduler 34.4, top 93.6 ps (missed at the scheduler and top) | whole sign-off runs |
+| SLVT share | at most 25% of cells | 0% at every level | `make check-layout` |
+
+The final revision, from `runs/final-revision.rst`:
+
+| target | measured (final) | run |
+|---|---|---|
+| cells against the base | slice +4.8%, scheduler +32.7% (expected 8%) | synthesis of both trees |
+| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler -33.6 ps / +10.3 ps (flow) | `signoff/final/l1d_slice.toml`; `make final-sched-gds` |
+| workload | 3.237 loads per cycle, peak 4.0, latency 7; 4.0 peak atomics per cycle, 3.007 mixed requests per cycle, atomic latency 7 | bench workload with `L1D_FINAL` |
+| atomic faults | 19 of 19 caught | sign-off `faults` with `signoff/final_faults.toml` |
+| floorplans | equal to the base's at every level | `make check-same-floorplan`, CI |
 
 ## Using it
 
@@ -104,23 +118,16 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
 
 ## Open items
 
-- The top's detailed route does not close: 1,758 violations after routing and
-  13,330 after the ECO stage on the run of `72f6589`, with the L2 link's select
-  chain, the 43.5 um scheduler and the 91.7 um slices (global routing 69 tracks
-  over). The ECO stage must be bounded while the route is not clean
-  (`runs/top-route.rst`).
+- The top's south channel is 18.9 um against 12 um: at 12 um the L2 link's
+  cells filled its middle and detailed routing stopped at 1,758 violations
+  (`runs/top-route.rst`). The top's area goal is missed by 5% with it and the
+  43.5 um scheduler.
 - The scheduler is 43.5 um wide (9,225 um2, 41% start) against its 7,700 um2
-  goal: about 1,500 nets cross its middle (`runs/sched-route.rst`). Its whole
-  run on that outline gives SIGNOFF OPEN with only the goal open.
-- The slice now has its 91.7 um outline (19,446 um2, 49.2% start), with the
-  channel closure strips moved between the SRAM rows (`runs/slice-floorplan.rst`).
-  Routed on its branch before the shared line-bus pin order, it ended at 0
-  violations with hold +20.13 ps at FF, 0.17 ps under the earlier layout's. It
-  has not been routed or signed off with that pin order.
-- Clock skew over the flow's 25 ps aim (slice 39.5 ps, scheduler 51.0 ps).
-- The final revision has its specification and grant-pipeline model with
-  atomics, and its build, sign-off configurations, floorplan comparison and
-  hand-off targets. Its RTL patch (`eco/final.patch`), bench cases and layout
-  are not in yet, and the floorplan comparison in CI fails until the patch is
-  there and the top's pins are frozen.
+  goal: about 1,500 nets cross its middle (`runs/sched-route.rst`).
+- Clock skew over the flow's 25 ps aim at the scheduler and the top.
+- The final revision's scheduler grows 33% and misses setup by 33.6 ps on its
+  bank request outputs; its top stops at placement on the slices' unread
+  `bkB_req_op[1]`; neither has a whole sign-off run (`runs/final-revision.rst`).
+- `make signoff` has not been run as one run over both revisions, so release 1.0
+  is not declared.
 - Every miss stands in `signoff/pending` with its figure.
