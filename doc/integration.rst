@@ -3,7 +3,7 @@ Diadem-L1D integration notes
 
 Diadem-L1D is delivered as one hard block, closed in ASAP7 for 800 MHz at SS
 (0.63 V, 100 C), with hold checked at FF. The floorplan stage builds its
-outline from the partitions' outlines, at 481.8 x 235.8 um with the 91.7 um
+outline from the partitions' outlines, at 481.8 x 243.9 um with the 91.7 um
 slices. The core connects on the north edge, L2 and the register host on the
 south edge, and the cluster's packet-data ring enters on the west edge and
 leaves on the east. Port behaviour is specified in the interface specification
