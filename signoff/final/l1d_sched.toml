@@ -132,3 +132,8 @@ reason = "stores return no response, so their tag is accepted and not used"
 what = "unread_input"
 names = ["st_req_addr[0]", "st_req_addr[1]", "st_req_addr[2]"]
 reason = "a store writes bytes of one 64-bit word by its mask, so the byte offset within the word is ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["bk*_req_op[1]"]
+reason = "the scheduler sends ops 2 and 3 as loads, so a bank request carries op 0 or the fetch-and-add's op 1 and its upper bit is always 0"

@@ -19,7 +19,8 @@ scheduler's OPEN), `runs/slice-signoff-report.txt`, `runs/sched-signoff-report.t
 `runs/top-signoff-report.txt`. The top needs a 20 um south channel to route,
 against the specification's 12 um. The final revision (fetch-and-add,
 `eco/final.patch`) has its bench and its slice signed off (SIGNOFF PASS); its
-scheduler misses setup and its top stops at placement (`runs/final-revision.rst`).
+scheduler misses setup and slew, and its top routes clean but has no whole run
+(`runs/final-revision.rst`).
 Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
@@ -126,8 +127,8 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
   goal: about 1,500 nets cross its middle (`runs/sched-route.rst`).
 - Clock skew over the flow's 25 ps aim at the scheduler and the top.
 - The final revision's scheduler grows 33% and misses setup by 33.6 ps on its
-  bank request outputs; its top stops at placement on the slices' unread
-  `bkB_req_op[1]`; neither has a whole sign-off run (`runs/final-revision.rst`).
+  bank request outputs, and its whole run fails; its top routes to 0 violations
+  on the final views but has no whole run (`runs/final-revision.rst`).
 - `make signoff` has not been run as one run over both revisions, so release 1.0
   is not declared.
 - Every miss stands in `signoff/pending` with its figure.
