@@ -71,7 +71,16 @@ frozen pins and outline against the base's routed slice, 19,857 synthesized
 cells, 47.1 mW, IR 0.21%, skew 23.0 ps, coverage 100% lines and 99.3% branches,
 mutants 96.7%.
 
-The scheduler's misses are its bank request outputs (``bkB_req_line``,
+The scheduler's whole run (``signoff run signoff/final/l1d_sched.toml
+--record``, 41 min, ``final-sched-signoff-report.txt``) gives SIGNOFF FAIL with 24
+checks passed, frozen, equivalence, bench, coverage, mutants, LVS, DRC and IR among
+them. It fails on slack (one output, ``bk4_req_line[5]``, 2.6 ps short at SS),
+electrical (20 pins over the 0.32 ns slew limit at SS, worst 0.512 ns at
+``g_load_port[1].tag_reg[5]``), goals (32,383 cells against 26,841, 70.6% against
+60%, and the base's area goal) and structure (the eight constant
+``bkB_req_op[1]`` outputs, since listed under ``[[allow]]`` with their reason).
+
+The scheduler's misses in the flow are its bank request outputs (``bkB_req_line``,
 ``bkB_req_data``). Their registers are clocked at 292 to 313 ps against the
 253 ps mean latency that the output budget counts from, and the data path behind
 them is three cells. The ECO stage's general repair changed 2,029 cells and

@@ -73,7 +73,7 @@ The final revision, from `runs/final-revision.rst`:
 | target | measured (final) | run |
 |---|---|---|
 | cells against the base | slice +4.8%, scheduler +32.7% (expected 8%) | synthesis of both trees |
-| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler -33.6 ps / +10.3 ps (flow) | `signoff/final/l1d_slice.toml`; `make final-sched-gds` |
+| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler -2.6 ps / +10.3 ps (SIGNOFF FAIL: slack, slew, cells) | `signoff/final/l1d_slice.toml`, `signoff/final/l1d_sched.toml` |
 | workload | 3.237 loads per cycle, peak 4.0, latency 7; 4.0 peak atomics per cycle, 3.007 mixed requests per cycle, atomic latency 7 | bench workload with `L1D_FINAL` |
 | atomic faults | 19 of 19 caught | sign-off `faults` with `signoff/final_faults.toml` |
 | floorplans | equal to the base's at every level | `make check-same-floorplan`, CI |
@@ -126,8 +126,8 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
 - The scheduler is 43.5 um wide (9,225 um2, 41% start) against its 7,700 um2
   goal: about 1,500 nets cross its middle (`runs/sched-route.rst`).
 - Clock skew over the flow's 25 ps aim at the scheduler and the top.
-- The final revision's scheduler grows 33% and misses setup by 33.6 ps on its
-  bank request outputs, and its whole run fails; its top routes to 0 violations
+- The final revision's scheduler grows 33% and misses setup by 2.6 ps on one bank
+  request output and the slew limit on 20 pins, and its whole run fails; its top routes to 0 violations
   on the final views but has no whole run (`runs/final-revision.rst`).
 - `make signoff` has not been run as one run over both revisions, so release 1.0
   is not declared.
