@@ -266,11 +266,21 @@ record of the run.
      - ``final-slice-signoff-report.txt``
    * - 23
      - ``l1d_sched`` final
-     - fetch-and-add, base outline and pins (``714d681``)
-     - -33.6 flow
-     - -4,143 flow
-     - +10.3 flow
+     - fetch-and-add, base outline and pins (``714d681``), whole sign-off
+     - -2.6
+     - -2.6
+     - +9.5
      - 30,575 at routing
+     - 0
+     - 6,087
+     - ``final-sched-signoff-report.txt``
+   * - 24
+     - ``diadem_l1d`` final
+     - on the final partitions' views (``3788789``)
+     - +8.5 flow
+     - 0 flow
+     - +15.6 flow
+     - 30 at routing (0.10)
      - 0
      - \-
      - ``final-revision.rst``

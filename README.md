@@ -73,7 +73,7 @@ The final revision, from `runs/final-revision.rst`:
 | target | measured (final) | run |
 |---|---|---|
 | cells against the base | slice +4.8%, scheduler +32.7% (expected 8%) | synthesis of both trees |
-| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler -2.6 ps / +10.3 ps (SIGNOFF FAIL: slack, slew, cells) | `signoff/final/l1d_slice.toml`, `signoff/final/l1d_sched.toml` |
+| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler -2.6 ps / +9.5 ps (SIGNOFF FAIL: slack, slew, cells) | `signoff/final/l1d_slice.toml`, `signoff/final/l1d_sched.toml` |
 | workload | 3.237 loads per cycle, peak 4.0, latency 7; 4.0 peak atomics per cycle, 3.007 mixed requests per cycle, atomic latency 7 | bench workload with `L1D_FINAL` |
 | atomic faults | 19 of 19 caught | sign-off `faults` with `signoff/final_faults.toml` |
 | floorplans | equal to the base's at every level | `make check-same-floorplan`, CI |
