@@ -162,9 +162,16 @@ $(BUILD)/$(2)/route.spef: $(BUILD)/$(2)/route.odb $(LAYOUT_SCRIPTS) $(ROOT)/flow
 	$$(call run_step,$(2),$(call flow_env,$(2)) LIB_FILES="$(LIB_FILES_SS)" \
 		$(LAYOUT_RUN) $(ROOT)/flow/scripts/extract.tcl,extract)
 
+# The ECO runs in its light scope from the routed layout where the full one added router violations
+# (flow/scripts/eco.tcl).
 $(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/route.odb $(BUILD)/$(2)/route.spef $(LAYOUT_SCRIPTS) $(ROOT)/flow/scripts/eco.tcl
 	$$(call run_step,$(2),$(call flow_env,$(2)) $(call corner_env,$(2)) \
 		$(LAYOUT_RUN) $(ROOT)/flow/scripts/eco.tcl,eco)
+	@if [ -f $(BUILD)/$(2)/eco_light ]; then \
+		( $(call flow_env,$(2)) $(call corner_env,$(2)) ECO_SCOPE=light $(LAYOUT_RUN) $(ROOT)/flow/scripts/eco.tcl ) \
+			> $(BUILD)/$(2)/logs/eco_light.log 2>&1 || \
+		{ tail -n 40 $(BUILD)/$(2)/logs/eco_light.log; echo "$(2) eco_light failed, see $(BUILD)/$(2)/logs/eco_light.log"; exit 1; }; \
+	fi
 
 $(BUILD)/$(2)/final.odb $(BUILD)/$(2)/final.def $(BUILD)/$(2)/final.v &: $(BUILD)/$(2)/eco.odb $(LAYOUT_SCRIPTS) \
 		$(ROOT)/flow/scripts/finish.tcl

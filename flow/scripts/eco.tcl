@@ -7,13 +7,28 @@ set open_stage route
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 foreach {name value} {setup_margin 10 hold_margin 10 hold_buffer_percent 20 route_adjustment 0.25
-    route_time_limit 3600 eco_slew_margin 10 extraction_options {}} {
+    route_time_limit 3600 eco_slew_margin 10 extraction_options {} light_hold_margin 0} {
   if {![info exists $name]} {
     set $name $value
   }
 }
 set report_dir $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
+
+# Scope of the repair
+# The full scope repairs setup with every kind of move and pads hold to the margin. Where its route leaves
+# more violations than routing did, it writes eco_light, and the light scope runs again from the routed
+# layout: setup by cell sizes alone, no port buffers (sizing takes none out), and hold only where it
+# misses. On the final scheduler of 714d681 the full scope changed 2,029 cells and rerouted 5,650 nets to
+# 29,676 violations: 1,711 resized by setup repair against misses on the bank request outputs that the
+# flow reads about 31 ps worse than sign-off (the flow times the capture side of a port budget at the
+# reference register's early arrival, sign-off at its late one), 202 port buffers put behind the hold
+# buffers that routing had left on the outputs, and about 400 hold buffers padding ends that met hold by
+# 10 ps. The light scope changed 241 cells there and rerouted 524 nets to 0 violations, and sign-off then
+# read setup +5.4 ps and no slew miss (runs/final-revision.rst).
+set eco_scope [expr {[info exists ::env(ECO_SCOPE)] ? $::env(ECO_SCOPE) : "full"}]
+file delete $::env(BUILD_DIR)/eco_light
+puts "eco: $eco_scope scope"
 
 # Extracted wires of the routed layout
 read_spef $::env(BUILD_DIR)/route.spef
@@ -128,8 +143,13 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+if {$eco_scope eq "light"} {
+  repair_timing -setup -setup_margin $setup_margin -sequence size
+  set hold_margin $light_hold_margin
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+  source $::env(FLOW_DIR)/scripts/port_buffers.tcl
+}
 source $::env(FLOW_DIR)/scripts/hold_repair.tcl
 buffer_slew_loads $block
 route_changes $block $before $report_dir/eco_drc.rpt
@@ -144,6 +164,10 @@ if {$eco_violations > $route_violations} {
     file copy -force $::env(BUILD_DIR)/route.$suffix $::env(BUILD_DIR)/eco.$suffix
   }
   puts "eco: routed layout kept, the ECO's changes are dropped"
+  if {$eco_scope eq "full"} {
+    close [open $::env(BUILD_DIR)/eco_light w]
+    puts "eco: the light scope is to run"
+  }
   exit
 }
 
