@@ -1,5 +1,8 @@
 # Top level settings by stage
 
+# Thread count of every layout stage: the layouts on record were made at 8.
+set layout_threads 8
+
 # floorplan
 set channel_width 12.0
 # The south channel holds the L2 link: four request FIFOs, the request register, two fill registers and

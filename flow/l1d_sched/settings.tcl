@@ -1,5 +1,8 @@
 # Scheduler settings by stage
 
+# Thread count of every layout stage: the layouts on record were made at 4.
+set layout_threads 4
+
 # floorplan
 set die_height 212.0
 # With the line buses in word-select order, the placed global route reads 6,706 tracks over at 41% (43.5 um),

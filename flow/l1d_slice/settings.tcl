@@ -1,5 +1,8 @@
 # Bank slice settings by stage
 
+# Thread count of every layout stage: the layouts on record were made at 4.
+set layout_threads 4
+
 # floorplan
 set die_height 212.0
 # The outline is held to 19,500 um2: die 91.746 x 211.950 um (19,446 um2), core 90.666 um wide, 49.2% at

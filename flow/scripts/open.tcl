@@ -1,7 +1,9 @@
 # Libraries, design and constraints of one level
 
 source $::env(LEVEL_DIR)/settings.tcl
-set_thread_count $::env(NUM_CORES)
+# A layout repeats exactly only at the thread count that made it, so each level's settings pin its own
+# (layout_threads), and NUM_CORES serves where a level names none.
+set_thread_count [expr {[info exists layout_threads] ? $layout_threads : $::env(NUM_CORES)}]
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
