@@ -363,32 +363,41 @@ test: ci
 
 # Whole sign-off
 # Every level of both revisions is built to GDS from this checkout, the partitions with their routed views
-# first. The sign-off command then runs whole on each level, one run at a time, partitions first because the
-# top's run reads theirs, the base revision before the final one, whose [frozen] tables read the base's
-# layouts. The project's own checks then run on the final layouts of both revisions, and the floorplans of
-# the two are compared. Every step runs, and the target fails at the end if any failed.
+# first, two flows side by side (each level pins its own thread count, so this changes no layout). The
+# sign-off command then runs whole on each level, one run at a time and with --record, partitions first
+# because the top's run reads theirs, the base revision before the final one, whose [frozen] tables read
+# the base's layouts. The final revision's layouts are built while the base's runs go on. The project's
+# own checks then run on the final layouts of both revisions, and the floorplans of the two are compared.
+# Every step runs, and the target fails at the end if any failed.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 .PHONY: signoff signoff-layouts signoff-checks
 
 signoff-layouts:
-	$(MAKE) --no-print-directory slice-gds slice-final-views sched-gds sched-final-views
+	$(MAKE) --no-print-directory -j2 slice-gds slice-final-views sched-gds sched-final-views
 	$(MAKE) --no-print-directory top-gds
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k CHECK_STAGE=final check-scan check-reset-x check-layout check-layout-case \
 		check-flat-timing check-flat-timing-case check-ir-levels check-ir-levels-case check-two-slot check-two-slot-case
 
+signoff_run = log=$(SIGNOFF_LOGS)/$$(echo $(1) | sed 's|final/\(.*\)|\1-final|').log; \
+	signoff run signoff/$(1).toml --record > $$log 2>&1 || status=1; \
+	echo "$(1): $$(tail -n 1 $$log)"
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-layouts || status=1; \
-	$(MAKE) --no-print-directory final-signoff-layouts || status=1; \
-	for config in $(SIGNOFF_DESIGNS) $(addprefix final/,$(SIGNOFF_DESIGNS)); do \
-		log=$(SIGNOFF_LOGS)/$$(echo $$config | sed 's|final/\(.*\)|\1-final|').log; \
-		signoff run signoff/$$config.toml > $$log 2>&1 || status=1; \
-		echo "$$config: $$(tail -n 1 $$log)"; \
-	done; \
+	$(MAKE) --no-print-directory signoff-layouts > $(SIGNOFF_LOGS)/layouts.log 2>&1 || \
+		{ status=1; tail -n 20 $(SIGNOFF_LOGS)/layouts.log; }; \
+	echo "base layouts: $$status"; \
+	( $(MAKE) --no-print-directory final-signoff-layouts > $(SIGNOFF_LOGS)/final-layouts.log 2>&1; \
+		echo $$? > $(SIGNOFF_LOGS)/final-layouts.rc ) & \
+	for config in $(SIGNOFF_DESIGNS); do $(call signoff_run,$$config); done; \
+	wait; \
+	rc=$$(cat $(SIGNOFF_LOGS)/final-layouts.rc); echo "final layouts: $$rc"; \
+	test "$$rc" = 0 || { status=1; tail -n 20 $(SIGNOFF_LOGS)/final-layouts.log; }; \
+	for config in $(addprefix final/,$(SIGNOFF_DESIGNS)); do $(call signoff_run,$$config); done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory final-signoff-checks || status=1; \
 	$(MAKE) --no-print-directory check-same-floorplan check-same-floorplan-case || status=1; \
