@@ -7,7 +7,8 @@ set open_stage route
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/open.tcl
 foreach {name value} {setup_margin 10 hold_margin 10 hold_buffer_percent 20 route_adjustment 0.25
-    route_time_limit 3600 eco_slew_margin 10 extraction_options {} light_hold_margin 0} {
+    route_time_limit 3600 eco_slew_margin 10 extraction_options {} light_hold_margin 0
+    eco_unpad_hold 0 unpad_hold_reserve 20} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -25,7 +26,8 @@ set block [ord::get_db_block]
 # reference register's early arrival, sign-off at its late one), 202 port buffers put behind the hold
 # buffers that routing had left on the outputs, and about 400 hold buffers padding ends that met hold by
 # 10 ps. The light scope changed 241 cells there and rerouted 524 nets to 0 violations, and sign-off then
-# read setup +5.4 ps and no slew miss (runs/final-revision.rst).
+# read setup +5.4 ps and no slew miss; with register paths repaired first, 245 cells, 536 nets, 0
+# violations and +6.9 ps (runs/final-revision.rst).
 set eco_scope [expr {[info exists ::env(ECO_SCOPE)] ? $::env(ECO_SCOPE) : "full"}]
 file delete $::env(BUILD_DIR)/eco_light
 puts "eco: $eco_scope scope"
@@ -48,7 +50,7 @@ proc cell_places {block} {
 # Placement and wires of the changed cells
 # Every cell that a change left alone is locked, so that legalization moves only new and resized ones. A
 # net whose cells were added, resized or moved loses its wires and is routed again.
-proc route_changes {block before drc_report} {
+proc route_changes {block before drc_report {extra_nets {}}} {
   global route_time_limit
   set changed 0
   foreach inst [$block getInsts] {
@@ -78,6 +80,12 @@ proc route_changes {block before drc_report} {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
     }
   }
   foreach net [dict values $touched] {
@@ -124,6 +132,58 @@ proc buffer_slew_loads {block} {
   return $fixes
 }
 
+# Hold padding on late paths
+# Hold repair before routing can leave more delay on a path than its hold check needs once the layout is
+# routed. For each end that misses setup at the slow corner, the hold buffers that serve it alone (each
+# driving one pin, walked back from the end to the first net with more loads) are taken out, last first,
+# while their summed delay at the slow corner, which is more than they give at the fast one, stays within
+# the end's worst hold slack less the hold margin and a reserve. On the final revision's top of a221486 the
+# L2 fill data registers missed setup by up to 11.5 ps with 117 to 139 ps of hold slack at FF, behind
+# chains of up to five hold buffers after their input buffers. Returns the nets to route again.
+proc unpad_hold_buffers {block hold_margin reserve} {
+  set remove {}
+  set nets {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -scene slow] {
+    set endpoint [get_property $end endpoint]
+    set budget [expr {[get_property $endpoint slack_min] - $hold_margin - $reserve}]
+    set points [lreverse [get_property $end points]]
+    for {set i 0} {$i + 1 < [llength $points]} {incr i} {
+      set pin [get_property [lindex $points $i] pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if {![string match "hold*" [get_full_name $inst]] || ![regexp {^(HB|BUF)} $master] || [llength $loads] != 1} {
+        break
+      }
+      set delay [expr {[get_property [lindex $points $i] arrival] - [get_property [lindex $points $i+1] arrival]}]
+      if {$delay > $budget} {
+        break
+      }
+      set budget [expr {$budget - $delay}]
+      set name [get_full_name $inst]
+      if {$name ni $remove} {
+        lappend remove $name
+        foreach term [get_pins -of_objects $inst] {
+          set net [get_nets -quiet -of_objects $term]
+          if {$net ne ""} {
+            lappend nets [get_full_name $net]
+          }
+        }
+      }
+      incr i
+    }
+  }
+  puts "eco: [llength $remove] hold buffers taken off late paths"
+  # An empty list would take out every buffer.
+  if {[llength $remove] > 0} {
+    remove_buffers {*}[get_cells $remove]
+  }
+  return $nets
+}
+
 proc violation_count {report} {
   set count 0
   set file [open $report]
@@ -143,16 +203,28 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
+set unpadded_nets {}
 if {$eco_scope eq "light"} {
+  # Register paths first: setup repair works from the worst end, and stops where sizing no longer gains on
+  # the outputs, which the flow reads worse than sign-off; a register path 0.37 ps short on the final
+  # scheduler of a221486 was then left as it was, and its timing view asked the top for a 1,250.05 ps period.
+  set_false_path -to [all_outputs]
+  set_false_path -from [all_inputs -no_clocks]
+  repair_timing -setup -setup_margin $setup_margin -sequence size
+  unset_path_exceptions -to [all_outputs]
+  unset_path_exceptions -from [all_inputs -no_clocks]
   repair_timing -setup -setup_margin $setup_margin -sequence size
   set hold_margin $light_hold_margin
 } else {
+  if {$eco_unpad_hold} {
+    set unpadded_nets [unpad_hold_buffers $block $hold_margin $unpad_hold_reserve]
+  }
   repair_timing -setup -setup_margin $setup_margin
   source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 }
 source $::env(FLOW_DIR)/scripts/hold_repair.tcl
 buffer_slew_loads $block
-route_changes $block $before $report_dir/eco_drc.rpt
+route_changes $block $before $report_dir/eco_drc.rpt $unpadded_nets
 
 # The ECO keeps the routed layout when it leaves more router violations than routing did. On a route that
 # had not closed, its new wires through the crowded channel once raised 1,758 violations to 13,330.
