@@ -3,6 +3,11 @@
 # Thread count of every layout stage: the layouts on record were made at 8.
 set layout_threads 8
 
+# ECO: hold buffers that routing left on late paths with hold to spare are taken out (flow/scripts/eco.tcl).
+# The top's inputs from the L2 link carry them; the base top's routed layout has no late path, so there it
+# changes nothing.
+set eco_unpad_hold 1
+
 # floorplan
 set channel_width 12.0
 # The south channel holds the L2 link: four request FIFOs, the request register, two fill registers and
