@@ -133,19 +133,36 @@ proc buffer_slew_loads {block} {
 }
 
 # Hold padding on late paths
-# Hold repair before routing can leave more delay on a path than its hold check needs once the layout is
-# routed. For each end that misses setup at the slow corner, the hold buffers that serve it alone (each
-# driving one pin, walked back from the end to the first net with more loads) are taken out, last first,
-# while their summed delay at the slow corner, which is more than they give at the fast one, stays within
-# the end's worst hold slack less the hold margin and a reserve. On the final revision's top of a221486 the
-# L2 fill data registers missed setup by up to 11.5 ps with 117 to 139 ps of hold slack at FF, behind
-# chains of up to five hold buffers after their input buffers. Returns the nets to route again.
-proc unpad_hold_buffers {block hold_margin reserve} {
+# Hold repair can leave more delay on a path than its hold checks need once the layout is routed, and the
+# ECO's own hold repair can make a path late. For each end under the setup margin at the slow corner, the hold
+# buffers on its worst path that drive one pin each are taken out, last first, while for every end behind
+# such a buffer the delay taken off it at the fast corner stays within that end's worst hold slack less the
+# hold margin and a reserve for the wires that change. On the final revision's top of
+# a221486 the L2 fill data registers missed setup by up to 11.5 ps with 117 to 139 ps of hold slack at FF
+# behind chains of up to five hold buffers; on its rebuild on the final scheduler of df7967b, the ECO's
+# hold repair left the L2 link's outstanding count 3.5 ps short with 60 ps of hold slack there. Returns
+# the nets to route again.
+# Delay of a buffer on the early path through its output at the fast corner, which is what hold loses
+# without it.
+proc fast_delay {inst pin} {
+  set end [lindex [find_timing_paths -path_delay min -through $pin -scene fast -group_path_count 1] 0]
+  set input ""
+  foreach point [get_property $end points] {
+    set at [get_property $point pin]
+    if {[get_cells -of_objects $at] eq $inst && [get_property $at direction] eq "input"} {
+      set input [get_property $point arrival]
+    } elseif {$at eq $pin && $input ne ""} {
+      return [expr {[get_property $point arrival] - $input}]
+    }
+  }
+  error "no early path through [get_full_name $pin]"
+}
+
+proc unpad_hold_buffers {block hold_margin reserve setup_margin} {
   set remove {}
   set nets {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -scene slow] {
-    set endpoint [get_property $end endpoint]
-    set budget [expr {[get_property $endpoint slack_min] - $hold_margin - $reserve}]
+  set taken [dict create]
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin -scene slow] {
     set points [lreverse [get_property $end points]]
     for {set i 0} {$i + 1 < [llength $points]} {incr i} {
       set pin [get_property [lindex $points $i] pin]
@@ -153,27 +170,37 @@ proc unpad_hold_buffers {block hold_margin reserve} {
         continue
       }
       set inst [get_cells -of_objects $pin]
-      set master [get_property $inst ref_name]
-      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-      if {![string match "hold*" [get_full_name $inst]] || ![regexp {^(HB|BUF)} $master] || [llength $loads] != 1} {
-        break
-      }
-      set delay [expr {[get_property [lindex $points $i] arrival] - [get_property [lindex $points $i+1] arrival]}]
-      if {$delay > $budget} {
-        break
-      }
-      set budget [expr {$budget - $delay}]
       set name [get_full_name $inst]
-      if {$name ni $remove} {
-        lappend remove $name
-        foreach term [get_pins -of_objects $inst] {
-          set net [get_nets -quiet -of_objects $term]
-          if {$net ne ""} {
-            lappend nets [get_full_name $net]
-          }
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if {![string match "hold*" $name] || ![regexp {^(HB|BUF)} [get_property $inst ref_name]] ||
+          [llength $loads] != 1 || $name in $remove} {
+        continue
+      }
+      set delay [fast_delay $inst $pin]
+      set ends [get_fanout -from $pin -endpoints_only]
+      set fits 1
+      foreach ep $ends {
+        set key [get_full_name $ep]
+        set used [expr {[dict exists $taken $key] ? [dict get $taken $key] : 0.0}]
+        if {$used + $delay > [get_property $ep slack_min] - $hold_margin - $reserve} {
+          set fits 0
+          break
         }
       }
-      incr i
+      if {!$fits} {
+        continue
+      }
+      foreach ep $ends {
+        set key [get_full_name $ep]
+        dict set taken $key [expr {([dict exists $taken $key] ? [dict get $taken $key] : 0.0) + $delay}]
+      }
+      lappend remove $name
+      foreach term [get_pins -of_objects $inst] {
+        set net [get_nets -quiet -of_objects $term]
+        if {$net ne ""} {
+          lappend nets [get_full_name $net]
+        }
+      }
     }
   }
   puts "eco: [llength $remove] hold buffers taken off late paths"
@@ -217,12 +244,15 @@ if {$eco_scope eq "light"} {
   set hold_margin $light_hold_margin
 } else {
   if {$eco_unpad_hold} {
-    set unpadded_nets [unpad_hold_buffers $block $hold_margin $unpad_hold_reserve]
+    set unpadded_nets [unpad_hold_buffers $block $hold_margin $unpad_hold_reserve $setup_margin]
   }
   repair_timing -setup -setup_margin $setup_margin
   source $::env(FLOW_DIR)/scripts/port_buffers.tcl
 }
 source $::env(FLOW_DIR)/scripts/hold_repair.tcl
+if {$eco_scope ne "light" && $eco_unpad_hold} {
+  lappend unpadded_nets {*}[unpad_hold_buffers $block $hold_margin $unpad_hold_reserve $setup_margin]
+}
 buffer_slew_loads $block
 route_changes $block $before $report_dir/eco_drc.rpt $unpadded_nets
 
