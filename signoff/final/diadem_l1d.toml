@@ -1,6 +1,6 @@
 # Diadem-L1D top level, final revision, on the final scheduler and slices. Past its own files, [frozen] table
 # and goals it repeats the base configuration's entries, so change the two together.
-include = ["signoff/diadem_l1d.limits.toml", "signoff/final_faults.toml"]
+include = "signoff/diadem_l1d.limits.toml"
 name = "diadem_l1d-final"
 design = "build/final/designs/diadem_l1d.json"
 # The top times about 2,600 ports with five hardened blocks, and the scheduler alone took over an hour
@@ -33,11 +33,11 @@ max = 119753
 
 [[mode]]
 name = "func"
-sdc = ["build/final/tree/constraints/diadem_l1d.func.sdc"]
+sdc = ["build/final/tree/constraints/diadem_l1d.func.sdc", "constraints/diadem_l1d.final.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/final/tree/constraints/diadem_l1d.shift.sdc"]
+sdc = ["build/final/tree/constraints/diadem_l1d.shift.sdc", "constraints/diadem_l1d.final.sdc"]
 
 # Ports that the specification gives no functional budget
 # scan ports, unused in functional mode, at half the core period

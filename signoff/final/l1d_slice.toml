@@ -1,7 +1,11 @@
 # Bank slice partition, final revision: the base's outline and pins with the fetch-and-add in each bank.
 # Past its own files, [frozen] table and goals it repeats the base configuration's entries, so change the
 # two together.
-include = "signoff/l1d_slice.limits.toml"
+# The faults of the atomic logic (slice and scheduler) are planted in this run, not the top's: the top's
+# sign-off process holds about 17 GB, and beside it the faults' builds ran the 47 GB machine out of memory
+# (its whole run of 8178292 was stopped by the kernel in the faults check). The bench that must catch
+# them is the top's testbench, which this run uses too.
+include = ["signoff/l1d_slice.limits.toml", "signoff/final_faults.toml"]
 name = "l1d_slice-final"
 design = "build/final/designs/l1d_slice.json"
 
