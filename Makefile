@@ -75,7 +75,8 @@ MACRO_LIBS_TT_diadem_l1d := $(foreach p,$(PARTITIONS),$(call partition_view_dir,
 # Hand-off views
 # One folder for each revision and level holds the GDS, the abstract LEF, the netlist, Liberty and SPEF for
 # each corner and the SDC of each mode. make handoff fills build/handoff/base/DESIGN/ for every level, and
-# make final-handoff fills build/handoff/final/DESIGN/.
+# make final-handoff fills build/handoff/final/DESIGN/, where the top also gets the final revision's own
+# constraints (constraints/diadem_l1d.final.sdc), to be read after those of each mode.
 HANDOFF_ROOT    ?= $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
@@ -118,6 +119,7 @@ $(1)-handoff: $(BUILD)/$(2)/final.gds $(BUILD)/$(2)/final.v $(call handoff_views
 	cp $(BUILD)/$(2)/final.gds $(HANDOFF_ROOT)/$(REVISION)/$(2)/$(2).gds
 	cp $(BUILD)/$(2)/final.v $(HANDOFF_ROOT)/$(REVISION)/$(2)/$(2).v
 	cp $(call handoff_views,$(2)) $(HANDOFF_ROOT)/$(REVISION)/$(2)/
+	$(if $(and $(filter final,$(REVISION)),$(wildcard $(ROOT)/constraints/$(2).final.sdc)),cp $(ROOT)/constraints/$(2).final.sdc $(HANDOFF_ROOT)/$(REVISION)/$(2)/)
 
 $(BUILD)/$(2)/synth.v: $(RTL_FILES) $(SDC_$(2)) $(ROOT)/tools/synth.tcl $(ROOT)/flow/$(2)/settings.tcl \
 		$(MACRO_LIBS_$(2))
