@@ -135,14 +135,3 @@ scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop reset synchronizer in its own clock"
-
-# Constant bank request bit
-# The final scheduler ties bit 1 of each bank request's op to 0 (it sends ops 2 and 3 as loads; its own run
-# lists these outputs under [[allow]] constant_output). Its timing view has no arc there, so the top takes
-# the bit as asynchronous; it never changes.
-[[crossing]]
-scheme = "static"
-from = ["u_sched.bk*_req_op"]
-to = ["u_slice*.bk*_req_op"]
-modes = ["func"]
-reason = "bit 1 of every bank request op is tied to 0 in the final scheduler and never changes"
