@@ -30,9 +30,8 @@ are redone. The floorplan stage runs again as well, on exactly the base's
 floorplan inputs. The partitions' core widths are fixed in their settings, and
 a level's pin places are frozen in ``pins.frozen.tcl`` beside its ``pins.tcl``
 (``make LEVEL-freeze-pins`` writes it from the base's floorplan), because the
-pin placer would otherwise follow the larger netlist. The slice's and the
-scheduler's pins are frozen; the top's must be frozen the same way before the
-check below can pass at the top. ``make check-same-floorplan`` fails where a
+pin placer would otherwise follow the larger netlist. The pins of all three
+levels are frozen. ``make check-same-floorplan`` fails where a
 floorplan input differs between the two trees, or where the two floorplan DEFs
 differ in die, rows, tracks, pins, placed macros and cells, blockages or supply
 nets. CI and ``make signoff`` run it on every level.
@@ -83,7 +82,10 @@ revision in ``build/handoff/final/DESIGN/``. Each folder holds the following.
        built, and written back by ``write_sdc`` (``flow/scripts/handoff_sdc.tcl``).
        They are plain commands in ps and fF, with propagated clocks, port
        delays referenced to the register clock pin nearest the mean arrival,
-       and the driving cells.
+       and the driving cells. The final revision's top comes with one more
+       file, ``diadem_l1d.final.sdc``, to be read after each mode's: it holds
+       the scheduler's bit 1 of each bank request op at 0, which the final
+       scheduler ties low and whose timing view has no arc.
 
 Clocks
 ------

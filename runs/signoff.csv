@@ -36,18 +36,18 @@ l1d_sched-final,bench_loads_per_cycle,3.237
 l1d_sched-final,bench_mixed_requests_per_cycle,3.007
 l1d_sched-final,bench_peak_atomics_per_cycle,4
 l1d_sched-final,bench_peak_loads_per_cycle,4
-l1d_sched-final,cell_area_um2,6086.51
+l1d_sched-final,cell_area_um2,6094.19
 l1d_sched-final,core_area_um2,8700.41
 l1d_sched-final,die_area_um2,9224.91
 l1d_sched-final,excepted_endpoints,0
 l1d_sched-final,exceptions,2
-l1d_sched-final,hold_slack_ns,0.009511
+l1d_sched-final,hold_slack_ns,0.009546
 l1d_sched-final,period_ns,1.25
-l1d_sched-final,power_mw,10.1031
-l1d_sched-final,setup_slack_ns,-0.002634
+l1d_sched-final,power_mw,10.1296
+l1d_sched-final,setup_slack_ns,0.006892
 l1d_sched-final,synth_cells,32383
 l1d_sched-final,timed_endpoints,22990
-l1d_sched-final,wire_length_um,530973
+l1d_sched-final,wire_length_um,532353
 l1d_slice,bench_load_latency_cycles,7
 l1d_slice,bench_loads_per_cycle,3.237
 l1d_slice,bench_peak_loads_per_cycle,4
