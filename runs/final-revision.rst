@@ -64,6 +64,18 @@ Layouts
      - 0
      - flow -33.6 / +10.3
      - 67.8% before fill
+   * - ``l1d_sched``
+     - the same route, light ECO with register paths first (``8178292``)
+     - 30,575 at routing
+     - 0
+     - flow -25.8 / +10.3; sign-off +6.9 / +9.5
+     - 70.7% (sign-off's utilisation)
+   * - ``diadem_l1d``
+     - on those views, ECO taking surplus hold buffers off (``8178292``)
+     - \-
+     - 0
+     - flow +11.8 / +15.9; sign-off partial +19.3 / +15.7
+     - \-
 
 The slice's whole sign-off run (``signoff run signoff/final/l1d_slice.toml
 --record``, 9 min, ``final-slice-signoff-report.txt``) gives SIGNOFF PASS: the
@@ -71,9 +83,9 @@ frozen pins and outline against the base's routed slice, 19,857 synthesized
 cells, 47.1 mW, IR 0.21%, skew 23.0 ps, coverage 100% lines and 99.3% branches,
 mutants 96.7%.
 
-The scheduler's whole run (``signoff run signoff/final/l1d_sched.toml
---record``, 41 min, ``final-sched-signoff-report.txt``) gives SIGNOFF FAIL with 24
-checks passed, frozen, equivalence, bench, coverage, mutants, LVS, DRC and IR among
+The scheduler's first whole run (``signoff run signoff/final/l1d_sched.toml
+--record`` on the layout of ``714d681``, 41 min; its excerpt has since been
+replaced by the run below) gave SIGNOFF FAIL with 24 checks passed, frozen, equivalence, bench, coverage, mutants, LVS, DRC and IR among
 them. It fails on slack (one output, ``bk4_req_line[5]``, 2.6 ps short at SS),
 electrical (20 pins over the 0.32 ns slew limit at SS, worst 0.512 ns at
 ``g_load_port[1].tag_reg[5]``), goals (32,383 cells against 26,841, 70.6% against
@@ -94,6 +106,88 @@ hold +8.2 ps at FF, under the +10 ps margin, so it was not kept. The write data
 registers behind the gates of ``g_write_fields[1]`` and ``[3]`` gained only
 10 ps, because a copied gate keeps the original's clock.
 
+The light ECO
+-------------
+
+The flow reads the bank request outputs about 31 ps worse than sign-off. Both
+count an output's budget from the clock pin of the register at the mean
+arrival (``u_response.g_port[2].align_word[37]`` in sign-off), but the flow takes
+that pin's early arrival for the capture edge (253.7 ps at SS with the 5%
+derates) and sign-off its late one (300.7 ps), less 17.6 ps of reconvergence
+credit in the flow. The full ECO therefore repaired 368 outputs that sign-off
+finds met or 2.6 ps short, with 1,711 resized cells; it also put 202 port
+buffers behind the hold buffers that routing had left on the outputs and about
+400 hold buffers on ends that met hold by 10 ps, and its route of 5,650 nets
+left 29,676 violations.
+
+The ECO stage now runs a light scope from the routed layout whenever the full
+one adds router violations (``fcec49f``): setup by cell sizes only, no port
+buffers, hold repair only where an end misses, the same slew repair. On the
+scheduler's route of ``714d681``, at 4 threads with the committed
+``eco.tcl``, it changed 241 cells and rerouted 524 nets to 0 violations (flow
+setup -30.6 ps at SS, hold +10.3 ps at FF, 2 min 36 s). Finish, GDS and views
+were then made by the flow's own rules, and ``signoff run
+signoff/final/l1d_sched.toml --only slack,electrical,routing`` read setup
++5.4 ps, hold +9.5 ps, no pin over a limit and a clean route (3 of 3 checks). The
+cell and utilization goals of the final revision stay open in
+``signoff/pending`` with their cause.
+
+That layout's timing view still asked the top for a 1,250.05 ps period: the
+sizing pass works from the worst end, stops where it no longer gains on the
+outputs, and had left a register path in the replay queue
+(``g_entry[3].port_reg[2]`` to ``valid_q[14]``) 0.37 ps short in the flow; the
+top's partial run (``slack,electrical,routing,structure,frozen,crossings`` on
+the release run's final top, ``a221486``) failed ``min_period`` on
+``u_sched/clk`` by 0.048 ps. The light scope now repairs register paths first,
+with the ports set apart for that pass (``df7967b``): 4 cells resized there,
+then 256 for the outputs, 245 cells and 536 nets in all, 0 router violations,
+register paths +9.6 ps in the flow and the view's period 1,240.4 ps. ``signoff
+run signoff/final/l1d_sched.toml --only slack,electrical,routing`` on it: setup
++6.9 ps, hold +9.5 ps, 3 of 3 checks.
+
+The same partial run of the final top found two more misses. Eight crossings
+from the scheduler's constant ``bkB_req_op[1]`` outputs, which have no arc in
+its view, were unlisted; they were first listed as a ``static`` crossing
+(``9bfce68``), and are now held at 0 by a case analysis in a constraints file of
+the final revision's top alone (``constraints/diadem_l1d.final.sdc``, read by its
+sign-off configuration after each mode's, ``fd30cae``), since the top's whole
+run also found the slices' eight pins behind them unconstrained; the static
+entry then matched nothing and was dropped (``44a9607``, crossings 5 of 5). And 40 L2 fill data
+registers (``u_l2_link.fill_data``) missed setup by up to 12.8 ps with 117 to
+139 ps of hold slack at FF, behind chains of up to five hold buffers after
+their input buffers. The top's ECO now takes hold buffers that serve one late
+end alone off its path while their summed slow-corner delay stays within that
+end's hold slack less the margin and 20 ps (``df7967b``, ``e9fcacc``): on the
+final top's routed layout it took off 57, and on the base top's none, since no
+end there misses setup.
+
+Whole runs on the fixed layouts
+-------------------------------
+
+``signoff run signoff/final/l1d_sched.toml --record`` on the scheduler of
+``8178292`` (55 min, ``final-sched-signoff-report.txt``): SIGNOFF OPEN, 27 checks
+passed, open only its goals (32,383 synthesized cells against 26,841, 70.7%
+utilization against 60%, and the base's die area goal), all three in
+``signoff/pending``. Setup +6.9 ps at SS, hold +9.5 ps at FF, no pin over a
+limit, 0 routing violations, IR 0.44% (VSS), 10.1 mW; frozen pins and outline,
+equivalence, bench, coverage, mutants, gate-level simulation, LVS and DRC pass.
+
+``signoff run signoff/final/diadem_l1d.toml --record`` on the top of ``8178292``:
+the first whole run, with the faults planted in it, was stopped by the kernel's
+out-of-memory killer in its faults check after 45 min (its process held 16.7 GB
+beside the faults' builds on the 47 GB machine). Up to then every check had
+passed but ``constrained`` (the slices' eight ``bkB_req_op[1]`` pins
+unconstrained), with ``levels`` and ``goals`` open. The faults moved to the
+final slice's run (``fd30cae``; SIGNOFF PASS, 30 checks passed, faults 19 of 19,
+16 min, ``final-slice-signoff-report.txt``) and the final-only constraints file
+came in. The second whole run (``44a9607``, 40 min,
+``final-top-signoff-report.txt``): SIGNOFF OPEN, 28 checks passed, open
+only ``levels`` (the scheduler's own OPEN) and ``goals`` (the base's die area
+and the revision's own cell count over the levels, both in
+``signoff/pending``). Setup +19.3 ps at SS and hold +15.7 ps at FF on the
+partitions' views, IR 0.95 (VSS)%, 210.7 mW in all, frozen pins and outline against
+the base's routed top, 0 routing violations, LVS and DRC pass.
+
 Testbench
 ---------
 
@@ -102,7 +196,9 @@ behind the define ``L1D_FINAL`` (``tb/README.rst``). On the final RTL every run
 passes in the simulator (13 runs, and random seeds 7 to 40, resets 1 to 12,
 atomic 1 to 21), sign-off's coverage reads 100% lines and 99.3% branches at the
 top, and the 19 planted faults of the atomic logic are each caught
-(``signoff/final_faults.toml``). The workload on the final RTL:
+(``signoff/final_faults.toml``; rerun with the patches in the final tree by
+``signoff run signoff/final/diadem_l1d.toml --only faults`` at ``a221486``: 19 of
+19 passed, 463 s). The workload on the final RTL:
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +240,9 @@ figures, since the top reads their views.
 Not run
 -------
 
-The final scheduler and top have no whole sign-off run, and ``make signoff`` has
-not been run over both revisions. No gate-level simulation of the final
-revision was made outside sign-off.
+``make signoff`` has not completed over both revisions (``release-run.rst``):
+the final revision's whole runs above were run one by one in the working
+build. The final top's layout flow does not read its final-only constraints
+file, which only sign-off and the hand-off folder carry; the flow's own check
+already takes the constant pins as constant. No gate-level simulation of the
+final revision was made outside sign-off.

@@ -284,3 +284,33 @@ record of the run.
      - 0
      - \-
      - ``final-revision.rst``
+   * - 25
+     - all, both revisions
+     - ``make signoff`` on a clean clone of ``a221486``: layouts of both revisions rebuilt (base ones equal to those on record); slice PASS, scheduler OPEN, top's run stopped on a full disk, then stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``release-run.rst``
+   * - 26
+     - ``l1d_sched`` final
+     - light ECO, register paths first (``8178292``), whole sign-off: SIGNOFF OPEN (goals)
+     - +6.9
+     - 0
+     - +9.5
+     - 30,575 at routing
+     - 0
+     - 6,094
+     - ``final-sched-signoff-report.txt``
+   * - 27
+     - ``diadem_l1d`` final
+     - on the final views, ECO taking surplus hold buffers off (``8178292``), whole sign-off (``44a9607``): SIGNOFF OPEN (levels, goals)
+     - +19.3
+     - 0
+     - +15.7
+     - \-
+     - 0
+     - \-
+     - ``final-top-signoff-report.txt``

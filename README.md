@@ -12,16 +12,19 @@ partition (`l1d_slice`, ten SRAMs each).
 ![Routed top level](runs/pictures/top_final.png)
 
 The design is **not signed off**, and no release is declared. Every level of
-the base revision is routed clean, and the sign-off command's whole runs give:
-the bank slice SIGNOFF PASS, the scheduler SIGNOFF OPEN (only its area goal),
-and the top SIGNOFF OPEN (27 checks pass; open are its area goal and the
-scheduler's OPEN), `runs/slice-signoff-report.txt`, `runs/sched-signoff-report.txt`,
-`runs/top-signoff-report.txt`. The top needs a 20 um south channel to route,
-against the specification's 12 um. The final revision (fetch-and-add,
-`eco/final.patch`) has its bench and its slice signed off (SIGNOFF PASS); its
-scheduler misses setup and slew, and its top routes clean but has no whole run
-(`runs/final-revision.rst`).
-Every miss stands in `signoff/pending` with its figure.
+both revisions is routed clean. The sign-off command's whole runs give, for the
+base revision: the bank slice SIGNOFF PASS, the scheduler SIGNOFF OPEN (only its
+area goal) and the top SIGNOFF OPEN (its area goal and the scheduler's OPEN);
+for the final revision (fetch-and-add, `eco/final.patch`): the slice SIGNOFF
+PASS, the scheduler SIGNOFF OPEN (its area goal and its own cell and
+utilization goals) and the top SIGNOFF OPEN (the scheduler's OPEN, its area goal and its own
+cell goal); the records are `runs/*-signoff-report.txt` and
+`runs/final-revision.rst`. The top needs a 20 um south channel to route,
+against the specification's 12 um. A `make signoff` run over both revisions
+from a clean clone rebuilt every layout, the base ones equal to those on
+record, but stopped when its base top's run met a full disk
+(`runs/release-run.rst`); no such run has completed, so release 1.0 is not
+declared. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -68,14 +71,16 @@ typical-only view, so every slack is an estimate.
 | clock skew | flow aim 25 ps | sign-off: slice 21.6, scheduler 34.4, top 93.6 ps (missed at the scheduler and top) | whole sign-off runs |
 | SLVT share | at most 25% of cells | 0% at every level | `make check-layout` |
 
-The final revision, from `runs/final-revision.rst`:
+The final revision, from `runs/final-revision.rst`; the scheduler and top
+layouts are those of `8178292`:
 
 | target | measured (final) | run |
 |---|---|---|
 | cells against the base | slice +4.8%, scheduler +32.7% (expected 8%) | synthesis of both trees |
-| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler -2.6 ps / +9.5 ps (SIGNOFF FAIL: slack, slew, cells) | `signoff/final/l1d_slice.toml`, `signoff/final/l1d_sched.toml` |
+| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +6.9 ps / +9.5 ps (SIGNOFF OPEN: goals); top +19.3 ps / +15.7 ps (SIGNOFF OPEN: levels, goals) | whole runs of `signoff/final/NAME.toml` |
+| hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, for every level of both revisions | `runs/handoff.rst` |
 | workload | 3.237 loads per cycle, peak 4.0, latency 7; 4.0 peak atomics per cycle, 3.007 mixed requests per cycle, atomic latency 7 | bench workload with `L1D_FINAL` |
-| atomic faults | 19 of 19 caught | sign-off `faults` with `signoff/final_faults.toml` |
+| atomic faults | 19 of 19 caught | sign-off `faults` in the final slice's whole run (`signoff/final_faults.toml`) |
 | floorplans | equal to the base's at every level | `make check-same-floorplan`, CI |
 
 ## Using it
@@ -88,7 +93,7 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 | command | what it does |
 |---|---|
 | `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed (the top on placed partition views), with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input, the IR sum's bad-input case, the count of the testbench's replayed store case (`make check-two-slot`) with its bad input, and the floorplan comparison of the two revisions with its bad inputs. This is the test command |
-| `make signoff` | every level of both revisions from this checkout to GDS and routed views, the sign-off command whole on each level (`signoff/NAME.toml`, then `signoff/final/NAME.toml`), then the project's own checks on the final layouts of both (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store count, the floorplan comparison of the revisions, and their bad-input cases. Its parts have been run one by one, not yet as one run |
+| `make signoff` | every level of both revisions from this checkout to GDS and routed views (two flows side by side, the final revision's built while the base's runs go on), the sign-off command whole on each level with `--record` (`signoff/NAME.toml`, then `signoff/final/NAME.toml`), then the project's own checks on the final layouts of both (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store count, the floorplan comparison of the revisions, and their bad-input cases. One run was started and stopped (`runs/release-run.rst`); its parts have been run one by one |
 | `make final-TARGET` | any target on the final revision: `eco/final.patch` applied to a copy of the tracked files in `build/final/tree`, built into `build/final` (`make final-slice-place`, `final-top-gds`, ...) |
 | `make handoff`, `make final-handoff` | GDS, abstract LEF, netlist, Liberty and SPEF for SS, TT and FF, and SDC for each mode, of every level, in `build/handoff/base/DESIGN/` and `build/handoff/final/DESIGN/` (also `slice-handoff` and so on; `doc/integration.rst`) |
 | `make check-same-floorplan` | the floorplan inputs and floorplan DEFs of both revisions compared, with a `-case` target that must fail |
@@ -100,7 +105,11 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 | `make model` | the Murphi models of the L2 link and the grant pipeline (outside CI) |
 
 Build products go to `build/`, which is best made a link to a scratch folder.
-Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
+A layout repeats exactly only at the thread count that made it, so each level's
+settings pin its own (`layout_threads`: slice and scheduler 4, top 8);
+`NUM_CORES` (4 by default) serves synthesis and the checks. Make rebuilds by
+date: after a script changes, an existing build is rebuilt from the stage that
+reads it.
 
 ## Contents
 
@@ -125,10 +134,12 @@ Runs repeat exactly at a fixed thread count (`NUM_CORES`, 4 by default).
   43.5 um scheduler.
 - The scheduler is 43.5 um wide (9,225 um2, 41% start) against its 7,700 um2
   goal: about 1,500 nets cross its middle (`runs/sched-route.rst`).
-- Clock skew over the flow's 25 ps aim at the scheduler and the top.
-- The final revision's scheduler grows 33% and misses setup by 2.6 ps on one bank
-  request output and the slew limit on 20 pins, and its whole run fails; its top routes to 0 violations
-  on the final views but has no whole run (`runs/final-revision.rst`).
-- `make signoff` has not been run as one run over both revisions, so release 1.0
-  is not declared.
+- Clock skew over the flow's 25 ps aim at every level in `make check-layout`
+  (slice 33.6, scheduler 54.2, top 77.0 ps at SS).
+- The final revision's scheduler grows 33% in cells against the expected 8%
+  and fills 70.7% of the base's outline against its own 60% goal; no smaller
+  replay entry has been tried (`runs/final-revision.rst`).
+- No `make signoff` run over both revisions has completed: the one started
+  stopped on a full disk (`runs/release-run.rst`), so release 1.0 is not
+  declared.
 - Every miss stands in `signoff/pending` with its figure.
