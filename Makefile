@@ -483,8 +483,11 @@ check-reset-x-case: $(ROOT)/tests/cases/reset_x_lost_reset.patch
 BENCH_FILES := $(addprefix $(ROOT)/tb/,l1d_ref_model.sv l1d_l2_agent.sv l1d_reg_host.sv l1d_two_slot_monitor.sv \
 	diadem_tb.sv)
 
-# $(1): folder, $(2): more plusargs
-two_slot_bench = rm -rf $(1) && mkdir -p $(1) && printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(1)/files.f && \
+# $(1): folder, $(2): more plusargs. The final revision runs with its define, as its sign-off bench does:
+# without it the reference model takes every request as a load, while the final RTL executes the ops that
+# the bench draws (the final tree's run of 8178292 gave 85 errors that way, and passes with the define).
+two_slot_bench = rm -rf $(1) && mkdir -p $(1) && printf '%s\n' $(if $(filter final,$(REVISION)),+define+L1D_FINAL) \
+	$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(1)/files.f && \
 	cd $(1) && $(SIM_RUN) $(1)/files.f 1 diadem_tb +test=cases +period_ns=1.25 $(2) > $(1)/bench.log 2>&1; \
 	tail -n 1 $(1)/bench.log | grep -q '^BENCH PASS'
 
