@@ -188,6 +188,24 @@ and the revision's own cell count over the levels, both in
 partitions' views, IR 0.95 (VSS)%, 210.7 mW in all, frozen pins and outline against
 the base's routed top, 0 routing violations, LVS and DRC pass.
 
+Project checks on the final layouts
+-----------------------------------
+
+Run in the final tree at ``8178292`` (``make -k CHECK_STAGE=final check-scan
+check-reset-x check-layout check-flat-timing check-ir-levels check-two-slot``,
+with the layouts' files held so that make did not rebuild them): scan shift
+passes on every chain of the three levels and the reset check on the top's RTL
+and both placed partitions; flat timing gives setup +7.2 ps at SS (+89.9 ps
+across partition boundaries) and hold +10.3 ps at FF in both modes; IR over the
+levels sums to VDD 1.106% and VSS 1.381% against 3%, each level within its
+share. ``check-layout`` fails as the base does: clock skew over 25 ps at every
+level (slice 42.9 ps, scheduler 42.6 ps, top 75.1 ps on ``clk`` at SS), the
+18.9 um south channel, and the scheduler's start utilization on the final
+netlist, 54.5% against the 54% that the check allows the final revision. The
+replayed store count first failed there with 85 errors, because the check ran
+the bench without the final define; with it (``1a59464``) it passes, and its
+late case fails as it must.
+
 Testbench
 ---------
 

@@ -135,7 +135,9 @@ reads it.
 - The scheduler is 43.5 um wide (9,225 um2, 41% start) against its 7,700 um2
   goal: about 1,500 nets cross its middle (`runs/sched-route.rst`).
 - Clock skew over the flow's 25 ps aim at every level in `make check-layout`
-  (slice 33.6, scheduler 54.2, top 77.0 ps at SS).
+  (base: slice 33.6, scheduler 54.2, top 77.0 ps at SS; final: 42.9, 42.6 and
+  75.1 ps), and the final scheduler's start utilization of 54.5% against the
+  check's 54% (`runs/final-revision.rst`).
 - The final revision's scheduler grows 33% in cells against the expected 8%
   and fills 70.7% of the base's outline against its own 60% goal; no smaller
   replay entry has been tried (`runs/final-revision.rst`).
