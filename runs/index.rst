@@ -314,3 +314,23 @@ record of the run.
      - 0
      - \-
      - ``final-top-signoff-report.txt``
+   * - 28
+     - ``l1d_slice`` final
+     - whole sign-off with the atomic faults planted (``fd30cae``), layout of ``3f593df`` rebuilt equal: SIGNOFF PASS, faults 19 of 19
+     - +10.9
+     - 0
+     - +21.2
+     - \-
+     - 0
+     - 4,501
+     - ``final-slice-signoff-report.txt``
+   * - 29
+     - ``diadem_l1d`` final
+     - flat timing in the final tree (``8178292``), both modes
+     - +7.2
+     - 0
+     - +10.3
+     - \-
+     - \-
+     - \-
+     - ``final-revision.rst``

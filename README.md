@@ -76,11 +76,16 @@ layouts are those of `8178292`:
 
 | target | measured (final) | run |
 |---|---|---|
-| cells against the base | slice +4.8%, scheduler +32.7% (expected 8%) | synthesis of both trees |
-| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +6.9 ps / +9.5 ps (SIGNOFF OPEN: goals); top +19.3 ps / +15.7 ps (SIGNOFF OPEN: levels, goals) | whole runs of `signoff/final/NAME.toml` |
-| hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, for every level of both revisions | `runs/handoff.rst` |
-| workload | 3.237 loads per cycle, peak 4.0, latency 7; 4.0 peak atomics per cycle, 3.007 mixed requests per cycle, atomic latency 7 | bench workload with `L1D_FINAL` |
-| atomic faults | 19 of 19 caught | sign-off `faults` in the final slice's whole run (`signoff/final_faults.toml`) |
+| cells against the base | slice +4.8%, scheduler +32.7% (expected 8%; open) | synthesis of both trees (`runs/final-revision.rst`) |
+| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +6.9 ps / +9.5 ps (SIGNOFF OPEN: goals); top +19.3 ps / +15.7 ps (SIGNOFF OPEN: levels, goals) | whole runs with `--record`: slice at `fd30cae` (layout of `3f593df`, rebuilt equal), scheduler at `8178292`, top at `44a9607` (`runs/final-*-signoff-report.txt`) |
+| flat timing | setup +7.2 ps at SS, hold +10.3 ps at FF, both modes | `make check-flat-timing` in the final tree at `8178292` |
+| static IR drop | slice 0.21%, scheduler 0.44%, top 0.95%; summed VDD 1.106%, VSS 1.381% | whole runs above; `make check-ir-levels` at `8178292` |
+| power | slice 47.1 mW, scheduler 10.1 mW, top 210.7 mW in all | whole runs above |
+| clock skew | slice 42.9, scheduler 42.6, top 75.1 ps at SS against the 25 ps aim (open) | `make check-layout` at `8178292` |
+| cells, area goals | scheduler 32,383 cells and 70.7% against its own 26,841 and 60%; 121,310 cells over the levels against 119,753; die areas as the base's (all open) | whole runs above |
+| hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, for every level of both revisions | base from the clean clone of `a221486`, final at `8178292` (`runs/handoff.rst`) |
+| workload | 3.237 loads per cycle, peak 4.0, latency 7; 4.0 peak atomics per cycle, 3.007 mixed requests per cycle, atomic latency 7 | bench workload with `L1D_FINAL`, in the final whole runs above |
+| atomic faults | 19 of 19 caught | sign-off `faults` in the final slice's whole run at `fd30cae` (`signoff/final_faults.toml`) |
 | floorplans | equal to the base's at every level | `make check-same-floorplan`, CI |
 
 ## Using it
