@@ -9,6 +9,13 @@ export NUM_CORES ?= 4
 include tools/tools.mk
 include flow/asap7.mk
 
+# Dates by content
+# A fresh checkout dates every file now. The outermost make gives each tracked file back the time at which
+# the build last saw its content change (table in build/), so that only stages whose inputs changed rerun.
+ifeq ($(MAKELEVEL),0)
+content_times := $(shell python3 $(ROOT)/scripts/content_times.py --root $(ROOT) --table $(BUILD)/.content_times.json)
+endif
+
 RTL_FILES := $(ROOT)/rtl/l1d_pkg.sv $(filter-out $(ROOT)/rtl/l1d_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 
 # Levels

@@ -112,9 +112,14 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 Build products go to `build/`, which is best made a link to a scratch folder.
 A layout repeats exactly only at the thread count that made it, so each level's
 settings pin its own (`layout_threads`: slice and scheduler 4, top 8);
-`NUM_CORES` (4 by default) serves synthesis and the checks. Make rebuilds by
-date: after a script changes, an existing build is rebuilt from the stage that
-reads it.
+`NUM_CORES` (4 by default) serves synthesis and the checks. Make redoes a
+stage when the content of its inputs changed, not their date: the outermost
+make gives each tracked file back the time at which the build last saw its
+content change (`scripts/content_times.py`, table in
+`build/.content_times.json`), so a fresh checkout of the same files leaves an
+existing build standing. A build made before the table existed is declared
+current with `python3 scripts/content_times.py --root . --table
+build/.content_times.json --adopt`.
 
 ## Contents
 
