@@ -359,7 +359,7 @@ ci:
 	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-function ci-slice all
 	$(MAKE) --no-print-directory -j3 PARTITION_VIEWS=place ci-early ci-goals check-floorplan check-scan check-scan-case \
 		check-reset-x check-reset-x-case check-ir-levels-case check-two-slot check-two-slot-case \
-		check-same-floorplan check-same-floorplan-case
+		check-replay-owner-case check-same-floorplan check-same-floorplan-case
 
 test: ci
 
@@ -381,7 +381,8 @@ signoff-layouts:
 
 signoff-checks:
 	$(MAKE) --no-print-directory -k CHECK_STAGE=final check-scan check-reset-x check-layout check-layout-case \
-		check-flat-timing check-flat-timing-case check-ir-levels check-ir-levels-case check-two-slot check-two-slot-case
+		check-flat-timing check-flat-timing-case check-ir-levels check-ir-levels-case check-two-slot check-two-slot-case \
+		check-replay-owner-case
 
 signoff_run = log=$(SIGNOFF_LOGS)/$$(echo $(1) | sed 's|final/\(.*\)|\1-final|').log; \
 	signoff run signoff/$(1).toml --record > $$log 2>&1 || status=1; \
@@ -481,13 +482,14 @@ check-reset-x-case: $(ROOT)/tests/cases/reset_x_lost_reset.patch
 # sign-off bench leaves the monitor out, because it must not reach inside the design. In the case run the
 # second fill and the miss come 100 cycles late, so no reservation meets an offer, and the run must fail.
 BENCH_FILES := $(addprefix $(ROOT)/tb/,l1d_ref_model.sv l1d_l2_agent.sv l1d_reg_host.sv l1d_two_slot_monitor.sv \
-	diadem_tb.sv)
+	l1d_replay_owner_monitor.sv diadem_tb.sv)
 
-# $(1): folder, $(2): more plusargs. The final revision runs with its define, as its sign-off bench does:
-# without it the reference model takes every request as a load, while the final RTL executes the ops that
-# the bench draws (the final tree's run of 8178292 gave 85 errors that way, and passes with the define).
+# $(1): folder, $(2): more plusargs, $(3): RTL files, if not the tree's. The final revision runs with its
+# define, as its sign-off bench does: without it the reference model takes every request as a load, while the
+# final RTL executes the ops that the bench draws (the final tree's run of 8178292 gave 85 errors that way,
+# and passes with the define).
 two_slot_bench = rm -rf $(1) && mkdir -p $(1) && printf '%s\n' $(if $(filter final,$(REVISION)),+define+L1D_FINAL) \
-	$(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(1)/files.f && \
+	$(or $(3),$(RTL_FILES)) $(SIM_MODELS) $(BENCH_FILES) > $(1)/files.f && \
 	cd $(1) && $(SIM_RUN) $(1)/files.f 1 diadem_tb +test=cases +period_ns=1.25 $(2) > $(1)/bench.log 2>&1; \
 	tail -n 1 $(1)/bench.log | grep -q '^BENCH PASS'
 
@@ -507,6 +509,23 @@ check-two-slot-case:
 			{ tail -n 5 $(CHECKS_BUILD)/two_slot_case/bench.log; echo "replayed store check missed: $$holder"; exit 1; }; \
 	done
 	@echo "replayed store check rejected the late run, as it must"
+
+# Replay entries each port can own
+# The same run binds the ownership monitor into the replay queue. It fails where a valid port register would
+# allocate an entry outside the span that the scheduler relies on. In the case run, ready stays high with one
+# more valid entry, so a port can reach past its span, and the run must fail on the monitor.
+REPLAY_OWNER_CASE := $(CHECKS_BUILD)/replay_owner_case
+
+.PHONY: check-replay-owner-case
+
+check-replay-owner-case: $(ROOT)/tests/cases/replay_owner_ready.patch
+	@rm -rf $(REPLAY_OWNER_CASE) && mkdir -p $(REPLAY_OWNER_CASE) && cp -r $(ROOT)/rtl $(REPLAY_OWNER_CASE)/
+	@patch -p1 -d $(REPLAY_OWNER_CASE) --batch < $< > /dev/null
+	@if $(call two_slot_bench,$(REPLAY_OWNER_CASE)/run,,$(patsubst $(ROOT)/%,$(REPLAY_OWNER_CASE)/%,$(RTL_FILES))); then \
+		echo "replay owner check passed a scheduler whose ready admits a twelfth entry"; exit 1; fi
+	@grep -m 3 '^ERROR .*replay queue: port' $(REPLAY_OWNER_CASE)/run/bench.log || \
+		{ tail -n 5 $(REPLAY_OWNER_CASE)/run/bench.log; echo "replay owner check did not fire"; exit 1; }
+	@echo "replay owner check rejected the late ready, as it must"
 
 # Layout, flat timing and IR checks of the finished levels
 # The layout check measures each level's clock tree at the fast corner first, and the slow corner's run
