@@ -334,3 +334,23 @@ record of the run.
      - \-
      - \-
      - ``final-revision.rst``
+   * - 30
+     - ``l1d_sched`` final
+     - synthesis with the replay entries each port can own (scratch patch on ``ee3d89c``, not in ``eco/final.patch``): 29,249 cells against 32,383, bench passes
+     - -152.7
+     - -19,271
+     - \-
+     - \-
+     - \-
+     - 4,356
+     - ``final-sched-cells.rst``
+   * - 30
+     - ``l1d_sched`` final
+     - the same with each bank's mask register back to one per row: 29,262 cells, bench passes
+     - -110.6
+     - -14,017
+     - \-
+     - \-
+     - \-
+     - 4,344
+     - ``final-sched-cells.rst``

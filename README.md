@@ -144,8 +144,11 @@ reads it.
   75.1 ps), and the final scheduler's start utilization of 54.5% against the
   check's 54% (`runs/final-revision.rst`).
 - The final revision's scheduler grows 33% in cells against the expected 8%
-  and fills 70.7% of the base's outline against its own 60% goal; no smaller
-  replay entry has been tried (`runs/final-revision.rst`).
+  and fills 70.7% of the base's outline against its own 60% goal
+  (`runs/final-revision.rst`). Keeping each port's replay fields and read-out
+  to the entries it can own gives 29,249 cells in synthesis with the bench
+  passing, which is not yet in the patch, and no change that keeps the grant
+  rules reaches the goal (`runs/final-sched-cells.rst`).
 - No `make signoff` run over both revisions has completed: the one started
   stopped on a full disk (`runs/release-run.rst`), so release 1.0 is not
   declared.
