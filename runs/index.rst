@@ -344,7 +344,7 @@ record of the run.
      - \-
      - 4,356
      - ``final-sched-cells.rst``
-   * - 30
+   * - 31
      - ``l1d_sched`` final
      - the same with each bank's mask register back to one per row: 29,262 cells, bench passes
      - -110.6
