@@ -1818,6 +1818,82 @@ module diadem_tb;
     end
   endtask
 
+  // Ready when five grants to five banks leave exactly six replay entries. A
+  // store holds bank 7 for one cycle, so four loads to it enter the replay
+  // queue, and in the next cycle ports 0 to 2 win it together on one line while
+  // port 3 keeps its entry. From then on each port wins its own bank in every
+  // cycle, with six entries and five port registers before the grants. The
+  // store port alternates between banks 4 and 5, because a store also holds its
+  // bank for the following cycle.
+  task automatic case_ready_five_grants();
+    logic [31:0] shared;
+    logic [31:0] behind;
+    logic [31:0] holder;
+    logic [31:0] own [4];
+    logic [31:0] stored [2];
+    logic [31:0] lines [$];
+    int          edges = 12;
+    int          unheld = 0;
+    int unsigned full;
+    longint      base;
+    // Without the holding store no backlog builds up, which the count of full grant cycles must catch
+    if ($value$plusargs("ready_case_unheld=%d", unheld)) begin
+      $display("case R-1: bank 7 not held");
+    end
+    $display("case R-1: ready after five grants to five banks that leave six replay entries");
+    shared = fresh_line(3'd7, 7'd104);
+    behind = fresh_line(3'd7, 7'd105);
+    holder = fresh_line(3'd7, 7'd106);
+    for (int p = 0; p < 4; p++) begin
+      own[p] = fresh_line(3'(p), 7'd104);
+    end
+    stored[0] = fresh_line(3'd4, 7'd104);
+    stored[1] = fresh_line(3'd5, 7'd104);
+    lines = '{shared, behind, holder, own[0], own[1], own[2], own[3], stored[0], stored[1]};
+    make_resident(lines);
+    register_write(8'h08, 32'h3);
+    full = full_grant_cycles;
+
+    base = cycle_now + 3;
+    if (unheld == 0) begin
+      push_store(holder, rng.next64(), 8'hFF, base - 1);
+    end
+    for (int p = 0; p < 3; p++) begin
+      push_load(p, shared + 32'(8 * p), 2'd3, 0, 0, base);
+    end
+    push_load(3, behind, 2'd3, 0, 0, base);
+    push_store(stored[0] + 32'd24, rng.next64(), 8'hFF, base);
+    for (int k = 1; k <= edges; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        push_load(p, own[p] + 32'(8 * (k % 4)), 2'd3, 0, 0, base + k);
+      end
+      push_store(stored[1 - k % 2] + 32'(8 * (k % 4)), rng.next64(), random_mask(), base + k);
+    end
+    while (cycle_now < base + edges + 1) begin
+      tick();
+    end
+    if (!queues_empty()) begin
+      bench_error("case R-1: requests not accepted at the planned edges");
+    end
+    wait_quiet();
+    if (last_ready_low >= base - 2) begin
+      bench_error($sformatf("case R-1: ready low in cycle %0d, with six replay entries left after the grants",
+                            last_ready_low));
+    end
+    expect_counter(11, 0, "five grants that leave six replay entries");
+    expect_counter(3, 4 + 5 * edges, "five grants that leave six replay entries");
+    expect_counter(2, 3, "five grants that leave six replay entries");
+    expect_counter(4, 0, "five grants that leave six replay entries");
+    expect_counter(6, 0, "five grants that leave six replay entries");
+    if (ready_monitor_bound) begin
+      $display("case R-1: five grants to five banks with eleven requests waiting in %0d cycles",
+               full_grant_cycles - full);
+      if (full_grant_cycles == full) begin
+        bench_error("case R-1: no cycle had five grants to five banks with eleven requests waiting");
+      end
+    end
+  endtask
+
   // Requests to five different banks at one edge all win at once, so none enters the replay queue.
   // The banks rotate, so that every port meets every bank. In the final revision the odd rounds
   // send atomics on the load ports.
@@ -3377,6 +3453,7 @@ module diadem_tb;
         case_bank_turns();
         case_five_banks_one_edge();
         case_same_word_other_bank();
+        case_ready_five_grants();
         drain_and_compare();
       end
       "random": begin

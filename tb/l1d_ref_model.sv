@@ -28,6 +28,11 @@ package l1d_ref_model_pkg;
   int unsigned two_slot_refusals = 0;
   int unsigned atomic_rsv_meets = 0;
 
+  // Cycles with five port registers, eleven requests before the grants and five grants to five banks,
+  // counted where the scheduler's ready monitor is bound
+  bit          ready_monitor_bound = 0;
+  int unsigned full_grant_cycles = 0;
+
   // Outputs are judged only once a reset has acted
   function automatic void bench_error(string text);
     if (!checks_on) begin
