@@ -475,13 +475,15 @@ check-reset-x-case: $(ROOT)/tests/cases/reset_x_lost_reset.patch
 	@tail -n 1 $(CHECKS_BUILD)/reset_x_case.rpt
 	@echo "reset check rejected the lost reset, as it must"
 
-# Reach of the replayed store case
-# The testbench's cases run with the two-slot monitor bound into the scheduler must count cycles in which
-# bkB_rsv_next alone held a replayed store back, both behind a fill write and behind a victim read. The
-# sign-off bench leaves the monitor out, because it must not reach inside the design. In the case run the
-# second fill and the miss come 100 cycles late, so no reservation meets an offer, and the run must fail.
+# Reach of the replayed store case and of the full grant case
+# The testbench's cases run with the two-slot and ready monitors bound into the scheduler must count cycles
+# in which bkB_rsv_next alone held a replayed store back, both behind a fill write and behind a victim read,
+# and cycles in which five grants to five banks met eleven waiting requests. The sign-off bench leaves the
+# monitors out, because it must not reach inside the design. In the case run the second fill and the miss
+# come 100 cycles late, so no reservation meets an offer, and the store that holds bank 7 is left out, so
+# no backlog builds up. The run must fail on all three counts.
 BENCH_FILES := $(addprefix $(ROOT)/tb/,l1d_ref_model.sv l1d_l2_agent.sv l1d_reg_host.sv l1d_two_slot_monitor.sv \
-	diadem_tb.sv)
+	l1d_ready_monitor.sv diadem_tb.sv)
 
 # $(1): folder, $(2): more plusargs. The final revision runs with its define, as its sign-off bench does:
 # without it the reference model takes every request as a load, while the final RTL executes the ops that
@@ -496,17 +498,19 @@ two_slot_bench = rm -rf $(1) && mkdir -p $(1) && printf '%s\n' $(if $(filter fin
 check-two-slot:
 	@$(call two_slot_bench,$(CHECKS_BUILD)/two_slot) || \
 		{ grep -h '^ERROR\|^BENCH' $(CHECKS_BUILD)/two_slot/bench.log || tail -n 5 $(CHECKS_BUILD)/two_slot/bench.log; exit 1; }
-	@grep -h 'R2-2: .* in [0-9]* cycle' $(CHECKS_BUILD)/two_slot/bench.log
+	@grep -h 'R2-2: .* in [0-9]* cycle\|R-1: .* in [0-9]* cycle' $(CHECKS_BUILD)/two_slot/bench.log
 	@tail -n 1 $(CHECKS_BUILD)/two_slot/bench.log
 
 check-two-slot-case:
-	@if $(call two_slot_bench,$(CHECKS_BUILD)/two_slot_case,+replay_store_late=100); then \
-		echo "replayed store check passed a run whose reservations miss the offers"; exit 1; fi
+	@if $(call two_slot_bench,$(CHECKS_BUILD)/two_slot_case,+replay_store_late=100 +ready_case_unheld=1); then \
+		echo "replayed store and full grant checks passed a run that misses their cycles"; exit 1; fi
 	@for holder in 'a fill write' 'a victim read'; do \
 		grep "^ERROR .*R2-2: $$holder never held" $(CHECKS_BUILD)/two_slot_case/bench.log || \
 			{ tail -n 5 $(CHECKS_BUILD)/two_slot_case/bench.log; echo "replayed store check missed: $$holder"; exit 1; }; \
 	done
-	@echo "replayed store check rejected the late run, as it must"
+	@grep "^ERROR .*R-1: no cycle had five grants" $(CHECKS_BUILD)/two_slot_case/bench.log || \
+		{ tail -n 5 $(CHECKS_BUILD)/two_slot_case/bench.log; echo "full grant check missed the unheld run"; exit 1; }
+	@echo "replayed store and full grant checks rejected the late run, as they must"
 
 # Layout, flat timing and IR checks of the finished levels
 # The layout check measures each level's clock tree at the fast corner first, and the slow corner's run
