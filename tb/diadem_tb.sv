@@ -2023,37 +2023,49 @@ module diadem_tb;
     end
   endtask
 
-  // Stores that miss in a high bank come back as two-slot replay offers once
-  // their fill is written. The store port serves the lowest bank first, so
-  // store replays of lower banks can keep such an offer standing for several
-  // cycles. Each round moves the fill write of a second line, or a victim read,
-  // one cycle further across the offers. A store must wait for two free slots
-  // and still take effect in acceptance order.
-  task automatic replay_store_setup(logic [2:0] bank, int lower_banks, logic [6:0] set, logic [1:0] word,
-                                    longint base, output logic [31:0] lower [4], output logic [31:0] line_x);
+  // Stores, or atomics of port 1 in the final revision, that miss in a high
+  // bank come back as two-slot replay offers once their fill is written. The
+  // port serves the lowest bank first, so replays of lower banks can keep such
+  // an offer standing for several cycles. Each round moves the fill write of a
+  // second line, or a victim read, one cycle further across the offers. A store
+  // or atomic must wait for two free slots and still take effect in acceptance
+  // order.
+  function automatic void push_replay_write(bit atomic, logic [31:0] address, longint base);
+    if (atomic) begin
+      push_atomic(1, address, rng.next64(), base);
+    end else begin
+      push_store(address, rng.next64(), random_mask(), base);
+    end
+  endfunction
+
+  task automatic replay_setup(bit atomic, logic [2:0] bank, int lower_banks, logic [6:0] set, logic [1:0] word,
+                              longint base, output logic [31:0] lower [4], output logic [31:0] line_x);
     for (int i = 0; i < 4; i++) begin
       lower[i] = fresh_line(bank - 3'(4 - i), set);
     end
     line_x = fresh_line(bank, set);
     for (int k = 0; k < 3; k++) begin
       for (int i = 4 - lower_banks; i < 4; i++) begin
-        push_store(lower[i] + 32'(8 * k), rng.next64(), random_mask(), base);
+        push_replay_write(atomic, lower[i] + 32'(8 * k), base);
       end
       if (k == 0) begin
-        push_store(line_x + 32'(8 * word), rng.next64(), random_mask(), base);
+        push_replay_write(atomic, line_x + 32'(8 * word), base);
       end
     end
-    push_load(1, line_x + 32'(8 * word), 2'd3, 0, 0, base + 6);
+    push_load(atomic ? 2 : 1, line_x + 32'(8 * word), 2'd3, 0, 0, base + 6);
   endtask
 
-  function automatic void replay_store_refusals(string holder, int unsigned count);
+  function automatic void replay_refusals(string label, bit atomic, string holder, int unsigned count);
+    string kind;
     if (!two_slot_monitor_bound) begin
       return;
     end
-    $display("case R2-2: %s alone held a replayed store back in %0d %s", holder, count,
+    kind = atomic ? "atomic" : "store";
+    $display("case %s: %s alone held a replayed %s back in %0d %s", label, holder, kind, count,
              count == 1 ? "cycle" : "cycles");
     if (count == 0) begin
-      bench_error($sformatf("case R2-2: %s never held a replayed store back by bkB_rsv_next alone", holder));
+      bench_error($sformatf("case %s: %s never held a replayed %s back by bkB_rsv_next alone", label, holder,
+                            kind));
     end
   endfunction
 
@@ -2084,7 +2096,7 @@ module diadem_tb;
       word = 2'(round % 4);
       u_l2.hold_fills = 1;
       base = cycle_now + 2;
-      replay_store_setup(bank, lower_banks, 7'(8 + round % 16), word, base, lower, line_x);
+      replay_setup(0, bank, lower_banks, 7'(8 + round % 16), word, base, lower, line_x);
       line_y = fresh_line(bank, 7'(24 + round % 16));
       push_store(line_y + 32'(8 * (word ^ 2'd1)), rng.next64(), random_mask(), base);
       // Same edge as the second store to the word, so it is ordered ahead of it
@@ -2108,7 +2120,7 @@ module diadem_tb;
       check_line(1, line_y);
       wait_quiet();
     end
-    replay_store_refusals("a fill write", two_slot_refusals - refusals);
+    replay_refusals("R2-2", 0, "a fill write", two_slot_refusals - refusals);
 
     // Victim read of a dirty line for a miss in another set
     $display("case R2-2: replayed stores offered while a victim read holds a slot of their bank");
@@ -2126,7 +2138,7 @@ module diadem_tb;
       miss = fresh_line(bank, 7'(48 + round));
       u_l2.hold_fills = 1;
       base = cycle_now + 2;
-      replay_store_setup(bank, 4, 7'(72 + round), word, base, lower, line_x);
+      replay_setup(0, bank, 4, 7'(72 + round), word, base, lower, line_x);
       push_store(line_x + 32'(8 * (word ^ 2'd2)), rng.next64(), random_mask(), base);
       wait_held_reads(5, 200, 0);
       tick(10);
@@ -2147,7 +2159,7 @@ module diadem_tb;
       check_line(3, miss);
       wait_quiet();
     end
-    replay_store_refusals("a victim read", two_slot_refusals - refusals);
+    replay_refusals("R2-2", 0, "a victim read", two_slot_refusals - refusals);
   endtask
 
   // Bank queue depth: six held misses on port 0, and the excess enters the replay queue
@@ -2954,37 +2966,7 @@ module diadem_tb;
     end
   endtask
 
-  // Atomics that miss in a high bank come back as two-slot replay offers. Port 1 also misses in lower
-  // banks, whose offers it takes first, so the high bank's offer can stand while the fill write of a
-  // second line, or a victim read, moves one cycle a round across it.
-  task automatic atomic_replay_setup(logic [2:0] bank, int lower_banks, logic [6:0] set, logic [1:0] word,
-                                     longint base, output logic [31:0] lower [4], output logic [31:0] line_x);
-    for (int i = 0; i < 4; i++) begin
-      lower[i] = fresh_line(bank - 3'(4 - i), set);
-    end
-    line_x = fresh_line(bank, set);
-    for (int k = 0; k < 3; k++) begin
-      for (int i = 4 - lower_banks; i < 4; i++) begin
-        push_atomic(1, lower[i] + 32'(8 * k), rng.next64(), base);
-      end
-      if (k == 0) begin
-        push_atomic(1, line_x + 32'(8 * word), rng.next64(), base);
-      end
-    end
-    push_load(2, line_x + 32'(8 * word), 2'd3, 0, 0, base + 6);
-  endtask
-
-  function automatic void atomic_replay_refusals(string holder, int unsigned count);
-    if (!two_slot_monitor_bound) begin
-      return;
-    end
-    $display("case A-8: %s alone held a replayed atomic back in %0d %s", holder, count,
-             count == 1 ? "cycle" : "cycles");
-    if (count == 0) begin
-      bench_error($sformatf("case A-8: %s never held a replayed atomic back by bkB_rsv_next alone", holder));
-    end
-  endfunction
-
+  // The atomic form of R2-2, on port 1
   task automatic case_atomic_replay_reserved();
     logic [31:0] lower [4];
     logic [31:0] line_x;
@@ -3009,7 +2991,7 @@ module diadem_tb;
       word = 2'(round % 4);
       u_l2.hold_fills = 1;
       base = cycle_now + 2;
-      atomic_replay_setup(bank, lower_banks, 7'(8 + round % 16), word, base, lower, line_x);
+      replay_setup(1, bank, lower_banks, 7'(8 + round % 16), word, base, lower, line_x);
       line_y = fresh_line(bank, 7'(24 + round % 16));
       push_atomic(3, line_y + 32'(8 * (word ^ 2'd1)), rng.next64(), base);
       push_load(0, line_x + 32'(8 * word) + 32'((3 * round) % 8), 2'd0, 1, 0, base + 1);
@@ -3031,7 +3013,7 @@ module diadem_tb;
       check_line(1, line_y);
       wait_quiet();
     end
-    atomic_replay_refusals("a fill write", two_slot_refusals - refusals);
+    replay_refusals("A-8", 1, "a fill write", two_slot_refusals - refusals);
 
     $display("case A-8: replayed atomics offered while a victim read holds a slot of their bank");
     refusals = two_slot_refusals;
@@ -3048,7 +3030,7 @@ module diadem_tb;
       miss = fresh_line(bank, 7'(48 + round));
       u_l2.hold_fills = 1;
       base = cycle_now + 2;
-      atomic_replay_setup(bank, 4, 7'(72 + round), word, base, lower, line_x);
+      replay_setup(1, bank, 4, 7'(72 + round), word, base, lower, line_x);
       push_atomic(3, line_x + 32'(8 * (word ^ 2'd2)), rng.next64(), base);
       wait_held_reads(5, 200, 0);
       tick(10);
@@ -3069,7 +3051,7 @@ module diadem_tb;
       check_line(3, miss);
       wait_quiet();
     end
-    atomic_replay_refusals("a victim read", two_slot_refusals - refusals);
+    replay_refusals("A-8", 1, "a victim read", two_slot_refusals - refusals);
   endtask
 
   // Lines dirtied only by atomics, an add of 0 included, must be written back when replaced
