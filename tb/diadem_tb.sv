@@ -1818,6 +1818,82 @@ module diadem_tb;
     end
   endtask
 
+  // Ready when five grants to five banks leave exactly six replay entries. A
+  // store holds bank 7 for one cycle, so four loads to it enter the replay
+  // queue, and in the next cycle ports 0 to 2 win it together on one line while
+  // port 3 keeps its entry. From then on each port wins its own bank in every
+  // cycle, with six entries and five port registers before the grants. The
+  // store port alternates between banks 4 and 5, because a store also holds its
+  // bank for the following cycle.
+  task automatic case_ready_five_grants();
+    logic [31:0] shared;
+    logic [31:0] behind;
+    logic [31:0] holder;
+    logic [31:0] own [4];
+    logic [31:0] stored [2];
+    logic [31:0] lines [$];
+    int          edges = 12;
+    int          unheld = 0;
+    int unsigned full;
+    longint      base;
+    // Without the holding store no backlog builds up, which the count of full grant cycles must catch
+    if ($value$plusargs("ready_case_unheld=%d", unheld)) begin
+      $display("case R-1: bank 7 not held");
+    end
+    $display("case R-1: ready after five grants to five banks that leave six replay entries");
+    shared = fresh_line(3'd7, 7'd104);
+    behind = fresh_line(3'd7, 7'd105);
+    holder = fresh_line(3'd7, 7'd106);
+    for (int p = 0; p < 4; p++) begin
+      own[p] = fresh_line(3'(p), 7'd104);
+    end
+    stored[0] = fresh_line(3'd4, 7'd104);
+    stored[1] = fresh_line(3'd5, 7'd104);
+    lines = '{shared, behind, holder, own[0], own[1], own[2], own[3], stored[0], stored[1]};
+    make_resident(lines);
+    register_write(8'h08, 32'h3);
+    full = full_grant_cycles;
+
+    base = cycle_now + 3;
+    if (unheld == 0) begin
+      push_store(holder, rng.next64(), 8'hFF, base - 1);
+    end
+    for (int p = 0; p < 3; p++) begin
+      push_load(p, shared + 32'(8 * p), 2'd3, 0, 0, base);
+    end
+    push_load(3, behind, 2'd3, 0, 0, base);
+    push_store(stored[0] + 32'd24, rng.next64(), 8'hFF, base);
+    for (int k = 1; k <= edges; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        push_load(p, own[p] + 32'(8 * (k % 4)), 2'd3, 0, 0, base + k);
+      end
+      push_store(stored[1 - k % 2] + 32'(8 * (k % 4)), rng.next64(), random_mask(), base + k);
+    end
+    while (cycle_now < base + edges + 1) begin
+      tick();
+    end
+    if (!queues_empty()) begin
+      bench_error("case R-1: requests not accepted at the planned edges");
+    end
+    wait_quiet();
+    if (last_ready_low >= base - 2) begin
+      bench_error($sformatf("case R-1: ready low in cycle %0d, with six replay entries left after the grants",
+                            last_ready_low));
+    end
+    expect_counter(11, 0, "five grants that leave six replay entries");
+    expect_counter(3, 4 + 5 * edges, "five grants that leave six replay entries");
+    expect_counter(2, 3, "five grants that leave six replay entries");
+    expect_counter(4, 0, "five grants that leave six replay entries");
+    expect_counter(6, 0, "five grants that leave six replay entries");
+    if (ready_monitor_bound) begin
+      $display("case R-1: five grants to five banks with eleven requests waiting in %0d cycles",
+               full_grant_cycles - full);
+      if (full_grant_cycles == full) begin
+        bench_error("case R-1: no cycle had five grants to five banks with eleven requests waiting");
+      end
+    end
+  endtask
+
   // Requests to five different banks at one edge all win at once, so none enters the replay queue.
   // The banks rotate, so that every port meets every bank. In the final revision the odd rounds
   // send atomics on the load ports.
@@ -1947,37 +2023,49 @@ module diadem_tb;
     end
   endtask
 
-  // Stores that miss in a high bank come back as two-slot replay offers once
-  // their fill is written. The store port serves the lowest bank first, so
-  // store replays of lower banks can keep such an offer standing for several
-  // cycles. Each round moves the fill write of a second line, or a victim read,
-  // one cycle further across the offers. A store must wait for two free slots
-  // and still take effect in acceptance order.
-  task automatic replay_store_setup(logic [2:0] bank, int lower_banks, logic [6:0] set, logic [1:0] word,
-                                    longint base, output logic [31:0] lower [4], output logic [31:0] line_x);
+  // Stores, or atomics of port 1 in the final revision, that miss in a high
+  // bank come back as two-slot replay offers once their fill is written. The
+  // port serves the lowest bank first, so replays of lower banks can keep such
+  // an offer standing for several cycles. Each round moves the fill write of a
+  // second line, or a victim read, one cycle further across the offers. A store
+  // or atomic must wait for two free slots and still take effect in acceptance
+  // order.
+  function automatic void push_replay_write(bit atomic, logic [31:0] address, longint base);
+    if (atomic) begin
+      push_atomic(1, address, rng.next64(), base);
+    end else begin
+      push_store(address, rng.next64(), random_mask(), base);
+    end
+  endfunction
+
+  task automatic replay_setup(bit atomic, logic [2:0] bank, int lower_banks, logic [6:0] set, logic [1:0] word,
+                              longint base, output logic [31:0] lower [4], output logic [31:0] line_x);
     for (int i = 0; i < 4; i++) begin
       lower[i] = fresh_line(bank - 3'(4 - i), set);
     end
     line_x = fresh_line(bank, set);
     for (int k = 0; k < 3; k++) begin
       for (int i = 4 - lower_banks; i < 4; i++) begin
-        push_store(lower[i] + 32'(8 * k), rng.next64(), random_mask(), base);
+        push_replay_write(atomic, lower[i] + 32'(8 * k), base);
       end
       if (k == 0) begin
-        push_store(line_x + 32'(8 * word), rng.next64(), random_mask(), base);
+        push_replay_write(atomic, line_x + 32'(8 * word), base);
       end
     end
-    push_load(1, line_x + 32'(8 * word), 2'd3, 0, 0, base + 6);
+    push_load(atomic ? 2 : 1, line_x + 32'(8 * word), 2'd3, 0, 0, base + 6);
   endtask
 
-  function automatic void replay_store_refusals(string holder, int unsigned count);
+  function automatic void replay_refusals(string label, bit atomic, string holder, int unsigned count);
+    string kind;
     if (!two_slot_monitor_bound) begin
       return;
     end
-    $display("case R2-2: %s alone held a replayed store back in %0d %s", holder, count,
+    kind = atomic ? "atomic" : "store";
+    $display("case %s: %s alone held a replayed %s back in %0d %s", label, holder, kind, count,
              count == 1 ? "cycle" : "cycles");
     if (count == 0) begin
-      bench_error($sformatf("case R2-2: %s never held a replayed store back by bkB_rsv_next alone", holder));
+      bench_error($sformatf("case %s: %s never held a replayed %s back by bkB_rsv_next alone", label, holder,
+                            kind));
     end
   endfunction
 
@@ -2008,7 +2096,7 @@ module diadem_tb;
       word = 2'(round % 4);
       u_l2.hold_fills = 1;
       base = cycle_now + 2;
-      replay_store_setup(bank, lower_banks, 7'(8 + round % 16), word, base, lower, line_x);
+      replay_setup(0, bank, lower_banks, 7'(8 + round % 16), word, base, lower, line_x);
       line_y = fresh_line(bank, 7'(24 + round % 16));
       push_store(line_y + 32'(8 * (word ^ 2'd1)), rng.next64(), random_mask(), base);
       // Same edge as the second store to the word, so it is ordered ahead of it
@@ -2032,7 +2120,7 @@ module diadem_tb;
       check_line(1, line_y);
       wait_quiet();
     end
-    replay_store_refusals("a fill write", two_slot_refusals - refusals);
+    replay_refusals("R2-2", 0, "a fill write", two_slot_refusals - refusals);
 
     // Victim read of a dirty line for a miss in another set
     $display("case R2-2: replayed stores offered while a victim read holds a slot of their bank");
@@ -2050,7 +2138,7 @@ module diadem_tb;
       miss = fresh_line(bank, 7'(48 + round));
       u_l2.hold_fills = 1;
       base = cycle_now + 2;
-      replay_store_setup(bank, 4, 7'(72 + round), word, base, lower, line_x);
+      replay_setup(0, bank, 4, 7'(72 + round), word, base, lower, line_x);
       push_store(line_x + 32'(8 * (word ^ 2'd2)), rng.next64(), random_mask(), base);
       wait_held_reads(5, 200, 0);
       tick(10);
@@ -2071,7 +2159,7 @@ module diadem_tb;
       check_line(3, miss);
       wait_quiet();
     end
-    replay_store_refusals("a victim read", two_slot_refusals - refusals);
+    replay_refusals("R2-2", 0, "a victim read", two_slot_refusals - refusals);
   endtask
 
   // Bank queue depth: six held misses on port 0, and the excess enters the replay queue
@@ -2878,37 +2966,7 @@ module diadem_tb;
     end
   endtask
 
-  // Atomics that miss in a high bank come back as two-slot replay offers. Port 1 also misses in lower
-  // banks, whose offers it takes first, so the high bank's offer can stand while the fill write of a
-  // second line, or a victim read, moves one cycle a round across it.
-  task automatic atomic_replay_setup(logic [2:0] bank, int lower_banks, logic [6:0] set, logic [1:0] word,
-                                     longint base, output logic [31:0] lower [4], output logic [31:0] line_x);
-    for (int i = 0; i < 4; i++) begin
-      lower[i] = fresh_line(bank - 3'(4 - i), set);
-    end
-    line_x = fresh_line(bank, set);
-    for (int k = 0; k < 3; k++) begin
-      for (int i = 4 - lower_banks; i < 4; i++) begin
-        push_atomic(1, lower[i] + 32'(8 * k), rng.next64(), base);
-      end
-      if (k == 0) begin
-        push_atomic(1, line_x + 32'(8 * word), rng.next64(), base);
-      end
-    end
-    push_load(2, line_x + 32'(8 * word), 2'd3, 0, 0, base + 6);
-  endtask
-
-  function automatic void atomic_replay_refusals(string holder, int unsigned count);
-    if (!two_slot_monitor_bound) begin
-      return;
-    end
-    $display("case A-8: %s alone held a replayed atomic back in %0d %s", holder, count,
-             count == 1 ? "cycle" : "cycles");
-    if (count == 0) begin
-      bench_error($sformatf("case A-8: %s never held a replayed atomic back by bkB_rsv_next alone", holder));
-    end
-  endfunction
-
+  // The atomic form of R2-2, on port 1
   task automatic case_atomic_replay_reserved();
     logic [31:0] lower [4];
     logic [31:0] line_x;
@@ -2933,7 +2991,7 @@ module diadem_tb;
       word = 2'(round % 4);
       u_l2.hold_fills = 1;
       base = cycle_now + 2;
-      atomic_replay_setup(bank, lower_banks, 7'(8 + round % 16), word, base, lower, line_x);
+      replay_setup(1, bank, lower_banks, 7'(8 + round % 16), word, base, lower, line_x);
       line_y = fresh_line(bank, 7'(24 + round % 16));
       push_atomic(3, line_y + 32'(8 * (word ^ 2'd1)), rng.next64(), base);
       push_load(0, line_x + 32'(8 * word) + 32'((3 * round) % 8), 2'd0, 1, 0, base + 1);
@@ -2955,7 +3013,7 @@ module diadem_tb;
       check_line(1, line_y);
       wait_quiet();
     end
-    atomic_replay_refusals("a fill write", two_slot_refusals - refusals);
+    replay_refusals("A-8", 1, "a fill write", two_slot_refusals - refusals);
 
     $display("case A-8: replayed atomics offered while a victim read holds a slot of their bank");
     refusals = two_slot_refusals;
@@ -2972,7 +3030,7 @@ module diadem_tb;
       miss = fresh_line(bank, 7'(48 + round));
       u_l2.hold_fills = 1;
       base = cycle_now + 2;
-      atomic_replay_setup(bank, 4, 7'(72 + round), word, base, lower, line_x);
+      replay_setup(1, bank, 4, 7'(72 + round), word, base, lower, line_x);
       push_atomic(3, line_x + 32'(8 * (word ^ 2'd2)), rng.next64(), base);
       wait_held_reads(5, 200, 0);
       tick(10);
@@ -2993,7 +3051,7 @@ module diadem_tb;
       check_line(3, miss);
       wait_quiet();
     end
-    atomic_replay_refusals("a victim read", two_slot_refusals - refusals);
+    replay_refusals("A-8", 1, "a victim read", two_slot_refusals - refusals);
   endtask
 
   // Lines dirtied only by atomics, an add of 0 included, must be written back when replaced
@@ -3377,6 +3435,7 @@ module diadem_tb;
         case_bank_turns();
         case_five_banks_one_edge();
         case_same_word_other_bank();
+        case_ready_five_grants();
         drain_and_compare();
       end
       "random": begin
