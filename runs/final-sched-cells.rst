@@ -236,6 +236,49 @@ answer at A+8, A+9 and A+10 (case A-4). It needs a change of the
 specification's grant rules, a design review (R3-2 rejected such a bus for the
 base) and the grant pipeline model, so it was counted and taken no further.
 
+Layout of A+G
+-------------
+
+A+G was laid out once on the base's frozen scheduler floorplan (``make
+BUILD=SCRATCH FINAL_PATCH=cand_ag.patch final-sched-gds`` on the tree of
+``67feb0d``, whose RTL and layout scripts equal those of ``ee3d89c``; 4
+threads, 10 minutes), beside the final revision's layout of ``8178292``. The
+figures are the flow's own (its reports at each stage), not sign-off's, and
+the flow reads the bank request outputs about 31 ps worse than sign-off
+(``final-revision.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final revision
+     - A+G
+   * - synthesized cells
+     - 32,383
+     - 29,262
+   * - start utilization of the base's core
+     - 54.5%
+     - 49.9%
+   * - global route, first routes over (tracks)
+     - 89,362
+     - 50,842
+   * - setup / hold after the clock tree (ps)
+     - +6.0 / +10.1
+     - -6.7 / +10.0
+   * - setup after global route (ps, TNS)
+     - -59.8 (-7,159.8)
+     - -34.1 (-499.6)
+   * - setup / hold after the ECO stage (ps)
+     - -25.8 / +10.3
+     - -16.2 / +10.6
+   * - router violations at the end
+     - 0
+     - 0
+
+So the smaller replay queue also eases routing in the frozen outline and
+starts under the 54% that the layout check allows the final revision. It has
+had no sign-off run, and the final top has not been built on it.
+
 Result
 ------
 
@@ -246,9 +289,9 @@ cells (-3,134, +19.9% over the base), with the bench passing, so
 
 Not done or not checked:
 
-* No placement, routing, equivalence or sign-off run on either candidate, so
-  the grant loop's placed slack, the start utilization and the crossing count
-  of review R4-1 are not known for them.
+* Only A+G was laid out, and only by the flow (above). No sign-off or
+  equivalence run was made on either candidate, and the crossing count of
+  review R4-1 was not taken for them.
 * A drops 28 registers that it makes constant: the port bits of entries that a
   port cannot own, and the load fields of entry 15, which only a store can
   take. Whether the sign-off RTL check follows them is not checked. If it

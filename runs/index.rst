@@ -354,3 +354,13 @@ record of the run.
      - \-
      - 4,344
      - ``final-sched-cells.rst``
+   * - 32
+     - ``l1d_sched`` final
+     - layout of A+G by the flow (scratch patch, tree of ``67feb0d``): 49.9% start, ECO stage's figures
+     - -16.2
+     - -150.3
+     - +10.6
+     - \-
+     - 0
+     - 4,344
+     - ``final-sched-cells.rst``
