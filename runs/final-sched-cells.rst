@@ -275,9 +275,18 @@ the flow reads the bank request outputs about 31 ps worse than sign-off
      - 0
      - 0
 
+Partial sign-off runs on that layout (``signoff run signoff/final/l1d_sched.toml
+--only slack,electrical,routing,goals`` and ``--only size,placement,goals``,
+each with its own ``--out``, from a scratch checkout of ``e5fa550`` whose
+build is the trial's) pass slack, electrical, routing, size and placement:
+setup +17.4 ps at SS against the final revision's +6.9 ps, hold +10.1 ps
+against +9.5 ps. The goals stay open: 29,262 synthesized cells against 26,841,
+and utilization 64.3% against 60% (70.7% on the final revision), with the
+base's die area goal.
+
 So the smaller replay queue also eases routing in the frozen outline and
 starts under the 54% that the layout check allows the final revision. It has
-had no sign-off run, and the final top has not been built on it.
+had no whole sign-off run, and the final top has not been built on it.
 
 Result
 ------
@@ -289,8 +298,8 @@ cells (-3,134, +19.9% over the base), with the bench passing, so
 
 Not done or not checked:
 
-* Only A+G was laid out, and only by the flow (above). No sign-off or
-  equivalence run was made on either candidate, and the crossing count of
+* Only A+G was laid out (above), with partial sign-off runs only. No whole
+  sign-off run or equivalence run was made on either candidate, and the crossing count of
   review R4-1 was not taken for them.
 * A drops 28 registers that it makes constant: the port bits of entries that a
   port cannot own, and the load fields of entry 15, which only a store can
