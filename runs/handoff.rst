@@ -1,20 +1,17 @@
 Hand-off views
 ==============
 
-The base revision's hand-off views were built from a clean clone of
-``a221486`` (the stopped ``make signoff`` run's checkout, ``runs/release-run.rst``):
-that run built every level to GDS and routed views, and ``make handoff`` then
-filled ``build/handoff/base/``. Its base layouts' DEFs and netlists are equal
-to the ones on record. The final revision's were built in the working build at ``8178292``,
-after the final scheduler and top were rebuilt with the ECO fixes, by the final
-tree's ``make handoff`` (the target behind ``make final-handoff``, run in
-``build/final/tree`` with the layouts' files held as they were, so that make
-did not rebuild them), into ``build/handoff/final/``. Each folder holds 11
-files (the final top's 12, with ``diadem_l1d.final.sdc``, copied by the same
-target after ``fd30cae``): ``DESIGN.gds``, ``DESIGN.lef``, ``DESIGN.v``, ``DESIGN_ss.lib``,
-``_tt.lib``, ``_ff.lib``, ``DESIGN_ss.spef``, ``_tt.spef``, ``_ff.spef``,
-``DESIGN.func.sdc`` and ``DESIGN.shift.sdc`` (``doc/integration.rst`` says how
-each is made).
+Release 1.0's hand-off views were built in the release run's clean clone of
+``ee3d89c`` (``runs/release-run.rst``) once its layouts were done: ``make
+handoff`` filled ``build/handoff/base/`` and ``make final-handoff``
+``build/handoff/final/``, both without rebuilding a layout. Each folder holds
+11 files (the final top's 12, with ``diadem_l1d.final.sdc``): ``DESIGN.gds``,
+``DESIGN.lef``, ``DESIGN.v``, ``DESIGN_ss.lib``, ``_tt.lib``, ``_ff.lib``,
+``DESIGN_ss.spef``, ``_tt.spef``, ``_ff.spef``, ``DESIGN.func.sdc`` and
+``DESIGN.shift.sdc`` (``doc/integration.rst`` says how each is made). Each
+timing view is written in a run of its own corner. The file counts and sizes
+below are those of that clone, and equal those of the earlier builds from
+``a221486`` (base) and ``8178292`` (final).
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +45,13 @@ each is made).
      - 12
      - 657 MB
 
-The fast views were read for one arc: the final scheduler's
-``bk4_req_line[5]`` rises from the clock after 254 to 369 ps in
+The fast views were read for one arc each. The first clock arc of every view
+gives at FF about 0.58 of its delay at SS (base slice 189.7 against
+328.2 ps, scheduler 257.2 against 437.6 ps, top 356.9 against 612.1 ps;
+final slice 200.5 against 345.1 ps, scheduler 230.3 against 389.3 ps, top
+336.4 against 566.2 ps, in the release clone). Earlier, on the build of
+``8178292``, the final scheduler's
+``bk4_req_line[5]`` rose from the clock after 254 to 369 ps in
 ``l1d_sched_ff.lib`` against 433 to 675 ps in ``l1d_sched_ss.lib``, so the
 fast view does not carry the slow corner's clock-to-output. No other content of
 the views was checked, and none of them was read into a chip-level run.

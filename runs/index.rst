@@ -364,3 +364,13 @@ record of the run.
      - 0
      - 4,344
      - ``final-sched-cells.rst``
+   * - 33
+     - all, both revisions
+     - release run: ``make signoff`` on a clean clone of ``ee3d89c`` (03:33 to 07:50); base slice PASS, scheduler OPEN, top OPEN; final slice PASS, scheduler OPEN, top OPEN; WNS of the base top
+     - +53.1
+     - 0
+     - +12.9
+     - \-
+     - 0
+     - \-
+     - ``release-run.rst``

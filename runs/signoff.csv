@@ -10,7 +10,7 @@ diadem_l1d,exceptions,10
 diadem_l1d,hold_slack_ns,0.012866
 diadem_l1d,max_delays_ns,1.25
 diadem_l1d,period_ns,1.25
-diadem_l1d,power_mw,208.449
+diadem_l1d,power_mw,208.459
 diadem_l1d,setup_slack_ns,0.05305
 diadem_l1d,synth_cells,10370
 diadem_l1d,timed_endpoints,31790

@@ -11,20 +11,22 @@ partition (`l1d_slice`, ten SRAMs each).
 
 ![Routed top level](runs/pictures/top_final.png)
 
-The design is **not signed off**, and no release is declared. Every level of
-both revisions is routed clean. The sign-off command's whole runs give, for the
-base revision: the bank slice SIGNOFF PASS, the scheduler SIGNOFF OPEN (only its
-area goal) and the top SIGNOFF OPEN (its area goal and the scheduler's OPEN);
-for the final revision (fetch-and-add, `eco/final.patch`): the slice SIGNOFF
-PASS, the scheduler SIGNOFF OPEN (its area goal and its own cell and
-utilization goals) and the top SIGNOFF OPEN (the scheduler's OPEN, its area goal and its own
-cell goal); the records are `runs/*-signoff-report.txt` and
-`runs/final-revision.rst`. The top needs a 20 um south channel to route,
-against the specification's 12 um. A `make signoff` run over both revisions
-from a clean clone rebuilt every layout, the base ones equal to those on
-record, but stopped when its base top's run met a full disk
-(`runs/release-run.rst`); no such run has completed, so release 1.0 is not
-declared. Every miss stands in `signoff/pending` with its figure.
+**Release 1.0 is commit `ee3d89c`.** One `make signoff` run on a clean clone
+of it built every level of both revisions from the committed files and ran the
+sign-off command whole on each, then the project's own checks
+(`runs/release-run.rst`). What is signed off: the bank slice, SIGNOFF PASS in
+both revisions. What is not: the scheduler is SIGNOFF OPEN in both revisions,
+on its die area goal (9,225 um2 against 7,700) and, in the final revision, on
+its own cell and utilization goals (32,383 cells against 26,841, 70.7% against
+60%); the top is SIGNOFF OPEN in both, on its die area goal (117,516 um2
+against 112,000), the scheduler's OPEN and, in the final revision, its own cell
+goal. Every other check of the sign-off command passes at every level. Of the
+project's own checks, the layout check fails on clock skew over the flow's
+25 ps aim, the 18.9 um south channel against 12 um and the final scheduler's
+start utilization; the rest pass. Every open item stands in `signoff/pending`
+with its best figure and cause, and in Open items below. Main has moved on
+since `ee3d89c` in the testbench, the Makefile and the records only; the RTL,
+patch, constraints, flow and sign-off configurations are those of the release.
 
 ## RTL freeze
 
@@ -44,17 +46,19 @@ are fixed, so that the final revision keeps the base's floorplans.
 
 ## Targets
 
-Each figure names its run. The whole sign-off runs are: the slice on the
-layout built at `069b221` (91.7 um), the scheduler on the layout of `15afa5a`
-rerun on its current GDS, and the top on the layout of `93cfc35` with the ECO
-pass of `3f593df` (records in `runs/`, figures in `runs/signoff.csv`). Bench
-figures come from CI on the head of main. SRAM timing rests on the kit's
+Each figure names its run. The sign-off figures of both revisions come from
+the whole runs of the release run (`make signoff` on a clean clone of
+`ee3d89c`, `runs/release-run.rst`, figures in `runs/signoff.csv`), whose
+layouts are equal to those on record: the slice built at `069b221`, the
+scheduler of `15afa5a` and the top of `93cfc35` with the ECO pass of
+`3f593df` in the base, and the layouts of `8178292` in the final revision.
+Bench figures come from CI on the head of main. SRAM timing rests on the kit's
 typical-only view, so every slack is an estimate.
 
 | target | specification | measured (base) | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +36.2 ps, scheduler +13.3 ps, top +53.1 ps; flat +5.9 ps (+63.5 ps across partition boundaries) | whole sign-off runs; `make check-flat-timing` on the top of `93cfc35` |
-| hold | at FF as well | slice +21.2 ps, scheduler +12.3 ps, top +12.9 ps; flat +12.3 ps in func and shift | whole sign-off runs; flat timing |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +36.2 ps, scheduler +13.3 ps, top +53.1 ps; flat +5.9 ps (+121.3 ps across partition boundaries) | whole sign-off runs; `make check-flat-timing` in the release run |
+| hold | at FF as well | slice +21.2 ps, scheduler +12.3 ps, top +12.9 ps; flat +12.3 ps in func and shift (+34.0 ps across boundaries) | whole sign-off runs; flat timing in the release run |
 | register port clock | 200 MHz, asynchronous | constrained; its tree is delayed to the core clock's arrival for shift | sign-off `clocks` |
 | scan shift | 100 MHz | every chain of every placed netlist shifts; chains change clock only through lock-up latches | `make check-scan`, CI |
 | uncertainty | 35 ps setup, 8 ps hold | in every SDC | sign-off `sdc` |
@@ -66,26 +70,26 @@ typical-only view, so every slack is an estimate.
 | partition utilization | 50% on the base netlist | slice 49.2%, scheduler 41% at the start | floorplan logs |
 | top channels | at most 12 um | 12 um between partitions, 18.9 um south of them (missed) | `make check-layout` |
 | routing | no violations | 0 at every level | sign-off `routing` |
-| static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21%, scheduler 0.49%, top 0.79%; summed VDD 1.20%, VSS 1.28% | sign-off `ir`, `make check-ir-levels` |
+| static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21%, scheduler 0.49%, top 0.79%; summed VDD 1.199%, VSS 1.280% | sign-off `ir`, `make check-ir-levels` in the release run |
 | power | reported | slice 46.6 mW each, scheduler 9.7 mW, top 208.4 mW in all | sign-off `power` |
-| clock skew | flow aim 25 ps | sign-off: slice 21.6, scheduler 34.4, top 93.6 ps (missed at the scheduler and top) | whole sign-off runs |
+| clock skew | flow aim 25 ps | sign-off: slice 21.6, scheduler 34.4, top 93.6 ps; `make check-layout`: slice 33.6, scheduler 54.2, top 77.0 ps at SS (missed) | whole sign-off runs; `make check-layout` in the release run |
 | SLVT share | at most 25% of cells | 0% at every level | `make check-layout` |
 
-The final revision, from `runs/final-revision.rst`; the scheduler and top
-layouts are those of `8178292`:
+The final revision, from the release run and `runs/final-revision.rst`; its
+layouts are equal to those of `8178292`:
 
 | target | measured (final) | run |
 |---|---|---|
 | cells against the base | slice +4.8%, scheduler +32.7% (expected 8%; open) | synthesis of both trees (`runs/final-revision.rst`) |
-| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +6.9 ps / +9.5 ps (SIGNOFF OPEN: goals); top +19.3 ps / +15.7 ps (SIGNOFF OPEN: levels, goals) | whole runs with `--record`: slice at `fd30cae` (layout of `3f593df`, rebuilt equal), scheduler at `8178292`, top at `44a9607` (`runs/final-*-signoff-report.txt`) |
-| flat timing | setup +7.2 ps at SS, hold +10.3 ps at FF, both modes | `make check-flat-timing` in the final tree at `8178292` |
-| static IR drop | slice 0.21%, scheduler 0.44%, top 0.95%; summed VDD 1.106%, VSS 1.381% | whole runs above; `make check-ir-levels` at `8178292` |
+| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +6.9 ps / +9.5 ps (SIGNOFF OPEN: goals); top +19.3 ps / +15.7 ps (SIGNOFF OPEN: levels, goals) | whole runs of the release run (`runs/final-*-signoff-report.txt`) |
+| flat timing | setup +7.2 ps at SS (+89.9 ps across partition boundaries), hold +10.3 ps at FF in both modes (+30.2 ps across boundaries) | `make check-flat-timing` of the final tree in the release run |
+| static IR drop | slice 0.21%, scheduler 0.44%, top 0.95%; summed VDD 1.106%, VSS 1.381% | whole runs above; `make check-ir-levels` of the final tree in the release run |
 | power | slice 47.1 mW, scheduler 10.1 mW, top 210.7 mW in all | whole runs above |
-| clock skew | slice 42.9, scheduler 42.6, top 75.1 ps at SS against the 25 ps aim (open) | `make check-layout` at `8178292` |
+| clock skew | sign-off: slice 23.0, scheduler 23.8, top 64.1 ps; `make check-layout`: slice 42.9, scheduler 42.6, top 75.1 ps at SS against the 25 ps aim (open) | whole runs above; `make check-layout` of the final tree in the release run |
 | cells, area goals | scheduler 32,383 cells and 70.7% against its own 26,841 and 60%; 121,310 cells over the levels against 119,753; die areas as the base's (all open) | whole runs above |
-| hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, for every level of both revisions | base from the clean clone of `a221486`, final at `8178292` (`runs/handoff.rst`) |
+| hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, for every level of both revisions | `make handoff` and `make final-handoff` in the release run's clone of `ee3d89c` (`runs/release-run.rst`, `runs/handoff.rst`) |
 | workload | 3.237 loads per cycle, peak 4.0, latency 7; 4.0 peak atomics per cycle, 3.007 mixed requests per cycle, atomic latency 7 | bench workload with `L1D_FINAL`, in the final whole runs above |
-| atomic faults | 19 of 19 caught | sign-off `faults` in the final slice's whole run at `fd30cae` (`signoff/final_faults.toml`) |
+| atomic faults | 19 of 19 caught | sign-off `faults` in the release run's final slice run (`signoff/final_faults.toml`) |
 | floorplans | equal to the base's at every level | `make check-same-floorplan`, CI |
 
 ## Using it
@@ -98,7 +102,7 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 | command | what it does |
 |---|---|
 | `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed (the top on placed partition views), with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input, the IR sum's bad-input case, the counts of the testbench's replayed store and full grant cases (`make check-two-slot`, which also binds the replay entry ownership monitor) with their bad inputs, and the floorplan comparison of the two revisions with its bad inputs. This is the test command |
-| `make signoff` | every level of both revisions from this checkout to GDS and routed views (two flows side by side, the final revision's built while the base's runs go on), the sign-off command whole on each level with `--record` (`signoff/NAME.toml`, then `signoff/final/NAME.toml`), then the project's own checks on the final layouts of both (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store and full grant counts, the floorplan comparison of the revisions, and their bad-input cases. One run was started and stopped (`runs/release-run.rst`); its parts have been run one by one |
+| `make signoff` | every level of both revisions from this checkout to GDS and routed views (two flows side by side, the final revision's built while the base's runs go on), the sign-off command whole on each level with `--record` (`signoff/NAME.toml`, then `signoff/final/NAME.toml`), then the project's own checks on the final layouts of both (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store and full grant counts, the floorplan comparison of the revisions, and their bad-input cases. Its run on a clean clone of `ee3d89c` is the release run (`runs/release-run.rst`) |
 | `make final-TARGET` | any target on the final revision: `eco/final.patch` applied to a copy of the tracked files in `build/final/tree`, built into `build/final` (`make final-slice-place`, `final-top-gds`, ...) |
 | `make handoff`, `make final-handoff` | GDS, abstract LEF, netlist, Liberty and SPEF for SS, TT and FF, and SDC for each mode, of every level, in `build/handoff/base/DESIGN/` and `build/handoff/final/DESIGN/` (also `slice-handoff` and so on; `doc/integration.rst`) |
 | `make check-same-floorplan` | the floorplan inputs and floorplan DEFs of both revisions compared, with a `-case` target that must fail |
@@ -147,14 +151,19 @@ build/.content_times.json --adopt`.
 - Clock skew over the flow's 25 ps aim at every level in `make check-layout`
   (base: slice 33.6, scheduler 54.2, top 77.0 ps at SS; final: 42.9, 42.6 and
   75.1 ps), and the final scheduler's start utilization of 54.5% against the
-  check's 54% (`runs/final-revision.rst`).
+  check's 54% (`runs/final-revision.rst`). The check takes the latest late
+  arrival against the earliest early one; the late arrivals alone spread
+  23.4 ps on the base slice and 33.5 ps on the base scheduler
+  (`runs/release-run.rst`).
 - The final revision's scheduler grows 33% in cells against the expected 8%
   and fills 70.7% of the base's outline against its own 60% goal
   (`runs/final-revision.rst`). Keeping each port's replay fields and read-out
-  to the entries it can own gives 29,249 cells in synthesis with the bench
-  passing, which is not yet in the patch, and no change that keeps the grant
-  rules reaches the goal (`runs/final-sched-cells.rst`).
-- No `make signoff` run over both revisions has completed: the one started
-  stopped on a full disk (`runs/release-run.rst`), so release 1.0 is not
-  declared.
+  to the entries it can own, with one mask register per row, gives 29,262
+  cells; its layout starts at 49.9%, routes clean and passes slack in a partial
+  sign-off run (+17.4 ps), but it is not in the patch, and no change that keeps
+  the grant rules reaches the cell goal (`runs/final-sched-cells.rst`).
+- The final top's layout flow does not read its final-only constraints file
+  (`constraints/diadem_l1d.final.sdc`, the scheduler's constant op bit held at
+  0); only its sign-off configuration and hand-off folder carry it
+  (`runs/final-revision.rst`).
 - Every miss stands in `signoff/pending` with its figure.
