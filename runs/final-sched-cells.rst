@@ -284,6 +284,9 @@ against +9.5 ps. The goals stay open: 29,262 synthesized cells against 26,841,
 and utilization 64.3% against 60% (70.7% on the final revision), with the
 base's die area goal.
 
+The routed layout is pictured in ``pictures/final_sched_ag_final.png`` (made by
+the flow's ``final-sched-final-picture`` target on the trial's build).
+
 So the smaller replay queue also eases routing in the frozen outline and
 starts under the 54% that the layout check allows the final revision. It has
 had no whole sign-off run, and the final top has not been built on it.

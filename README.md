@@ -52,7 +52,8 @@ the whole runs of the release run (`make signoff` on a clean clone of
 layouts are equal to those on record: the slice built at `069b221`, the
 scheduler of `15afa5a` and the top of `93cfc35` with the ECO pass of
 `3f593df` in the base, and the layouts of `8178292` in the final revision.
-Bench figures come from CI on the head of main. SRAM timing rests on the kit's
+Bench figures come from the sign-off bench, in the release run and in CI on
+`e3de39a`, which give the same figures. SRAM timing rests on the kit's
 typical-only view, so every slack is an estimate.
 
 | target | specification | measured (base) | run |
@@ -67,7 +68,7 @@ typical-only view, so every slack is an estimate.
 | loads per cycle | about 3 on a uniform random stream, peak 4 | 3.237, peak 4.0 | bench workload, CI |
 | size | about 109,000 cells, 40 SRAMs | 109,977 over the levels (4 x 18,942 slice, 24,401 scheduler, 9,808 top); 40 SRAMs | top sign-off `levels` figure |
 | area goals | slice 19,500, scheduler 7,700, top 112,000 um2 | slice 19,446; scheduler 9,225 and top 117,516 (missed) | sign-off `goals` |
-| partition utilization | 50% on the base netlist | slice 49.2%, scheduler 41% at the start | floorplan logs |
+| partition utilization | 50% on the base netlist | slice 49.2%, scheduler 41% at the start | floorplan logs of the release run (`ee3d89c`) |
 | top channels | at most 12 um | 12 um between partitions, 18.9 um south of them (missed) | `make check-layout` |
 | routing | no violations | 0 at every level | sign-off `routing` |
 | static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21%, scheduler 0.49%, top 0.79%; summed VDD 1.199%, VSS 1.280% | sign-off `ir`, `make check-ir-levels` in the release run |
@@ -80,7 +81,7 @@ layouts are equal to those of `8178292`:
 
 | target | measured (final) | run |
 |---|---|---|
-| cells against the base | slice +4.8%, scheduler +32.7% (expected 8%; open) | synthesis of both trees (`runs/final-revision.rst`) |
+| cells against the base | slice +4.8%, scheduler +32.7% (expected 8%; open); 29,262 with the smaller replay queue, not in the patch | synthesis of both trees in the release run (`ee3d89c`); cell study on `67feb0d` (`runs/final-sched-cells.rst`) |
 | core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +6.9 ps / +9.5 ps (SIGNOFF OPEN: goals); top +19.3 ps / +15.7 ps (SIGNOFF OPEN: levels, goals) | whole runs of the release run (`runs/final-*-signoff-report.txt`) |
 | flat timing | setup +7.2 ps at SS (+89.9 ps across partition boundaries), hold +10.3 ps at FF in both modes (+30.2 ps across boundaries) | `make check-flat-timing` of the final tree in the release run |
 | static IR drop | slice 0.21%, scheduler 0.44%, top 0.95%; summed VDD 1.106%, VSS 1.381% | whole runs above; `make check-ir-levels` of the final tree in the release run |
