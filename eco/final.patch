@@ -1,4 +1,4 @@
-Made by eco/make_patch.sh from c282abb (base) to 7df4eda (final); apply with patch -p1 in the repository root.
+Made by eco/make_patch.sh from c282abb (base) to 8a59b59 (final); apply with patch -p1 in the repository root.
 
 diff --git a/rtl/l1d_bank.sv b/rtl/l1d_bank.sv
 index ab64960..064c41a 100644
@@ -307,7 +307,7 @@ index d5a6259..191088a 100644
  
  endpackage
 diff --git a/rtl/l1d_replay_queue.sv b/rtl/l1d_replay_queue.sv
-index 0e025d4..d2d9d4f 100644
+index 0e025d4..3de9363 100644
 --- a/rtl/l1d_replay_queue.sv
 +++ b/rtl/l1d_replay_queue.sv
 @@ -1,7 +1,7 @@
@@ -338,7 +338,25 @@ index 0e025d4..d2d9d4f 100644
    output logic [7:0]           entry_mask,
    output logic [4:0]           entry_count
  );
-@@ -56,6 +59,7 @@ module l1d_replay_queue
+@@ -46,6 +49,17 @@ module l1d_replay_queue
+   localparam int N = REPLAY_ENTRIES;
+   localparam int AGE_BITS = N * (N - 1) / 2;
+ 
++  // Entries a port can own
++  // Ready admits new requests only while at most N - READY_FREE_MIN entries
++  // are valid, so at most five more are valid when those requests allocate.
++  // Port p takes the (p+1)-th free entry, which then lies in entries p to
++  // p + OWN_SPAN. Fields, data and read-out exist only there.
++  localparam int OWN_SPAN = N - READY_FREE_MIN + 5;
++
++  function automatic logic owns(int p, int i);
++    return (i >= p) && (i <= p + OWN_SPAN);
++  endfunction
++
+   // Entry state
+   logic [N-1:0]            valid_q;
+   logic [N-1:0][4:0]       port_q;
+@@ -56,6 +70,7 @@ module l1d_replay_queue
    logic [N-1:0][1:0]       size_q;
    logic [N-1:0]            signed_q;
    logic [N-1:0][5:0]       tag_q;
@@ -346,7 +364,16 @@ index 0e025d4..d2d9d4f 100644
    logic [N-1:0][63:0]      data_q;
    logic [N-1:0][7:0]       mask_q;
    logic [N-1:0][N-1:0]     depend_q;
-@@ -154,54 +158,76 @@ module l1d_replay_queue
+@@ -84,7 +99,7 @@ module l1d_replay_queue
+   always_comb begin
+     for (int p = 0; p < 5; p++) begin
+       for (int i = 0; i < N; i++) begin
+-        port_entry[p][i] = valid_q[i] & port_q[i][p];
++        port_entry[p][i] = owns(p, i) & valid_q[i] & port_q[i][p];
+       end
+     end
+   end
+@@ -154,54 +169,76 @@ module l1d_replay_queue
        entry_size[p] = '0;
        entry_signed[p] = 1'b0;
        entry_tag[p] = '0;
@@ -437,7 +464,18 @@ index 0e025d4..d2d9d4f 100644
    end
  
    // Allocation
-@@ -225,6 +251,7 @@ module l1d_replay_queue
+@@ -214,7 +251,9 @@ module l1d_replay_queue
+     logic [4:0] rank;
+     rank = 5'b00001;
+     for (int i = 0; i < N; i++) begin
+-      allocate[i] = {5{~valid_q[i]}} & rank;
++      for (int p = 0; p < 5; p++) begin
++        allocate[i][p] = owns(p, i) & ~valid_q[i] & rank[p];
++      end
+       if (!valid_q[i]) begin
+         rank = {rank[3:0], 1'b0};
+       end
+@@ -225,6 +264,7 @@ module l1d_replay_queue
    // granted or not, so the clock gates see an early enable. Only the valid
    // bit and the age matrix wait for the grant.
    logic [N-1:0] load;
@@ -445,7 +483,7 @@ index 0e025d4..d2d9d4f 100644
    logic [N-1:0] load_store;
    logic [N-1:0] write;
    logic [N-1:0] remove;
-@@ -232,6 +259,7 @@ module l1d_replay_queue
+@@ -232,6 +272,7 @@ module l1d_replay_queue
    always_comb begin
      for (int i = 0; i < N; i++) begin
        load[i] = |(allocate[i] & port_reg_valid);
@@ -453,7 +491,7 @@ index 0e025d4..d2d9d4f 100644
        load_store[i] = allocate[i][4] & port_reg_valid[4];
        write[i] = |(allocate[i] & enter);
        remove[i] = 1'b0;
-@@ -241,12 +269,15 @@ module l1d_replay_queue
+@@ -241,12 +282,15 @@ module l1d_replay_queue
      end
    end
  
@@ -473,7 +511,7 @@ index 0e025d4..d2d9d4f 100644
      end
    end
  
-@@ -281,6 +312,7 @@ module l1d_replay_queue
+@@ -281,6 +325,7 @@ module l1d_replay_queue
      logic [1:0]  size_new;
      logic        signed_new;
      logic [5:0]  tag_new;
@@ -481,7 +519,7 @@ index 0e025d4..d2d9d4f 100644
      logic [N-1:0] depend_new;
  
      l1d_clock_gate u_entry_gate (
-@@ -299,18 +331,19 @@ module l1d_replay_queue
+@@ -299,18 +344,19 @@ module l1d_replay_queue
          line_new = line_new | ({24{allocate[i][r]}} & port_reg_line[r]);
          bank_new = bank_new | ({8{allocate[i][r]}} & port_reg_bank[r]);
          word_new = word_new | ({2{allocate[i][r]}} & port_reg_word[r]);
@@ -503,7 +541,7 @@ index 0e025d4..d2d9d4f 100644
        end
      end
  
-@@ -322,6 +355,7 @@ module l1d_replay_queue
+@@ -322,6 +368,7 @@ module l1d_replay_queue
      logic [1:0]   size_reg;
      logic         signed_reg;
      logic [5:0]   tag_reg;
@@ -511,7 +549,7 @@ index 0e025d4..d2d9d4f 100644
      logic [N-1:0] depend_reg;
  
      always_ff @(posedge entry_clk) begin
-@@ -333,6 +367,7 @@ module l1d_replay_queue
+@@ -333,6 +380,7 @@ module l1d_replay_queue
        size_reg <= size_new;
        signed_reg <= signed_new;
        tag_reg <= tag_new;
@@ -519,7 +557,7 @@ index 0e025d4..d2d9d4f 100644
        depend_reg <= depend_new;
      end
  
-@@ -344,31 +379,53 @@ module l1d_replay_queue
+@@ -344,31 +392,53 @@ module l1d_replay_queue
      assign size_q[i] = size_reg;
      assign signed_q[i] = signed_reg;
      assign tag_q[i] = tag_reg;
@@ -586,7 +624,7 @@ index 0e025d4..d2d9d4f 100644
      end
    end
 diff --git a/rtl/l1d_sched.sv b/rtl/l1d_sched.sv
-index 039cfeb..9563860 100644
+index 039cfeb..7c15019 100644
 --- a/rtl/l1d_sched.sv
 +++ b/rtl/l1d_sched.sv
 @@ -432,6 +432,8 @@ module l1d_sched
@@ -798,7 +836,7 @@ index 039cfeb..9563860 100644
        request_load_q[b] <= slot_grant[b][3:0];
      end
    end
-@@ -762,59 +833,60 @@ module l1d_sched
+@@ -762,59 +833,86 @@ module l1d_sched
      request_line_q <= request_line_next;
    end
  
@@ -824,9 +862,19 @@ index 039cfeb..9563860 100644
 -  logic [ROWS-1:0][1:0]  request_word_q;
 -  logic [ROWS-1:0][63:0] request_data_q;
 -  logic [ROWS-1:0][7:0]  request_mask_q;
--
++  logic [7:0][1:0]  request_word_q;
++  logic [7:0][63:0] request_data_q;
++  logic [7:0][7:0]  request_mask_q;
+ 
 -  assign store_candidate = has_entry[4] | port_reg_valid[4];
--
++  for (genvar b = 0; b < 8; b++) begin : g_write_fields
++    logic        write_clk;
++    logic        write_candidate;
++    logic [1:0]  word_next;
++    logic [63:0] data_next;
++    logic [1:0]  word_reg;
++    logic [63:0] data_reg;
+ 
 -  always_comb begin
 -    if (has_entry[4]) begin
 -      store_word_next = entry_word[4];
@@ -836,24 +884,6 @@ index 039cfeb..9563860 100644
 -      store_word_next = port_reg_word[4];
 -      store_data_next = port_reg_data;
 -      store_mask_next = port_reg_mask;
--    end
--  end
-+  logic [7:0][1:0]  request_word_q;
-+  logic [7:0][63:0] request_data_q;
-+  logic [7:0][7:0]  request_mask_q;
- 
--  for (genvar r = 0; r < ROWS; r++) begin : g_store_fields
--    logic        store_clk;
-+  for (genvar b = 0; b < 8; b++) begin : g_write_fields
-+    logic        write_clk;
-+    logic        write_candidate;
-+    logic [1:0]  word_next;
-+    logic [63:0] data_next;
-     logic [1:0]  word_reg;
-     logic [63:0] data_reg;
-     logic [7:0]  mask_reg;
- 
--    l1d_clock_gate u_store_gate (
 +    always_comb begin
 +      write_candidate = 1'b0;
 +      for (int p = 0; p < 5; p++) begin
@@ -862,18 +892,12 @@ index 039cfeb..9563860 100644
 +    end
 +
 +    l1d_clock_gate u_write_gate (
-       .clk         (clk),
--      .enable      (store_candidate),
++      .clk         (clk),
 +      .enable      (write_candidate),
-       .test_enable (scan_en),
--      .gated_clk   (store_clk)
++      .test_enable (scan_en),
 +      .gated_clk   (write_clk)
-     );
- 
--    always_ff @(posedge store_clk) begin
--      word_reg <= store_word_next;
--      data_reg <= store_data_next;
--      mask_reg <= store_mask_next;
++    );
++
 +    always_comb begin
 +      word_next = '0;
 +      data_next = '0;
@@ -881,24 +905,62 @@ index 039cfeb..9563860 100644
 +        word_next = word_next | ({2{write_pick[b][p]}} & candidate_word[p]);
 +        data_next = data_next | ({64{write_pick[b][p]}} & candidate_data[p]);
 +      end
-+    end
+     end
 +
 +    always_ff @(posedge write_clk) begin
 +      word_reg <= word_next;
 +      data_reg <= data_next;
++    end
++
++    assign request_word_q[b] = word_reg;
++    assign request_data_q[b] = data_reg;
+   end
+ 
+-  for (genvar r = 0; r < ROWS; r++) begin : g_store_fields
+-    logic        store_clk;
+-    logic [1:0]  word_reg;
+-    logic [63:0] data_reg;
+-    logic [7:0]  mask_reg;
++  // Only a store reads the mask, so each row of banks keeps one copy, loaded
++  // with the store port's candidate as in the base revision.
++  logic              store_candidate;
++  logic [ROWS-1:0][7:0] request_mask_row_q;
+ 
+-    l1d_clock_gate u_store_gate (
++  assign store_candidate = has_entry[4] | port_reg_valid[4];
++
++  for (genvar r = 0; r < ROWS; r++) begin : g_mask_fields
++    logic       mask_clk;
++    logic [7:0] mask_reg;
++
++    l1d_clock_gate u_mask_gate (
+       .clk         (clk),
+       .enable      (store_candidate),
+       .test_enable (scan_en),
+-      .gated_clk   (store_clk)
++      .gated_clk   (mask_clk)
+     );
+ 
+-    always_ff @(posedge store_clk) begin
+-      word_reg <= store_word_next;
+-      data_reg <= store_data_next;
+-      mask_reg <= store_mask_next;
++    always_ff @(posedge mask_clk) begin
 +      mask_reg <= has_entry[4] ? entry_mask : port_reg_mask;
      end
  
 -    assign request_word_q[r] = word_reg;
 -    assign request_data_q[r] = data_reg;
 -    assign request_mask_q[r] = mask_reg;
-+    assign request_word_q[b] = word_reg;
-+    assign request_data_q[b] = data_reg;
-+    assign request_mask_q[b] = mask_reg;
++    assign request_mask_row_q[r] = mask_reg;
++  end
++
++  for (genvar b = 0; b < 8; b++) begin : g_mask_pins
++    assign request_mask_q[b] = request_mask_row_q[BANK_ROW[b]];
    end
  
    // Slot records
-@@ -1120,14 +1192,14 @@ module l1d_sched
+@@ -1120,14 +1218,14 @@ module l1d_sched
    assign bk6_req_store = request_store_q[6];
    assign bk7_req_store = request_store_q[7];
  
@@ -921,7 +983,7 @@ index 039cfeb..9563860 100644
  
    assign bk0_req_line = request_line_q[0];
    assign bk1_req_line = request_line_q[1];
-@@ -1138,14 +1210,14 @@ module l1d_sched
+@@ -1138,14 +1236,14 @@ module l1d_sched
    assign bk6_req_line = request_line_q[6];
    assign bk7_req_line = request_line_q[7];
  
@@ -944,7 +1006,7 @@ index 039cfeb..9563860 100644
  
    assign bk0_req_load = request_load_q[0];
    assign bk1_req_load = request_load_q[1];
-@@ -1192,22 +1264,22 @@ module l1d_sched
+@@ -1192,22 +1290,22 @@ module l1d_sched
    assign bk6_req_signed = request_signed_q[BANK_ROW[6]];
    assign bk7_req_signed = request_signed_q[BANK_ROW[7]];
  
