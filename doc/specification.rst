@@ -1198,7 +1198,9 @@ it is granted, its bank request sets ``bkB_req_op`` to 1, names its port on
 store uses, and the base revision leaves ``bkB_req_op`` unread. In the base
 revision one word, data and mask register per row of facing banks serves
 both banks, since only the store port writes. In the final revision each bank
-has its own, loaded from its own winner. The port register records an atomic
+has its own word and data register, loaded as described below, and the mask
+register stays one per row, loaded from the store port's candidate as in the
+base, because only a store reads it. The port register records an atomic
 with size 3, no sign extension and offset 0, so the response path returns the
 whole word.
 
@@ -1238,8 +1240,9 @@ to it, so a write that wins is always this one, and when a load or a bank
 replay wins the registers are not used (design review, R4-2).
 
 Synthesis (``make sched-synth slice-synth``, SS, wires by fan-out, before
-repair) gives these figures for the final RTL of ``7df4eda`` and the base of
-``c282abb``. The worst grant-loop path runs from a bank offer pin to the
+repair) gives these figures for the final RTL of ``8a59b59`` (the patch of
+``f39377f``; the slice's from ``7df4eda``, whose slice RTL is the same) and the
+base of ``c282abb``. The worst grant-loop path runs from a bank offer pin to the
 replay queue in both. With the winner as the data select (``7a7d3e9``) it had
 -157.2 ps. The base closes this loop after placement and repair.
 
@@ -1253,12 +1256,12 @@ replay queue in both. With the winner as the data select (``7a7d3e9``) it had
      - change
    * - scheduler cells
      - 24,401
-     - 32,383
-     - +32.7%
+     - 29,262
+     - +19.9%
    * - scheduler cell area (um2)
      - 3,566
-     - 4,737
-     - +32.9%
+     - 4,344
+     - +21.8%
    * - slice cells
      - 18,952
      - 19,867
@@ -1269,18 +1272,21 @@ replay queue in both. With the winner as the data select (``7a7d3e9``) it had
      - +4.2%
    * - grant-loop worst slack (ps)
      - -111.4
-     - -110.7
+     - -110.6
      -
 
-The scheduler grows far more than the 8% planned, because every replay entry
-now holds 64 bits of data written from any of five ports, each load port reads
-its oldest entry's operand, and each bank has its own word, data and mask
-register with a five-way select. The operand nets also run down the
-scheduler's height to the rows of bank pins, so its crossing count is taken
-again on the final revision's netlist at the frozen outline before it is laid
-out. If the worst cut is then over, the operand goes to its bank in two 32-bit
-halves on the same pins, the upper half in the held second slot (design
-review, R4-1).
+The scheduler still grows more than the 8% planned. Replay entries 0 to 15
+now hold 64 bits of data that up to five ports can write, each load port reads
+its oldest entry's operand, and each bank has its own word and data register
+with a five-way select (about 5,000 and 1,900 cells before the span above took
+3,100 of them off, ``runs/final-sched-cells.rst``). Only a change of the grant
+rule, one write-data bus for all banks, reaches the final revision's own cell
+goal, and it fails the atomic workload's timing, so it is not made. The operand
+nets also run down the scheduler's height to the rows of bank pins, so its
+crossing count is taken again on the final revision's netlist at the frozen
+outline before it is laid out. If the worst cut is then over, the operand goes
+to its bank in two 32-bit halves on the same pins, the upper half in the held
+second slot (design review, R4-1).
 
 Throughput changes only where atomics are sent. Each atomic holds its bank for
 two slots, so one bank takes at most one atomic every two cycles, and four
@@ -1293,6 +1299,18 @@ a peak of 4.0 and 7 cycles of latency), 4.0 atomics per cycle when four ports
 send atomics to distinct banks and each bank is reached every other cycle, 3.007
 requests per cycle on a uniform random stream in which one request in eight is
 an atomic, and 7 cycles for a conflict-free atomic.
+
+A request that enters the replay queue takes a free entry by its port's
+position, as in the base revision: port p takes the (p+1)-th free entry,
+counted from entry 0. Ready admits requests only while at most six entries are
+valid, and the requests admitted by the previous ready may still be entering,
+so at most 11 entries are valid when a request allocates and port p's entry
+lies in entries p to p+11. The base revision keeps the store's fields only in
+entries 4 to 15 for this reason. The final revision keeps every field of a load
+port, its operand included, and that port's read-out of its oldest entry only
+on entries p to p+11 as well, which removes the five-way write select of the
+operand from the entries a port cannot own. The testbench asserts the span in
+``make check-two-slot`` on both revisions (``l1d_replay_owner_monitor``).
 
 Resets need no change. Every stage's valid bit is reset, the D stage's
 atomic bit included (the sum itself is not registered), and a core reset empties the cache, so an atomic cut between its
