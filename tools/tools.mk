@@ -21,3 +21,8 @@ equivalence_check = $(ROOT)/tools/eqcheck.sh $(1) $(2) $(BUILD)/$(1)/eqcheck $(B
 # Both take a file list, a seed and one or more top modules, in that order, and then any plusargs.
 SIM_RUN := $(ROOT)/tools/simulate.sh rtl
 GATE_SIM_RUN := $(ROOT)/tools/simulate.sh gates
+
+# Synthesis only warns when its constraints cannot be read, and then builds the netlist for area: fail the
+# step instead, and drop the netlist.
+synth_log_check = if grep -q "SDC-002.*couldn't read" $(1); then grep "couldn't read" $(1); \
+	echo "synthesis did not read all its constraints"; rm -f $(2); exit 1; fi
