@@ -134,6 +134,7 @@ $(BUILD)/$(2)/synth.v: $(RTL_FILES) $(SDC_$(2)) $(ROOT)/tools/synth.tcl $(ROOT)/
 	$$(call run_step,$(2),$(call flow_env,$(2)) NETLIST=$$@ LIB_FILES="$(LIB_FILES_SS)" DONT_USE="$(SYNTH_DONT_USE)" \
 		RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(if $(filter diadem_l1d,$(2)),$(PARTITIONS))" \
 		$(SYNTH_RUN),synth)
+	@$$(call synth_log_check,$(BUILD)/$(2)/logs/synth.log,$$@)
 
 $(BUILD)/$(2)/floorplan.odb: $(BUILD)/$(2)/synth.v $(LAYOUT_SCRIPTS) $(wildcard $(ROOT)/flow/$(2)/*.tcl) \
 		$(MACRO_LEFS_$(2))
@@ -311,9 +312,10 @@ final_make = $(MAKE) --no-print-directory -C $(FINAL_TREE) BUILD=$(FINAL_BUILD) 
 	HANDOFF_ROOT=$(HANDOFF_ROOT) $(foreach d,$(SIGNOFF_DESIGNS),IR_RUN_$(d)=$(BUILD)/signoff/$(d)-final) \
 	$(foreach d,$(FINAL_SDC_DESIGNS),$(foreach m,func shift,$(if $(filter func,$(m)),,SHIFT_)SDC_$(d)=$(FINAL_SDC)/$(d).$(m).sdc))
 
-# A level with constraints of the final revision only (constraints/DESIGN.final.sdc) has them read in its layout
-# flow as in its sign-off configuration: after those of each mode, through a file per mode in build/final/sdc
-# that sources both. The file is written again only when its contents change.
+# A level with constraints of the final revision only (constraints/DESIGN.final.sdc) has them read in synthesis
+# and layout as in its sign-off configuration, after those of each mode. Each mode's file is joined with them
+# in build/final/sdc, beside copies of the files it sources, since synthesis reads only from the SDC's own
+# folder. A file there is written again only when its contents change.
 FINAL_SDC         := $(FINAL_BUILD)/sdc
 FINAL_SDC_DESIGNS := $(patsubst $(ROOT)/constraints/%.final.sdc,%,$(wildcard $(ROOT)/constraints/*.final.sdc))
 
@@ -331,11 +333,12 @@ final-tree:
 	@python3 $(ROOT)/scripts/revision_designs.py --tree $(FINAL_TREE) --prefix $(patsubst $(ROOT)/%,%,$(FINAL_TREE)) \
 		--define L1D_FINAL --swap-run '+test=resets +seed=2' '+test=atomic' \
 		--out $(FINAL_DESIGNS) $(FINAL_TREE)/designs/*.json
-	@mkdir -p $(FINAL_SDC) && for d in $(FINAL_SDC_DESIGNS); do for m in func shift; do \
-		printf 'source %s\nsource %s\n' $(FINAL_TREE)/constraints/$$d.$$m.sdc $(FINAL_TREE)/constraints/$$d.final.sdc \
-			> $(FINAL_SDC)/$$d.$$m.sdc.new; \
-		cmp -s $(FINAL_SDC)/$$d.$$m.sdc.new $(FINAL_SDC)/$$d.$$m.sdc && rm $(FINAL_SDC)/$$d.$$m.sdc.new || \
-			mv $(FINAL_SDC)/$$d.$$m.sdc.new $(FINAL_SDC)/$$d.$$m.sdc; done; done
+	@mkdir -p $(FINAL_SDC) && for d in $(FINAL_SDC_DESIGNS); do \
+		for file in $(FINAL_TREE)/constraints/$$d.*.sdc; do cp $$file $(FINAL_SDC)/$$(basename $$file).new; done; \
+		for m in func shift; do cat $(FINAL_TREE)/constraints/$$d.$$m.sdc $(FINAL_TREE)/constraints/$$d.final.sdc \
+			> $(FINAL_SDC)/$$d.$$m.sdc.new; done; \
+		for file in $(FINAL_SDC)/$$d.*.sdc.new; do cmp -s $$file $${file%.new} && rm $$file || mv $$file $${file%.new}; done; \
+	done
 	@echo "final revision: $$(grep -c '^+++ ' $(FINAL_PATCH)) files patched in $(FINAL_TREE)"
 
 final-%: final-tree
