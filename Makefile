@@ -32,7 +32,6 @@ REVISION ?= base
 # Constraints
 # The functional mode drives synthesis and placement. A scratch file can stand in through SDC_l1d_slice=...
 $(foreach d,l1d_slice l1d_sched diadem_l1d,$(eval SDC_$(d) ?= $(ROOT)/constraints/$(d).func.sdc))
-$(foreach d,l1d_slice l1d_sched diadem_l1d,$(eval SHIFT_SDC_$(d) ?= $(ROOT)/constraints/$(d).shift.sdc))
 
 .PHONY: all clean $(foreach l,$(LEVELS),$(l)-synth $(l)-floorplan $(l)-place $(l)-views $(l)-picture $(l)-clean) \
 	$(foreach l,$(LEVELS),$(l)-cts $(l)-route $(l)-eco $(l)-finish $(l)-gds $(l)-final-views) \
@@ -45,7 +44,7 @@ flow_env = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(ROOT)/flow LEVEL_DIR=$
 	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" SITE=$(SITE) \
 	TAP_CELL=$(TAP_CELL) TRACKS_TCL=$(TRACKS_TCL) RC_TCL=$(RC_TCL) RCX_RULES=$(RCX_RULES) \
 	DONT_USE="$(DONT_USE)" SDC_FILE=$(SDC_$(1)) \
-	SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	SHIFT_SDC_FILE=$(ROOT)/constraints/$(1).shift.sdc MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	MACRO_LIBS="$(MACRO_LIBS_$(1))"
 
 # Runs a step with its log in build/DESIGN/logs and shows the log's end where the step fails.
@@ -309,15 +308,7 @@ FINAL_PARTS := Makefile constraints designs flow formal rtl scripts signoff tb t
 FINAL_DESIGNS := $(FINAL_BUILD)/designs
 
 final_make = $(MAKE) --no-print-directory -C $(FINAL_TREE) BUILD=$(FINAL_BUILD) REVISION=final \
-	HANDOFF_ROOT=$(HANDOFF_ROOT) $(foreach d,$(SIGNOFF_DESIGNS),IR_RUN_$(d)=$(BUILD)/signoff/$(d)-final) \
-	$(foreach d,$(FINAL_SDC_DESIGNS),$(foreach m,func shift,$(if $(filter func,$(m)),,SHIFT_)SDC_$(d)=$(FINAL_SDC)/$(d).$(m).sdc))
-
-# A level with constraints of the final revision only (constraints/DESIGN.final.sdc) has them read in synthesis
-# and layout as in its sign-off configuration, after those of each mode. Each mode's file is joined with them
-# in build/final/sdc, beside copies of the files it sources, since synthesis reads only from the SDC's own
-# folder. A file there is written again only when its contents change.
-FINAL_SDC         := $(FINAL_BUILD)/sdc
-FINAL_SDC_DESIGNS := $(patsubst $(ROOT)/constraints/%.final.sdc,%,$(wildcard $(ROOT)/constraints/*.final.sdc))
+	HANDOFF_ROOT=$(HANDOFF_ROOT) $(foreach d,$(SIGNOFF_DESIGNS),IR_RUN_$(d)=$(BUILD)/signoff/$(d)-final)
 
 # $(1): folder to fill with the tracked files of $(2)
 copy_tracked = rm -rf $(1) && mkdir -p $(1) && cd $(ROOT) && git ls-files -z -- $(2) | xargs -0 tar -cf - | tar -xf - -C $(1)
@@ -333,12 +324,6 @@ final-tree:
 	@python3 $(ROOT)/scripts/revision_designs.py --tree $(FINAL_TREE) --prefix $(patsubst $(ROOT)/%,%,$(FINAL_TREE)) \
 		--define L1D_FINAL --swap-run '+test=resets +seed=2' '+test=atomic' \
 		--out $(FINAL_DESIGNS) $(FINAL_TREE)/designs/*.json
-	@mkdir -p $(FINAL_SDC) && for d in $(FINAL_SDC_DESIGNS); do \
-		for file in $(FINAL_TREE)/constraints/$$d.*.sdc; do cp $$file $(FINAL_SDC)/$$(basename $$file).new; done; \
-		for m in func shift; do cat $(FINAL_TREE)/constraints/$$d.$$m.sdc $(FINAL_TREE)/constraints/$$d.final.sdc \
-			> $(FINAL_SDC)/$$d.$$m.sdc.new; done; \
-		for file in $(FINAL_SDC)/$$d.*.sdc.new; do cmp -s $$file $${file%.new} && rm $$file || mv $$file $${file%.new}; done; \
-	done
 	@echo "final revision: $$(grep -c '^+++ ' $(FINAL_PATCH)) files patched in $(FINAL_TREE)"
 
 final-%: final-tree
