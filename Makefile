@@ -345,6 +345,10 @@ final-%: final-tree
 MURPHI_BUILD := $(BUILD)/murphi
 include formal/murphi/model.mk
 
+# Proof of the replay entries each port can own
+SPAN_BUILD := $(BUILD)/span
+include formal/span/span.mk
+
 # Sign-off checks
 # Each run of the sign-off command gets its own output folder, because a run empties it first.
 SIGNOFF_DESIGNS := l1d_slice l1d_sched diadem_l1d
