@@ -135,6 +135,59 @@ both revisions). The span is also tight: a scratch copy with the span one entry
 shorter fails ``+test=cases`` (17 errors), ``+test=atomic`` (93) and ``+test=random
 +seed=1`` (stopped at 100).
 
+The reliance now also has a formal proof, run as ``make prove-replay-span`` on
+``233a235`` (the RTL and patch of ``f39377f``) with 4 jobs
+(``formal/README.rst``). It takes ``l1d_sched`` whole with every input free and
+every register outside the queue's valid bits, port bits and age matrix, the
+port register valid bits, ready and the reset register cut to free values, and
+proves in seven steps that a valid port register always finds a free entry in
+entries p to p + 11. Thirteen of the fourteen runs passed (2 to 77 s each, 5
+minutes in all); the base revision's step 5, which carries the occupancy count
+over to registered counts, timed out at 290 s, although the same step passed
+in 75 s on the final revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - base
+     - final
+   * - 1, order and port bits (``abc pdr``)
+     - PASS, 63 s
+     - PASS, 64 s
+   * - 2, one oldest entry per port (``abc pdr``, queue)
+     - PASS, 10 s
+     - PASS, 8 s
+   * - 3, removals and writes per port (``abc pdr``)
+     - PASS, 15 s
+     - PASS, 15 s
+   * - 4, occupancy across an update (``abc pdr``, queue)
+     - PASS, 16 s
+     - PASS, 20 s
+   * - 5, the same with registered counts (``smtbmc z3``, queue)
+     - TIMEOUT, 291 s
+     - PASS, 75 s
+   * - 6, ready and port registers against occupancy (``smtbmc z3``)
+     - PASS, 90 s
+     - PASS, 77 s
+   * - 7, the span (``abc pdr``)
+     - PASS, 10 s
+     - PASS, 11 s
+
+So the proof is complete for the final revision and open at step 5 for the
+base, and ``make prove-replay-span`` fails until that step passes within its
+limit. ``make prove-replay-span-case`` checks the property alone from reset
+on the RTL of ``tests/cases/replay_owner_ready.patch`` and fails in 23 s, as
+it must. Its counterexample is the monitor's: ready is high with seven valid
+entries, the next cycle has 12 valid and all five port registers valid, and
+port 0 takes entry 12::
+
+   step  reset  ready  port registers  grants  valid entries (15 to 0)  count
+      5      0      1           11111   00000         0000000001111111      7
+      6      0      0           11111   00000         0000111111111111     12
+   step 6: port 0 takes entry 12, span 0 to 11
+   step 6: port 4 takes no free entry, span 4 to 15
+
 .. list-table::
    :header-rows: 1
 
@@ -309,8 +362,8 @@ Not done or not checked:
   take. Whether the sign-off RTL check follows them is not checked. If it
   does not, the RTL can leave those fields out, as it does the store fields of
   entries 0 to 3.
-* The span rests on the testbench monitor and the ready rule, with no formal
-  proof.
+* The span's formal proof is complete for the final revision only: the base
+  revision's step 5 timed out (above). Neither proof target is in CI.
 * Coverage, mutants and the grant pipeline model were not run, the last
   because no candidate that keeps the behaviour changes a grant rule.
 * The response crossbar and the rest of the base's logic, about 6,900 and

@@ -269,7 +269,7 @@ module l1d_replay_span_check
 
 endmodule
 
-// Steps 2 and 4 hold for any inputs of the replay queue, so they run on the
+// Steps 2, 4 and 5 hold for any inputs of the replay queue, so they run on the
 // queue alone, which keeps their solver runs short.
 `ifdef SPAN_QUEUE
 bind l1d_replay_queue l1d_replay_span_check u_span_check (
