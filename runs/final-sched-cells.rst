@@ -143,8 +143,8 @@ port register valid bits, ready and the reset register cut to free values, and
 proves in seven steps that a valid port register always finds a free entry in
 entries p to p + 11. Thirteen of the fourteen runs passed (2 to 77 s each, 5
 minutes in all); the base revision's step 5, which carries the occupancy count
-over to registered counts, timed out at 290 s, although the same step passed
-in 75 s on the final revision:
+over to registered counts, timed out at 290 s, and again when run alone,
+although the same step passed in 75 s on the final revision:
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,10 @@ Not done or not checked:
   does not, the RTL can leave those fields out, as it does the store fields of
   entries 0 to 3.
 * The span's formal proof is complete for the final revision only: the base
-  revision's step 5 timed out (above). Neither proof target is in CI.
+  revision's step 5 timed out (above). In scratch runs on the base, stating
+  step 6 on the counts of the last cycle without registers, or keeping one
+  predicted count per prefix of the entries in place of steps 4 and 5, also
+  timed out at 290 s in the ready step. Neither proof target is in CI.
 * Coverage, mutants and the grant pipeline model were not run, the last
   because no candidate that keeps the behaviour changes a grant rule.
 * The response crossbar and the rest of the base's logic, about 6,900 and
