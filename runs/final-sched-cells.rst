@@ -136,7 +136,7 @@ shorter fails ``+test=cases`` (17 errors), ``+test=atomic`` (93) and ``+test=ran
 +seed=1`` (stopped at 100).
 
 The reliance now also has a formal proof, run as ``make prove-replay-span`` on
-``233a235`` (the RTL and patch of ``f39377f``) with 4 jobs
+``1f9610c`` (the RTL and patch of ``f39377f``) with 4 jobs
 (``formal/README.rst``). It takes ``l1d_sched`` whole with every input free and
 every register outside the queue's valid bits, port bits and age matrix, the
 port register valid bits, ready and the reset register cut to free values, and
