@@ -6,11 +6,16 @@ gates, 11 to 12 levels deep. The clock tree stage asks the tree builder for
 25 ps of skew, and the builder's own count after the tree is 11.2 ps
 (latency 309.7 to 320.9 ps at SS). On the routed layout of release 1.0,
 ``make check-layout`` read 54.2 ps at SS and 30.7 ps at FF. We looked at
-where the difference comes from and changed the clock tree stage.
+where the difference comes from and tried a change of the clock tree stage
+in a scratch worktree. The change is not in the flow on main: it would give
+both revisions' schedulers new layouts, and with them new tops and whole
+sign-off runs, which did not fit in the session that made this study. Its
+diff is given below.
 
 Both layouts below were built with ``make sched-gds NUM_CORES=4`` in a
 worktree, the base at ``f39377f`` (equal to the release's layout: same
-check figures, same flow figures) and the change at ``6636adf``. Clock
+check figures, same flow figures) and the change on top of it (``6636adf``,
+a scratch branch that is not on main). Clock
 arrivals were read at every register clock pin at SS without derates by a
 scratch script on the flow's opening script (not committed), once after the
 clock tree stage on placement parasitics with the stage's own wire settings,
@@ -106,7 +111,7 @@ builder: with other values for it the tree came out the same cell for cell.
 Change
 ------
 
-The clock tree stage now gives every clock net whose pins span at least
+The scratch clock tree stage gives every clock net whose pins span at least
 ``clock_spacing_span`` microns twice the usual spacing, as the trunk already
 has, where a level sets that value. The scheduler sets 50 um, which takes in
 71 nets. Spaced, the long nets extract at about 0.14 fF/um on M5, and the
@@ -119,7 +124,7 @@ extract lighter than the estimate.
 
    * - figure
      - base (``f39377f``)
-     - change (``6636adf``)
+     - change (scratch, ``6636adf``)
      - source
    * - clock skew at SS
      - 54.2 ps (285.2 to 339.4)
@@ -206,6 +211,37 @@ placement.
   reading went from 54.1 to 51.4 ps, but the late arrivals spread 34.2 ps and
   setup fell to -20.8 ps.
 
+The change, as the scratch branch has it (``flow/scripts/cts.tcl`` after
+``clock_tree_synthesis``, and ``set clock_spacing_span 50`` in the
+scheduler's settings)::
+
+    if {[info exists clock_spacing_span]} {
+      create_ndr -name clock_spacing -spacing *2
+      set block [ord::get_db_block]
+      set dbu [$block getDbUnitsPerMicron]
+      foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+          continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+          lassign [$iterm getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+        }
+        if {[llength $xs] < 2} {
+          continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+        if {$span >= $clock_spacing_span} {
+          assign_ndr -ndr clock_spacing -net [$net getName]
+        }
+      }
+    }
+
 What is not covered
 -------------------
 
@@ -222,8 +258,9 @@ What is not covered
 - The sign-off command's routing check holds the spaced nets to the LEF's
   spacing, not to the rule's. The router's own check on the final layout
   (``final_drc.rpt``) found no violation.
-- The final revision's scheduler reads the same settings, so it gets the
-  spacing too. It was not built.
+- The change is not in the flow on main, so neither revision's scheduler
+  has it. The final revision's scheduler reads the same settings and would
+  get the spacing too; it was not built with it.
 - The top was not rebuilt on the changed scheduler's views, and flat timing
   was not run. The changed tree's mean late arrival at SS is 4.5 ps earlier
   (315.6 against 320.1 ps), which moves the scheduler's port timing by about

@@ -376,7 +376,7 @@ record of the run.
      - ``release-run.rst``
    * - 34
      - ``l1d_sched``
-     - clock nets spanning 50 um or more double-spaced (``6636adf``), sign-off timing and routing checks; layout check skew 48.4 ps at SS against 54.2
+     - scratch: clock nets spanning 50 um or more double-spaced (``6636adf``, not in the flow), sign-off timing and routing checks; layout check skew 48.4 ps at SS against 54.2
      - +26.5
      - 0
      - +12.0 at FF
