@@ -381,7 +381,8 @@ test: ci
 # sign-off command then runs whole on each level, one run at a time and with --record, partitions first
 # because the top's run reads theirs, the base revision before the final one, whose [frozen] tables read
 # the base's layouts. The final revision's layouts are built while the base's runs go on. The project's
-# own checks then run on the final layouts of both revisions, and the floorplans of the two are compared.
+# own checks then run on the final layouts of both revisions, and the floorplans of the two are compared, and the
+# replay span proof runs on both.
 # Every step runs, and the target fails at the end if any failed.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
@@ -416,6 +417,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory final-signoff-checks || status=1; \
 	$(MAKE) --no-print-directory check-same-floorplan check-same-floorplan-case || status=1; \
+	$(MAKE) --no-print-directory prove-replay-span prove-replay-span-case || status=1; \
 	exit $$status
 
 # Scan shift and four-state reset checks

@@ -144,7 +144,9 @@ proves in seven steps that a valid port register always finds a free entry in
 entries p to p + 11. Thirteen of the fourteen runs passed (2 to 77 s each, 5
 minutes in all); the base revision's step 5, which carries the occupancy count
 over to registered counts, timed out at 290 s, and again when run alone,
-although the same step passed in 75 s on the final revision:
+although the same step passed in 75 s on the final revision. With the limit
+raised to 900 s, the run on ``c0c96bd`` passed every step of both revisions
+(the base's step 5 in 330 s, 5 minutes 41 seconds in all). The first run:
 
 .. list-table::
    :header-rows: 1
@@ -362,11 +364,9 @@ Not done or not checked:
   take. Whether the sign-off RTL check follows them is not checked. If it
   does not, the RTL can leave those fields out, as it does the store fields of
   entries 0 to 3.
-* The span's formal proof is complete for the final revision only: the base
-  revision's step 5 timed out (above). In scratch runs on the base, stating
-  step 6 on the counts of the last cycle without registers, or keeping one
-  predicted count per prefix of the entries in place of steps 4 and 5, also
-  timed out at 290 s in the ready step. Neither proof target is in CI.
+* The span's formal proof passes in both revisions with a limit of 900 s a
+  step; at 290 s the base revision's step 5 timed out (above). The proof
+  targets run in ``make signoff``, not in CI.
 * Coverage, mutants and the grant pipeline model were not run, the last
   because no candidate that keeps the behaviour changes a grant rule.
 * The response crossbar and the rest of the base's logic, about 6,900 and
