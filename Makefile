@@ -383,7 +383,8 @@ test: ci
 # the base's layouts. The final revision's layouts are built while the base's runs go on. The project's
 # own checks then run on the final layouts of both revisions, and the floorplans of the two are compared, and the
 # replay span proof runs on both.
-# Every step runs, and the target fails at the end if any failed.
+# Every step runs, and the target fails at the end if any failed. The recipe calls make, so make -n runs it,
+# sign-off runs included: read it here instead.
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 .PHONY: signoff signoff-layouts signoff-checks

@@ -384,3 +384,33 @@ record of the run.
      - 0
      - 4,860
      - ``clock-skew.rst``
+   * - 35
+     - ``l1d_sched`` final
+     - smaller replay queue in the patch (``f39377f``), whole run on the working build: SIGNOFF OPEN, goals only (29,262 cells, 64.3%)
+     - +17.4
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - 5,538
+     - ``final-smaller-queue.rst``
+   * - 36
+     - ``diadem_l1d`` final
+     - final-only constraints read in the layout flow (``72ec041``): same netlist, 5,219 hold buffers in the routing stage's last repair, route stopped
+     - \-
+     - \-
+     - \-
+     - 14,014 tracks over 115%
+     - 13,047
+     - \-
+     - ``final-smaller-queue.rst``
+   * - 37
+     - ``diadem_l1d`` final
+     - on the smaller queue's scheduler, mode constraints alone (``4f8b7c3``), whole run: SIGNOFF OPEN on levels (the scheduler's OPEN) and die area; 118,578 cells over the levels (goal 119,753 met)
+     - +18.4
+     - 0
+     - +15.8
+     - \-
+     - 0
+     - 4,032
+     - ``final-smaller-queue.rst``

@@ -21,19 +21,19 @@ diadem_l1d-final,bench_loads_per_cycle,3.237
 diadem_l1d-final,bench_mixed_requests_per_cycle,3.007
 diadem_l1d-final,bench_peak_atomics_per_cycle,4
 diadem_l1d-final,bench_peak_loads_per_cycle,4
-diadem_l1d-final,cell_area_um2,4023.67
+diadem_l1d-final,cell_area_um2,4031.82
 diadem_l1d-final,core_area_um2,115915
 diadem_l1d-final,die_area_um2,117517
 diadem_l1d-final,excepted_endpoints,130
 diadem_l1d-final,exceptions,11
-diadem_l1d-final,hold_slack_ns,0.015674
+diadem_l1d-final,hold_slack_ns,0.015793
 diadem_l1d-final,max_delays_ns,1.25
 diadem_l1d-final,period_ns,1.25
-diadem_l1d-final,power_mw,210.69
-diadem_l1d-final,setup_slack_ns,0.019303
-diadem_l1d-final,synth_cells,10143
+diadem_l1d-final,power_mw,210.001
+diadem_l1d-final,setup_slack_ns,0.018414
+diadem_l1d-final,synth_cells,10178
 diadem_l1d-final,timed_endpoints,32334
-diadem_l1d-final,wire_length_um,1.22229e+06
+diadem_l1d-final,wire_length_um,1.24188e+06
 l1d_sched,bench_load_latency_cycles,7
 l1d_sched,bench_loads_per_cycle,3.237
 l1d_sched,bench_peak_loads_per_cycle,4
@@ -55,18 +55,18 @@ l1d_sched-final,bench_loads_per_cycle,3.237
 l1d_sched-final,bench_mixed_requests_per_cycle,3.007
 l1d_sched-final,bench_peak_atomics_per_cycle,4
 l1d_sched-final,bench_peak_loads_per_cycle,4
-l1d_sched-final,cell_area_um2,6094.19
+l1d_sched-final,cell_area_um2,5537.89
 l1d_sched-final,core_area_um2,8700.41
 l1d_sched-final,die_area_um2,9224.91
 l1d_sched-final,excepted_endpoints,0
 l1d_sched-final,exceptions,2
-l1d_sched-final,hold_slack_ns,0.009546
+l1d_sched-final,hold_slack_ns,0.010127
 l1d_sched-final,period_ns,1.25
-l1d_sched-final,power_mw,10.1296
-l1d_sched-final,setup_slack_ns,0.006892
-l1d_sched-final,synth_cells,32383
-l1d_sched-final,timed_endpoints,22990
-l1d_sched-final,wire_length_um,532353
+l1d_sched-final,power_mw,9.55944
+l1d_sched-final,setup_slack_ns,0.017446
+l1d_sched-final,synth_cells,29262
+l1d_sched-final,timed_endpoints,22768
+l1d_sched-final,wire_length_um,483204
 l1d_slice,bench_load_latency_cycles,7
 l1d_slice,bench_loads_per_cycle,3.237
 l1d_slice,bench_peak_loads_per_cycle,4

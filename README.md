@@ -24,9 +24,23 @@ goal. Every other check of the sign-off command passes at every level. Of the
 project's own checks, the layout check fails on clock skew over the flow's
 25 ps aim, the 18.9 um south channel against 12 um and the final scheduler's
 start utilization; the rest pass. Every open item stands in `signoff/pending`
-with its best figure and cause, and in Open items below. Main has moved on
-since `ee3d89c` in the testbench, the Makefile and the records only; the RTL,
-patch, constraints, flow and sign-off configurations are those of the release.
+with its best figure and cause, and in Open items below.
+
+Since `ee3d89c` main has changed the final revision's patch, the testbench,
+the formal proofs, the records, and the synthesis step, which now fails when
+it cannot read its constraints. The patch now keeps each load port's replay
+fields and read-out on the entries that port can own, with one store mask
+register per row of banks (`f39377f`), which takes the final scheduler from
+32,383 to 29,262 cells; `make prove-replay-span` proves that span in both
+revisions. The final scheduler and top were laid out again from the committed
+files and run whole on the working build at `4f8b7c3`
+(`runs/final-smaller-queue.rst`). The scheduler is SIGNOFF OPEN on its goals
+alone (setup +17.4 ps, hold +10.1 ps). The top is SIGNOFF OPEN on the
+scheduler's OPEN and its die area goal alone (setup +18.4 ps, hold +15.8 ps),
+and its cell goal over the levels now passes (118,578 against 119,753). No
+`make signoff` on a clean clone has run since the release, so release 1.0 is
+still `ee3d89c`. The base revision's RTL, constraints, flow scripts and
+layouts are those of the release.
 
 ## RTL freeze
 
@@ -76,21 +90,24 @@ typical-only view, so every slack is an estimate.
 | clock skew | flow aim 25 ps | sign-off: slice 21.6, scheduler 34.4, top 93.6 ps; `make check-layout`: slice 33.6, scheduler 54.2, top 77.0 ps at SS (missed) | whole sign-off runs; `make check-layout` in the release run |
 | SLVT share | at most 25% of cells | 0% at every level | `make check-layout` |
 
-The final revision, from the release run and `runs/final-revision.rst`; its
-layouts are equal to those of `8178292`:
+The final revision: the slice from the release run, whose layout the working
+build repeats (same routed DEF); the scheduler and top from their whole runs on
+the working build at `4f8b7c3` with the smaller replay queue
+(`runs/final-smaller-queue.rst`, figures in `runs/signoff.csv`):
 
 | target | measured (final) | run |
 |---|---|---|
-| cells against the base | slice +4.8%, scheduler +32.7% (expected 8%; open); 29,262 with the smaller replay queue, not in the patch | synthesis of both trees in the release run (`ee3d89c`); cell study on `67feb0d` (`runs/final-sched-cells.rst`) |
-| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +6.9 ps / +9.5 ps (SIGNOFF OPEN: goals); top +19.3 ps / +15.7 ps (SIGNOFF OPEN: levels, goals) | whole runs of the release run (`runs/final-*-signoff-report.txt`) |
-| flat timing | setup +7.2 ps at SS (+89.9 ps across partition boundaries), hold +10.3 ps at FF in both modes (+30.2 ps across boundaries) | `make check-flat-timing` of the final tree in the release run |
-| static IR drop | slice 0.21%, scheduler 0.44%, top 0.95%; summed VDD 1.106%, VSS 1.381% | whole runs above; `make check-ir-levels` of the final tree in the release run |
-| power | slice 47.1 mW, scheduler 10.1 mW, top 210.7 mW in all | whole runs above |
-| clock skew | sign-off: slice 23.0, scheduler 23.8, top 64.1 ps; `make check-layout`: slice 42.9, scheduler 42.6, top 75.1 ps at SS against the 25 ps aim (open) | whole runs above; `make check-layout` of the final tree in the release run |
-| cells, area goals | scheduler 32,383 cells and 70.7% against its own 26,841 and 60%; 121,310 cells over the levels against 119,753; die areas as the base's (all open) | whole runs above |
-| hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, for every level of both revisions | `make handoff` and `make final-handoff` in the release run's clone of `ee3d89c` (`runs/release-run.rst`, `runs/handoff.rst`) |
+| cells against the base | slice +4.8%, scheduler +19.9% (29,262 against 24,401; expected 8%, open) | synthesis of the final tree at `f39377f` (`doc/specification.rst`) |
+| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +17.4 ps / +10.1 ps (SIGNOFF OPEN: goals); top +18.4 ps / +15.8 ps (SIGNOFF OPEN: levels, die area goal) | whole runs (`runs/final-*-signoff-report.txt`) |
+| flat timing | setup +7.2 ps at SS (+120.2 ps across partition boundaries), hold +10.6 ps at FF in both modes (+13.8 ps across boundaries) | `make final-check-flat-timing` on the working build at `4f8b7c3` |
+| static IR drop | slice 0.21%, scheduler 0.52%, top 0.80%; summed VDD 1.250%, VSS 1.320% against 3% | whole runs above; `make final-check-ir-levels` |
+| power | slice 47.1 mW, scheduler 9.6 mW, top 210.0 mW in all | whole runs above |
+| clock skew | sign-off: slice 23.0, scheduler 24.4, top 91.0 ps; `make check-layout`: slice 42.9, scheduler 43.0, top 87.7 ps at SS against the 25 ps aim (open) | whole runs above; `make final-check-layout` at `4f8b7c3` |
+| cells, area goals | scheduler 29,262 cells and 64.3% against its own 26,841 and 60%; 118,578 cells over the levels against 119,753 (met); die areas as the base's (open) | whole runs above |
+| replay entry span | each port's entry lies in p to p+11, proved in both revisions (14 steps, 5 minutes 41 seconds) | `make prove-replay-span` at `c0c96bd`; the bad-input case fails as it must |
+| hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, for every level of both revisions; the final revision's 11, 11 and 12 files built again for the smaller replay queue, each fast view's first clock arc about 0.6 of the slow one (slice 200.5 against 345.1 ps, scheduler 233.4 against 398.4, top 254.9 against 413.2) | base: `make handoff` in the release run's clone of `ee3d89c` (`runs/handoff.rst`); final: `make final-handoff` on the working build at `4f8b7c3` |
 | workload | 3.237 loads per cycle, peak 4.0, latency 7; 4.0 peak atomics per cycle, 3.007 mixed requests per cycle, atomic latency 7 | bench workload with `L1D_FINAL`, in the final whole runs above |
-| atomic faults | 19 of 19 caught | sign-off `faults` in the release run's final slice run (`signoff/final_faults.toml`) |
+| atomic faults | 19 of 19 caught | sign-off `faults` in the final slice's whole run (`signoff/final_faults.toml`) |
 | floorplans | equal to the base's at every level | `make check-same-floorplan`, CI |
 
 ## Using it
@@ -103,7 +120,7 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 | command | what it does |
 |---|---|
 | `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed (the top on placed partition views), with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input, the IR sum's bad-input case, the counts of the testbench's replayed store and full grant cases (`make check-two-slot`, which also binds the replay entry ownership monitor) with their bad inputs, and the floorplan comparison of the two revisions with its bad inputs. This is the test command |
-| `make signoff` | every level of both revisions from this checkout to GDS and routed views (two flows side by side, the final revision's built while the base's runs go on), the sign-off command whole on each level with `--record` (`signoff/NAME.toml`, then `signoff/final/NAME.toml`), then the project's own checks on the final layouts of both (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store and full grant counts, the floorplan comparison of the revisions, and their bad-input cases. Its run on a clean clone of `ee3d89c` is the release run (`runs/release-run.rst`) |
+| `make signoff` | every level of both revisions from this checkout to GDS and routed views (two flows side by side, the final revision's built while the base's runs go on), the sign-off command whole on each level with `--record` (`signoff/NAME.toml`, then `signoff/final/NAME.toml`), then the project's own checks on the final layouts of both (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store and full grant counts, the floorplan comparison of the revisions, the replay span proof, and their bad-input cases. Its run on a clean clone of `ee3d89c` is the release run (`runs/release-run.rst`) |
 | `make final-TARGET` | any target on the final revision: `eco/final.patch` applied to a copy of the tracked files in `build/final/tree`, built into `build/final` (`make final-slice-place`, `final-top-gds`, ...) |
 | `make handoff`, `make final-handoff` | GDS, abstract LEF, netlist, Liberty and SPEF for SS, TT and FF, and SDC for each mode, of every level, in `build/handoff/base/DESIGN/` and `build/handoff/final/DESIGN/` (also `slice-handoff` and so on; `doc/integration.rst`) |
 | `make check-same-floorplan` | the floorplan inputs and floorplan DEFs of both revisions compared, with a `-case` target that must fail |
@@ -113,6 +130,7 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 | `make slice-place`, `sched-place`, `top-place` | one level up to placement (also `-synth`, `-floorplan`, `-views`, `-congestion`, `-check`, `-picture`, `-cts`, `-route`, `-eco`, `-finish`, `-final-picture`) |
 | `make check-layout`, `check-flat-timing`, `check-ir-levels` | the project's own checks of the final layouts, each with a `-case` target that must fail |
 | `make model` | the Murphi models of the L2 link and the grant pipeline (outside CI) |
+| `make prove-replay-span` | the proof that each port's replay entry lies in entries p to p+11, in both revisions (about 6 minutes, in `make signoff`, not in CI); `prove-replay-span-case` must fail (`formal/README.rst`) |
 
 Build products go to `build/`, which is best made a link to a scratch folder.
 A layout repeats exactly only at the thread count that made it, so each level's
@@ -132,7 +150,7 @@ build/.content_times.json --adopt`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench, its reference model, L2 agent and register host, and simulation models of the SRAMs and the clock gate |
-| `formal/murphi/` | protocol models |
+| `formal/murphi/`, `formal/span/` | protocol models, and the replay span proof |
 | `constraints/` | SDC by level and mode |
 | `flow/` | stage scripts and per-level settings |
 | `tools/` | tool include, synthesis script, tool settings and versions |
@@ -150,21 +168,26 @@ build/.content_times.json --adopt`.
 - The scheduler is 43.5 um wide (9,225 um2, 41% start) against its 7,700 um2
   goal: about 1,500 nets cross its middle (`runs/sched-route.rst`).
 - Clock skew over the flow's 25 ps aim at every level in `make check-layout`
-  (base: slice 33.6, scheduler 54.2, top 77.0 ps at SS; final: 42.9, 42.6 and
-  75.1 ps), and the final scheduler's start utilization of 54.5% against the
-  check's 54% (`runs/final-revision.rst`). The check takes the latest late
-  arrival against the earliest early one; the late arrivals alone spread
-  23.4 ps on the base slice and 33.5 ps on the base scheduler
-  (`runs/release-run.rst`).
-- The final revision's scheduler grows 33% in cells against the expected 8%
-  and fills 70.7% of the base's outline against its own 60% goal
-  (`runs/final-revision.rst`). Keeping each port's replay fields and read-out
-  to the entries it can own, with one mask register per row, gives 29,262
-  cells; its layout starts at 49.9%, routes clean and passes slack in a partial
-  sign-off run (+17.4 ps), but it is not in the patch, and no change that keeps
-  the grant rules reaches the cell goal (`runs/final-sched-cells.rst`).
-- The final top's layout flow does not read its final-only constraints file
-  (`constraints/diadem_l1d.final.sdc`, the scheduler's constant op bit held at
-  0); only its sign-off configuration and hand-off folder carry it
-  (`runs/final-revision.rst`).
+  (base: slice 33.6, scheduler 54.2, top 77.0 ps at SS; final: 42.9, 43.0 and
+  87.7 ps). The check takes the latest late arrival against the earliest early
+  one, and one pin's early and late arrivals differ by about 20 ps at SS on the
+  scheduler, so the tree alone cannot bring it to 25 ps there. On the
+  scheduler, routing spreads the late arrivals from 11.9 to 33.5 ps, because
+  long clock wires among the vertical buses extract up to half again the
+  capacitance that the tree builder assumes; double spacing on those nets
+  brought the check to 48.4 ps in a scratch layout, which is not in the flow
+  (`runs/clock-skew.rst`).
+- The final revision's scheduler grows 19.9% in cells against the expected 8%
+  and fills 64.3% of the base's outline against its own 60% goal, with the
+  smaller replay queue; only a grant rule change (one write-data bus) reaches
+  the cell goal (`runs/final-sched-cells.rst`, `runs/final-smaller-queue.rst`).
+- The top's routing stage adds 4,000 to 5,000 hold buffers, which end on the L2
+  link's FIFO entries and fill registers: on global routes the slices'
+  registers are clocked up to about 90 ps before those flops at FF. With so
+  many buffers in the south channel the final top's route depends on small
+  changes: reading the final-only constraints file in its layout flow (the
+  scheduler's constant op bit held at 0) moved the repair enough to leave
+  13,047 router violations, so the flow reads the mode constraints alone and
+  only the sign-off configuration and hand-off folder carry that file
+  (`runs/final-smaller-queue.rst`).
 - Every miss stands in `signoff/pending` with its figure.
