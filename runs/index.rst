@@ -414,3 +414,63 @@ record of the run.
      - 0
      - 4,032
      - ``final-smaller-queue.rst``
+   * - 38
+     - ``l1d_slice``
+     - make signoff on a clean clone of ``fa87725`` on a new machine: SIGNOFF PASS, figures equal to release 1.0 (its lock check found no limits beside the clone, run apart: pass)
+     - +36.2
+     - 0
+     - +21.2
+     - \-
+     - 0
+     - 4,271
+     - ``signoff-run-fa87725.rst``
+   * - 39
+     - ``l1d_sched``
+     - same run: SIGNOFF FAIL on clocks, sdc, constrained and exceptions alone, because the port audit did not finish in 60 minutes; run apart on the same layout it timed out again at full speed, so the configurations now give twice the time (``patience = 2``)
+     - +13.3
+     - 0
+     - +12.3
+     - \-
+     - 0
+     - 4,823
+     - ``signoff-run-fa87725.rst``
+   * - 40
+     - ``diadem_l1d``
+     - same run: SIGNOFF FAIL on levels alone (the scheduler's failed run), die area goal open, 27 passed
+     - +53.1
+     - 0
+     - +12.9
+     - \-
+     - 0
+     - 4,119
+     - ``signoff-run-fa87725.rst``
+   * - 41
+     - ``l1d_slice`` final
+     - same run: SIGNOFF PASS, 30 passed, faults 19 of 19, figures equal to the working build's run
+     - +10.9
+     - 0
+     - +21.2
+     - \-
+     - 0
+     - 4,501
+     - ``signoff-run-fa87725.rst``
+   * - 42
+     - ``diadem_l1d``
+     - scratch: estimates from the extraction rules and a slew margin of 35% in the top's settings, 4,425 hold buffers against 7,908; partial sign-off run, slack, electrical and routing pass
+     - +50.1
+     - 0
+     - +12.3
+     - \-
+     - 0
+     - \-
+     - ``top-hold-estimates.rst``
+   * - 43
+     - ``diadem_l1d`` final
+     - scratch: estimates from the extraction rules in the top's settings, 4,272 hold buffers against 7,663; partial sign-off run, slack, electrical and routing pass
+     - +66.1
+     - 0
+     - +13.3
+     - \-
+     - 0
+     - \-
+     - ``top-hold-estimates.rst``

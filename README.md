@@ -38,9 +38,22 @@ files and run whole on the working build at `4f8b7c3`
 alone (setup +17.4 ps, hold +10.1 ps). The top is SIGNOFF OPEN on the
 scheduler's OPEN and its die area goal alone (setup +18.4 ps, hold +15.8 ps),
 and its cell goal over the levels now passes (118,578 against 119,753). No
-`make signoff` on a clean clone has run since the release, so release 1.0 is
-still `ee3d89c`. The base revision's RTL, constraints, flow scripts and
+`make signoff` on a clean clone has completed since the release, so release
+1.0 is still `ee3d89c`. The base revision's RTL, constraints, flow scripts and
 layouts are those of the release.
+
+A `make signoff` run on a clean clone of `fa87725`, on a new machine, built
+every layout again and repeated release 1.0's base figures, but the base
+scheduler's single-threaded port audit did not finish within the sign-off
+command's default 60 minutes, which failed four of its checks and, through
+the levels check, the base top. The scheduler's configurations now give the
+tools twice that time (`patience = 2`). The run was stopped before the final
+top to land within the session (`runs/signoff-run-fa87725.rst`). The same
+session found why the top needs about 7,900 hold buffers: the layout stages
+estimate the top's long gated clock leaves up to 90 ps later than extraction
+does. Estimates that follow the extraction rules cut the hold buffers by 40 to
+44% in both revisions in scratch layouts that pass the partial sign-off runs
+made on them. That change is not in the flow yet (`runs/top-hold-estimates.rst`).
 
 ## RTL freeze
 
@@ -183,7 +196,13 @@ build/.content_times.json --adopt`.
   the cell goal (`runs/final-sched-cells.rst`, `runs/final-smaller-queue.rst`).
 - The top's routing stage adds 4,000 to 5,000 hold buffers, which end on the L2
   link's FIFO entries and fill registers: on global routes the slices'
-  registers are clocked up to about 90 ps before those flops at FF. With so
+  registers are clocked up to about 90 ps before those flops at FF. The
+  extracted layout does not show that skew, because the layout stages estimate
+  the FIFO entries' wide gated clock leaves from the kit's per-layer values.
+  With estimates from the extraction rules in the top's settings, scratch
+  layouts of both tops need 4,425 and 4,272 hold buffers (7,908 and 7,663 in
+  the flow) and pass the partial sign-off runs made on them; the change awaits
+  whole runs (`runs/top-hold-estimates.rst`). With so
   many buffers in the south channel the final top's route depends on small
   changes: reading the final-only constraints file in its layout flow (the
   scheduler's constant op bit held at 0) moved the repair enough to leave
