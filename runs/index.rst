@@ -426,7 +426,7 @@ record of the run.
      - ``signoff-run-fa87725.rst``
    * - 39
      - ``l1d_sched``
-     - same run: SIGNOFF FAIL on clocks, sdc, constrained and exceptions alone, because the port audit did not finish in 60 minutes; run apart on the same layout it timed out again at full speed, so the configurations now give twice the time (``patience = 2``)
+     - same run: SIGNOFF FAIL on clocks, sdc, constrained and exceptions alone, because the port audit did not finish in 60 minutes; run apart on the same layout it timed out again at full speed, so the configurations now give twice the time (``patience = 2``), with which they pass in 93 minutes
      - +13.3
      - 0
      - +12.3

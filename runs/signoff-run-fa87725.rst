@@ -3,9 +3,10 @@ Whole sign-off run of fa87725
 
 ``make signoff`` ran on a clean clone of ``fa87725`` with ``build/`` linked
 to an empty folder, on a machine that had replaced the one of the earlier
-runs, from 13:08 on 2026-12-25. The run was stopped before the final top's
-sign-off run, which would have ended past the session's time for landing,
-and so the project's own checks did not run either. It is the first run of the final revision
+runs, from 13:08 on 2026-12-25. The run was stopped at 18:20 in the final scheduler's
+sign-off run, since it and the final top's would have ended past the
+session's time for landing, and so the project's own checks did not run
+either. It is the first run of the final revision
 with the smaller replay queue on a clean clone, and the first of either
 revision on this machine.
 
@@ -46,9 +47,9 @@ Sign-off runs
      - SIGNOFF PASS, 30 passed, faults 19 of 19
      - +10.9 / +21.2
    * - ``signoff/final/l1d_sched.toml``
-     - from 16:52
-     - still running when this record was written
-     - \-
+     - 16:52 to 18:20, stopped
+     - 23 checks passed, slack, electrical, routing, DRC, LVS, IR, frozen and lock among them; its port audit had run 88 of its 120 minutes, so clocks, sdc, constrained, exceptions, goals and faults were not reached
+     - passed, figure not written
 
 Every figure that these runs wrote to ``runs/signoff.csv`` equals the one
 there already (release 1.0 for the base, the working build's runs for the
@@ -75,8 +76,9 @@ minutes. So on this machine the audit needs more than the default, load
 or no load. Both scheduler configurations now give every tool twice the
 default time (``patience = 2``, ``f95badf``), as the top's already did three
 times, and the clone took that change before its final scheduler's run.
-With that, the four checks run again on the base scheduler's layout were
-still running when this record was written.
+With that, the four checks run again on the base scheduler's layout pass
+(16:43 to 18:17, 93 minutes), with release 1.0's counts of 19,582 timed
+endpoints and 2 exceptions.
 
 The base top's levels check reads the scheduler's failed run, and so fails
 too. Its other 27 checks pass, with the figures of release 1.0.

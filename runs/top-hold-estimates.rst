@@ -8,9 +8,9 @@ wires from the kit's per-layer values, while extraction, and the sign-off
 command, use the kit's extraction rules. We found that on the top's long
 gated clock leaves the two disagree by up to 90 ps, and that most of those
 hold buffers answer misses that the extracted layout does not have. Giving the
-top's layout stages estimates that follow the extraction rules takes the hold
-buffers down by 40 to 44% in both revisions, and every check that we ran on
-the resulting layouts passes. The change is not in the flow on main. It gives
+top's layout stages estimates that follow the extraction rules, with a larger
+slew margin at the routing stage's repair, takes the hold buffers down by 44%
+in both revisions, and every check that we ran on those layouts passes. The change is not in the flow on main. It gives
 both tops new layouts, which need whole runs, and the session's one whole run
 (``signoff-run-fa87725.rst``) was already going on the committed flow. Its diff is
 given at the end.

@@ -4,8 +4,8 @@
 include = "signoff/l1d_sched.limits.toml"
 name = "l1d_sched-final"
 design = "build/final/designs/l1d_sched.json"
-# The port audit behind clocks, sdc, constrained and exceptions runs on one thread and took 50 to over
-# 60 minutes here, against the tool's default limit of 60.
+# The port audit behind clocks, sdc, constrained and exceptions runs on one thread and took 93 minutes
+# on this machine, against the default limit of 60.
 patience = 2
 
 # The landing check reads the placed layout (-D stage=place).

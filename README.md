@@ -47,13 +47,14 @@ every layout again and repeated release 1.0's base figures, but the base
 scheduler's single-threaded port audit did not finish within the sign-off
 command's default 60 minutes, which failed four of its checks and, through
 the levels check, the base top. The scheduler's configurations now give the
-tools twice that time (`patience = 2`). The run was stopped before the final
-top to land within the session (`runs/signoff-run-fa87725.rst`). The same
+tools twice that time (`patience = 2`), with which those four checks pass on
+the same layout in 93 minutes. The run was stopped in the final scheduler's
+run to land within the session (`runs/signoff-run-fa87725.rst`). The same
 session found why the top needs about 7,900 hold buffers: the layout stages
 estimate the top's long gated clock leaves up to 90 ps later than extraction
-does. Estimates that follow the extraction rules cut the hold buffers by 40 to
-44% in both revisions in scratch layouts that pass the partial sign-off runs
-made on them. That change is not in the flow yet (`runs/top-hold-estimates.rst`).
+does. Estimates that follow the extraction rules cut the hold buffers by 44%
+in both revisions in scratch layouts that pass the partial sign-off runs made
+on them. That change is not in the flow yet (`runs/top-hold-estimates.rst`).
 
 ## RTL freeze
 
