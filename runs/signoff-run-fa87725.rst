@@ -83,6 +83,24 @@ endpoints and 2 exceptions.
 The base top's levels check reads the scheduler's failed run, and so fails
 too. Its other 27 checks pass, with the figures of release 1.0.
 
+Lines from the logs (build paths shortened)::
+
+    l1d_sched, whole run:
+    ERROR sdc          0 of 1 items passed, 3918 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    l1d_sched, --only clocks,sdc,constrained,exceptions with patience = 2:
+    PASS  clocks       10 of 10 items passed, 5598 s
+    PASS  sdc          20 of 20 items passed, 5604 s
+    diadem_l1d, whole run:
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail l1d_sched: build/signoff/l1d_sched/report.json says FAIL
+    SIGNOFF FAIL diadem_l1d (not signed off): 27 passed; failed: levels; open: goals
+    l1d_slice-final, whole run:
+    SIGNOFF PASS l1d_slice-final: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+No layout picture comes with this run, since its layouts equal those whose
+pictures are in ``runs/pictures/``.
+
 Project checks
 --------------
 

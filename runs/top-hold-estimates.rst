@@ -191,6 +191,10 @@ unfinished, to keep the machine free for the make signoff run.
 What is not checked
 -------------------
 
+No picture of the scratch layouts is committed, since none of them is in the
+flow.
+
+
 None of these layouts had a whole sign-off run: DRC, LVS, IR, antenna,
 equivalence, crossings, the frozen tables and the levels check are unrun, and
 so are flat timing and the project's own checks. Run times of the partial
