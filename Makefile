@@ -398,12 +398,29 @@ signoff-checks:
 		check-flat-timing check-flat-timing-case check-ir-levels check-ir-levels-case check-two-slot check-two-slot-case \
 		check-replay-owner-case
 
-signoff_run = log=$(SIGNOFF_LOGS)/$$(echo $(1) | sed 's|final/\(.*\)|\1-final|').log; \
-	signoff run signoff/$(1).toml --record > $$log 2>&1 || status=1; \
-	echo "$(1): $$(tail -n 1 $$log)"
+# A level's run is kept from an earlier make signoff when that run passed or stood open on the same
+# content: the sign-off command's version, what its lock comparison prints, and the tracked files that
+# build and judge the level (FINAL_PARTS, with eco/ for the final revision), none of them changed in the
+# working tree. Any change to those, or a failed run, runs the level again. So a make signoff that was
+# stopped goes on at the first level whose run it had not finished. The keys live in build/signoff-keys.
+SIGNOFF_KEYS := $(BUILD)/signoff-keys
+signoff_run = name=$$(echo $(1) | sed 's|final/\(.*\)|\1-final|'); log=$(SIGNOFF_LOGS)/$$name.log; \
+	parts="$(FINAL_PARTS)"; case $(1) in final/*) parts="$$parts eco";; esac; \
+	key=; test -n "$$(git -C $(ROOT) status --porcelain -- $$parts)" || \
+		key=$$({ signoff --version; signoff lock 2>&1; git -C $(ROOT) ls-files -s -- $$parts; } | sha256sum | cut -d' ' -f1); \
+	if test -n "$$key" && test "$$(cat $(SIGNOFF_KEYS)/$$name 2>/dev/null)" = "$$key" && \
+		test -f $(BUILD)/signoff/$$name/report.json; then \
+		echo "$(1): kept from an earlier run on the same content: $$(tail -n 1 $$log)"; \
+	else \
+		rm -f $(SIGNOFF_KEYS)/$$name; \
+		if signoff run signoff/$(1).toml --record > $$log 2>&1; then \
+			test -z "$$key" || echo $$key > $(SIGNOFF_KEYS)/$$name; \
+		else status=1; fi; \
+		echo "$(1): $$(tail -n 1 $$log)"; \
+	fi
 
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS) $(SIGNOFF_KEYS)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-layouts > $(SIGNOFF_LOGS)/layouts.log 2>&1 || \
 		{ status=1; tail -n 20 $(SIGNOFF_LOGS)/layouts.log; }; \

@@ -1,5 +1,13 @@
 # Top level settings by stage
 
+# Wire estimates
+# Every stage here estimates wires from the extraction rules, not from the kit's per-layer values. On
+# global routes the kit's values put the L2 link FIFO entries' wide gated clock leaves at 621 ps at the
+# slow corner against 531 ps extracted, so hold repair padded about 760 FIFO inputs that the extracted
+# layout does not need: 7,908 hold buffers in all, against 4,425 with the rules (record "Top hold buffers
+# and wire estimates"). The clock tree stage still estimates its own wires from the kit's values.
+set estimate_from_extraction_rules 1
+
 # Thread count of every layout stage: the layouts on record were made at 8.
 set layout_threads 8
 
@@ -47,6 +55,10 @@ set balance_cell_delay 60
 set hold_buffer_percent 40
 
 # route
+# The routing stage's repair keeps slews and loads 35% under their limits (20% by default). With the
+# rules' estimates at 20%, three pins that the ECO stage's slew buffers drive read 0.41 ns against the
+# 0.32 ns limit in sign-off.
+set slew_margin 35
 # The top's channels hold wires and a few flops, with little pin access to reserve for. At 0.25 global
 # routing read 29,282 tracks over in the south channel, and at 0.10 it read 46.
 set route_adjustment 0.10

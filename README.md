@@ -134,7 +134,7 @@ the GDS merge, Verilator, and `rumur` for the protocol models.
 | command | what it does |
 |---|---|
 | `make ci` | the landing check: lock, design, bench, coverage, mutants and goals on every level; the fast slice flow through global placement with its equivalence check; every level placed (the top on placed partition views), with early sign-off, the floorplan check, the scan shift check and the reset check, each also run once on a bad input, the IR sum's bad-input case, the counts of the testbench's replayed store and full grant cases (`make check-two-slot`, which also binds the replay entry ownership monitor) with their bad inputs, and the floorplan comparison of the two revisions with its bad inputs. This is the test command |
-| `make signoff` | every level of both revisions from this checkout to GDS and routed views (two flows side by side, the final revision's built while the base's runs go on), the sign-off command whole on each level with `--record` (`signoff/NAME.toml`, then `signoff/final/NAME.toml`), then the project's own checks on the final layouts of both (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store and full grant counts, the floorplan comparison of the revisions, the replay span proof, and their bad-input cases. Its run on a clean clone of `ee3d89c` is the release run (`runs/release-run.rst`) |
+| `make signoff` | every level of both revisions from this checkout to GDS and routed views (two flows side by side, the final revision's built while the base's runs go on), the sign-off command whole on each level with `--record` (`signoff/NAME.toml`, then `signoff/final/NAME.toml`), then the project's own checks on the final layouts of both (scan shift, four-state reset, layout, flat timing, IR over the levels), the replayed store and full grant counts, the floorplan comparison of the revisions, the replay span proof, and their bad-input cases. A level whose run passed or stood open is not run again while the sign-off command's version, its lock comparison and the tracked files that build and judge the level are unchanged (keys in `build/signoff-keys`), so a stopped run goes on where it stopped; a whole run takes about seven hours on this machine. Its run on a clean clone of `ee3d89c` is the release run (`runs/release-run.rst`) |
 | `make final-TARGET` | any target on the final revision: `eco/final.patch` applied to a copy of the tracked files in `build/final/tree`, built into `build/final` (`make final-slice-place`, `final-top-gds`, ...) |
 | `make handoff`, `make final-handoff` | GDS, abstract LEF, netlist, Liberty and SPEF for SS, TT and FF, and SDC for each mode, of every level, in `build/handoff/base/DESIGN/` and `build/handoff/final/DESIGN/` (also `slice-handoff` and so on; `doc/integration.rst`) |
 | `make check-same-floorplan` | the floorplan inputs and floorplan DEFs of both revisions compared, with a `-case` target that must fail |
