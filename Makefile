@@ -399,15 +399,14 @@ signoff-checks:
 		check-replay-owner-case
 
 # A level's run is kept from an earlier make signoff when that run passed or stood open on the same
-# content: the sign-off command's version, what its lock comparison prints, and the tracked files that
-# build and judge the level (FINAL_PARTS, with eco/ for the final revision), none of them changed in the
-# working tree. Any change to those, or a failed run, runs the level again. So a make signoff that was
-# stopped goes on at the first level whose run it had not finished. The keys live in build/signoff-keys.
+# content (scripts/signoff_key.py: the sign-off command's version, what its lock comparison prints, the
+# tracked files that build and judge the level, and the pending rows that name it), none of them changed
+# in the working tree. Any change to those, or a failed run, runs the level again. So a make signoff that
+# was stopped goes on at the first level whose run it had not finished. The keys live in build/signoff-keys.
 SIGNOFF_KEYS := $(BUILD)/signoff-keys
 signoff_run = name=$$(echo $(1) | sed 's|final/\(.*\)|\1-final|'); log=$(SIGNOFF_LOGS)/$$name.log; \
-	parts="$(FINAL_PARTS)"; case $(1) in final/*) parts="$$parts eco";; esac; \
-	key=; test -n "$$(git -C $(ROOT) status --porcelain -- $$parts)" || \
-		key=$$({ signoff --version; signoff lock 2>&1; git -C $(ROOT) ls-files -s -- $$parts; } | sha256sum | cut -d' ' -f1); \
+	key=$$(python3 $(ROOT)/scripts/signoff_key.py --root $(ROOT) --config signoff/$(1).toml \
+		--top $(top_DESIGN) --parts "$(FINAL_PARTS)") || { key=; status=1; }; \
 	if test -n "$$key" && test "$$(cat $(SIGNOFF_KEYS)/$$name 2>/dev/null)" = "$$key" && \
 		test -f $(BUILD)/signoff/$$name/report.json; then \
 		echo "$(1): kept from an earlier run on the same content: $$(tail -n 1 $$log)"; \
