@@ -402,16 +402,19 @@ signoff-checks:
 # content (scripts/signoff_key.py: the sign-off command's version, what its lock comparison prints, the
 # tracked files that build and judge the level, and the pending rows that name it), none of them changed
 # in the working tree. Any change to those, or a failed run, runs the level again. So a make signoff that
-# was stopped goes on at the first level whose run it had not finished. The keys live in build/signoff-keys.
+# was stopped goes on at the first level whose run it had not finished. The top, whose run reads its
+# partitions' reports, runs again whenever one of its revision's partitions did (ran). The keys live in
+# build/signoff-keys.
 SIGNOFF_KEYS := $(BUILD)/signoff-keys
 signoff_run = name=$$(echo $(1) | sed 's|final/\(.*\)|\1-final|'); log=$(SIGNOFF_LOGS)/$$name.log; \
 	key=$$(python3 $(ROOT)/scripts/signoff_key.py --root $(ROOT) --config signoff/$(1).toml \
 		--top $(top_DESIGN) --parts "$(FINAL_PARTS)") || { key=; status=1; }; \
+	case $(1) in *$(top_DESIGN)) test -z "$$ran" || key=;; esac; \
 	if test -n "$$key" && test "$$(cat $(SIGNOFF_KEYS)/$$name 2>/dev/null)" = "$$key" && \
 		test -f $(BUILD)/signoff/$$name/report.json; then \
 		echo "$(1): kept from an earlier run on the same content: $$(tail -n 1 $$log)"; \
 	else \
-		rm -f $(SIGNOFF_KEYS)/$$name; \
+		ran=1; rm -f $(SIGNOFF_KEYS)/$$name; \
 		if signoff run signoff/$(1).toml --record > $$log 2>&1; then \
 			test -z "$$key" || echo $$key > $(SIGNOFF_KEYS)/$$name; \
 		else status=1; fi; \
@@ -426,11 +429,11 @@ signoff:
 	echo "base layouts: $$status"; \
 	( $(MAKE) --no-print-directory final-signoff-layouts > $(SIGNOFF_LOGS)/final-layouts.log 2>&1; \
 		echo $$? > $(SIGNOFF_LOGS)/final-layouts.rc ) & \
-	for config in $(SIGNOFF_DESIGNS); do $(call signoff_run,$$config); done; \
+	ran=; for config in $(SIGNOFF_DESIGNS); do $(call signoff_run,$$config); done; \
 	wait; \
 	rc=$$(cat $(SIGNOFF_LOGS)/final-layouts.rc); echo "final layouts: $$rc"; \
 	test "$$rc" = 0 || { status=1; tail -n 20 $(SIGNOFF_LOGS)/final-layouts.log; }; \
-	for config in $(addprefix final/,$(SIGNOFF_DESIGNS)); do $(call signoff_run,$$config); done; \
+	ran=; for config in $(addprefix final/,$(SIGNOFF_DESIGNS)); do $(call signoff_run,$$config); done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory final-signoff-checks || status=1; \
 	$(MAKE) --no-print-directory check-same-floorplan check-same-floorplan-case || status=1; \
