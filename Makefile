@@ -409,8 +409,8 @@ SIGNOFF_KEYS := $(BUILD)/signoff-keys
 signoff_run = name=$$(echo $(1) | sed 's|final/\(.*\)|\1-final|'); log=$(SIGNOFF_LOGS)/$$name.log; \
 	key=$$(python3 $(ROOT)/scripts/signoff_key.py --root $(ROOT) --config signoff/$(1).toml \
 		--top $(top_DESIGN) --parts "$(FINAL_PARTS)") || { key=; status=1; }; \
-	case $(1) in *$(top_DESIGN)) test -z "$$ran" || key=;; esac; \
-	if test -n "$$key" && test "$$(cat $(SIGNOFF_KEYS)/$$name 2>/dev/null)" = "$$key" && \
+	force=; case $(1) in *$(top_DESIGN)) force=$$ran;; esac; \
+	if test -z "$$force" && test -n "$$key" && test "$$(cat $(SIGNOFF_KEYS)/$$name 2>/dev/null)" = "$$key" && \
 		test -f $(BUILD)/signoff/$$name/report.json; then \
 		echo "$(1): kept from an earlier run on the same content: $$(tail -n 1 $$log)"; \
 	else \
