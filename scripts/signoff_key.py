@@ -7,8 +7,9 @@ files that build and judge the level:
 - the given parts of the checkout (with eco/ for the final revision's configurations);
 - for a partition, without the top's own files (its settings, constraints, design file and sign-off
   configurations), which no partition's build or run reads;
-- of signoff/pending, only the rows that the sign-off command reads for this level (NAME:CHECK keys
-  whose NAME matches the level's configuration name); other rows are the project's own.
+- of signoff/pending, only the rows that the sign-off command reads for this run (NAME:CHECK keys
+  whose NAME covers the configuration file's name, or for the final revision that name with -final,
+  as its configurations name their runs); other rows are the project's own.
 Where any of those files differs from the commit (changed, staged or untracked), it prints nothing,
 so that the run is made and not kept.
 """
@@ -33,7 +34,8 @@ def command_output(*args):
     return f"{' '.join(args)} exit {result.returncode}\n{result.stdout}{result.stderr}"
 
 
-def pending_rows(path, level):
+def pending_rows(path, names):
+    """Rows whose NAME covers one of the run's names: its file's name, or that name with the variant."""
     rows = []
     with open(path) as handle:
         for line in handle:
@@ -41,7 +43,7 @@ def pending_rows(path, level):
             if not fields or fields[0].startswith("#") or ":" not in fields[0]:
                 continue
             name = fields[0].split(":", 1)[0]
-            if fnmatch.fnmatchcase(level, name) or name.startswith(level + "-"):
+            if any(fnmatch.fnmatchcase(run_name, name) for run_name in names):
                 rows.append(line)
     return rows
 
@@ -74,7 +76,8 @@ def main():
     sha.update(command_output("signoff", "--version").encode())
     sha.update(command_output("signoff", "lock").encode())
     sha.update(listing.encode())
-    sha.update("".join(pending_rows(os.path.join(args.root, "signoff", "pending"), level)).encode())
+    names = [level, level + "-final"] if final else [level]
+    sha.update("".join(pending_rows(os.path.join(args.root, "signoff", "pending"), names)).encode())
     print(sha.hexdigest())
     return 0
 
