@@ -474,3 +474,53 @@ record of the run.
      - 0
      - \-
      - ``top-hold-estimates.rst``
+   * - 44
+     - ``diadem_l1d``
+     - scratch: south channel 12 um with the estimates from the extraction rules, pins placed afresh; global route 1,715 tracks over, router at 29,441 after four passes, stopped
+     - -19.2
+     - -71.4
+     - +9.9
+     - 1,715
+     - 29,441
+     - 4,156
+     - ``top-hold-estimates.rst``
+   * - 45
+     - ``l1d_slice``
+     - make signoff of ``8328202`` on a clean clone: SIGNOFF PASS, 28 passed, figures of release 1.0
+     - +36.2
+     - 0
+     - +21.2
+     - \-
+     - 0
+     - 4,271
+     - ``signoff-run-8328202.rst``
+   * - 46
+     - ``l1d_sched``
+     - same run: SIGNOFF OPEN on its die area goal alone, 26 passed, 100 minutes with patience 2, figures of release 1.0
+     - +13.3
+     - 0
+     - +12.3
+     - \-
+     - 0
+     - 4,823
+     - ``signoff-run-8328202.rst``
+   * - 47
+     - ``diadem_l1d``
+     - same run, estimates from the extraction rules: SIGNOFF OPEN on levels (the scheduler's OPEN) and its die area goal, 27 passed; 4,425 hold buffers against 7,908
+     - +50.1
+     - 0
+     - +12.3
+     - \-
+     - 0
+     - 3,746
+     - ``signoff-run-8328202.rst``
+   * - 48
+     - ``l1d_slice`` final
+     - same run: SIGNOFF PASS, 30 passed, faults 19 of 19
+     - +10.9
+     - 0
+     - +21.2
+     - \-
+     - 0
+     - 4,501
+     - ``signoff-run-8328202.rst``

@@ -2,19 +2,19 @@ name,figure,value
 diadem_l1d,bench_load_latency_cycles,7
 diadem_l1d,bench_loads_per_cycle,3.237
 diadem_l1d,bench_peak_loads_per_cycle,4
-diadem_l1d,cell_area_um2,4119.17
+diadem_l1d,cell_area_um2,3745.79
 diadem_l1d,core_area_um2,115915
 diadem_l1d,die_area_um2,117517
 diadem_l1d,excepted_endpoints,130
 diadem_l1d,exceptions,10
-diadem_l1d,hold_slack_ns,0.012866
+diadem_l1d,hold_slack_ns,0.012343
 diadem_l1d,max_delays_ns,1.25
 diadem_l1d,period_ns,1.25
-diadem_l1d,power_mw,208.459
-diadem_l1d,setup_slack_ns,0.05305
+diadem_l1d,power_mw,208.066
+diadem_l1d,setup_slack_ns,0.050104
 diadem_l1d,synth_cells,10370
 diadem_l1d,timed_endpoints,31790
-diadem_l1d,wire_length_um,1.25687e+06
+diadem_l1d,wire_length_um,1.19834e+06
 diadem_l1d-final,bench_atomic_latency_cycles,7
 diadem_l1d-final,bench_load_latency_cycles,7
 diadem_l1d-final,bench_loads_per_cycle,3.237

@@ -10,10 +10,10 @@ gated clock leaves the two disagree by up to 90 ps, and that most of those
 hold buffers answer misses that the extracted layout does not have. Giving the
 top's layout stages estimates that follow the extraction rules, with a larger
 slew margin at the routing stage's repair, takes the hold buffers down by 44%
-in both revisions, and every check that we ran on those layouts passes. The change is not in the flow on main. It gives
-both tops new layouts, which need whole runs, and the session's one whole run
-(``signoff-run-fa87725.rst``) was already going on the committed flow. Its diff is
-given at the end.
+in both revisions, and every check that we ran on those layouts passes. The
+study was made while the change was not in the flow; it landed later, in
+``c03a9b5`` and ``3dd66f0`` (section "In the flow" at the end), and the make
+signoff run of ``8328202`` judged it (``signoff-run-8328202.rst``).
 
 All layouts here were built from ``fa87725`` in scratch worktrees on this
 machine, the base top's partitions taken from the make signoff clone of the
@@ -200,7 +200,7 @@ equivalence, crossings, the frozen tables and the levels check are unrun, and
 so are flat timing and the project's own checks. Run times of the partial
 runs: 6 to 10 minutes each.
 
-The change, on the top's settings (``flow/diadem_l1d/settings.tcl``)::
+The change as proposed, on the top's settings (``flow/diadem_l1d/settings.tcl``)::
 
     +# Estimates
     +# Wire estimates follow the extraction rules, not the kit's per-layer values, which put the top's gated
@@ -210,3 +210,43 @@ The change, on the top's settings (``flow/diadem_l1d/settings.tcl``)::
     ...
      # route
     +set slew_margin 35
+
+In the flow
+-----------
+
+The change landed in ``c03a9b5`` and ``3dd66f0`` in the form that the
+project's rule on tool commands asks for: the rules file is set by the layout
+tool's own command, so it stands in ``tools/layout.tcl``, which every stage
+sources and which sets it at a level whose settings set
+``estimate_from_extraction_rules`` (the top's alone); the slew margin of 35%
+is in the top's route settings. The base top that the make signoff run of
+``8328202`` built from a clean clone (``signoff-run-8328202.rst``) has a
+``final.def`` byte for byte equal to the scratch layout of the table above
+(base, rules and slew margin 35), with 4,425 hold buffers in its final
+netlist: 2,474 inserted by the clock tree stage, 1,827 by the routing stage
+and 404 by the ECO stage, against 1,953, 5,889 and 145 in release 1.0's
+layout. The final top of that run carries the slew margin too, which its
+scratch layout above did not.
+
+The south channel at 12 um, tried again
+---------------------------------------
+
+With about 3,500 fewer hold buffers at the top, the 12 um south channel of the
+specification was tried again on the committed flow of ``8328202`` in a
+scratch worktree (south channel 12 um, the top's frozen pins set aside so that
+the pins were placed afresh, the partitions of the make signoff run of
+``fa87725``). The die is 481.788 x 235.830 um (113,620 um2). The clock tree
+stage inserted 2,129 hold buffers and the routing stage 3,752. Global routing
+ended 1,715 tracks over on 1,690 gcell edges after 42 extra iterations (295
+on the 20 um layout). Of the 1,631 congested gcells that it reported, 570 lie
+in the south channel (y below 12 um) and the rest up to y = 71 um; 1,531 lie
+at x = 200 to 220 um and 260 to 300 um, that is in and near the two channels
+beside the scheduler, where the L2 link's cells spilled at 12 um before. Setup
+at global route was -19.2 ps and hold +9.9 ps. The detailed router read 30,939, 31,377,
+29,316 and 29,441 violations after its first four passes (13,688 down to
+1,751 on the 20 um layout), so the run was stopped there as not converging.
+Which nets fill those gcells was not traced, since the run was stopped before
+it wrote a database; the record "Top level: first route" (section "The south
+channel at 20 um") found the L2 link there at 12 um before. The south channel
+stays at 20 um (18.9 um between the partitions and the core's edge), and the
+top's pins stay frozen.
