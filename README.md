@@ -39,22 +39,36 @@ alone (setup +17.4 ps, hold +10.1 ps). The top is SIGNOFF OPEN on the
 scheduler's OPEN and its die area goal alone (setup +18.4 ps, hold +15.8 ps),
 and its cell goal over the levels now passes (118,578 against 119,753). No
 `make signoff` on a clean clone has completed since the release, so release
-1.0 is still `ee3d89c`. The base revision's RTL, constraints, flow scripts and
-layouts are those of the release.
+1.0 is still `ee3d89c`. The base revision's RTL, constraints and partition
+layouts are those of the release; its top's layout changed with the wire
+estimates below.
 
 A `make signoff` run on a clean clone of `fa87725`, on a new machine, built
-every layout again and repeated release 1.0's base figures, but the base
-scheduler's single-threaded port audit did not finish within the sign-off
-command's default 60 minutes, which failed four of its checks and, through
-the levels check, the base top. The scheduler's configurations now give the
-tools twice that time (`patience = 2`), with which those four checks pass on
-the same layout in 93 minutes. The run was stopped in the final scheduler's
-run to land within the session (`runs/signoff-run-fa87725.rst`). The same
-session found why the top needs about 7,900 hold buffers: the layout stages
-estimate the top's long gated clock leaves up to 90 ps later than extraction
-does. Estimates that follow the extraction rules cut the hold buffers by 44%
-in both revisions in scratch layouts that pass the partial sign-off runs made
-on them. That change is not in the flow yet (`runs/top-hold-estimates.rst`).
+every layout again and repeated release 1.0's base figures; the base
+scheduler's single-threaded port audit then needed more than the sign-off
+command's default 60 minutes, so both scheduler configurations now give the
+tools twice that time (`patience = 2`; `runs/signoff-run-fa87725.rst`).
+
+The top's layout stages now estimate wires from the extraction rules instead of
+the kit's per-layer values, which had put the top's long gated clock leaves up
+to 90 ps later than extraction does (`c03a9b5`, `3dd66f0`;
+`runs/top-hold-estimates.rst`). The base top then needs 4,425 hold buffers
+against 7,908 and the final top 4,303 against 7,663. A `make signoff` run on a
+clean clone of `8328202` (`runs/signoff-run-8328202.rst`) built every level of
+both revisions and ran the base's three levels whole: slice SIGNOFF PASS,
+scheduler SIGNOFF OPEN on its die area goal alone (figures of release 1.0,
+100 minutes), top SIGNOFF OPEN on the scheduler's OPEN and its die area goal
+alone, 27 checks passed (setup +50.1 ps, hold +12.3 ps, 208.1 mW). Of the final
+revision, the slice is SIGNOFF PASS again (faults 19 of 19); the scheduler's
+and top's whole runs did not fit in the session, and the final top passed 25
+checks in a run without drc and levels, failing only on power, IR and its
+cell goal over the levels, which read the final scheduler's missing run, and
+on its die area goal (setup +64.9 ps, hold +13.3 ps). A whole `make signoff` takes about seven hours here, more
+than a session can hold, so make signoff now keeps a level's passed or open
+run while its content key is unchanged and goes on where a stopped run left
+off. Until the final scheduler's and top's runs and the project's checks have
+run in that clone, no `make signoff` over both revisions has completed since
+release 1.0.
 
 ## RTL freeze
 
@@ -74,9 +88,13 @@ are fixed, so that the final revision keeps the base's floorplans.
 
 ## Targets
 
-Each figure names its run. The sign-off figures of both revisions come from
-the whole runs of the release run (`make signoff` on a clean clone of
-`ee3d89c`, `runs/release-run.rst`, figures in `runs/signoff.csv`), whose
+Each figure names its run. The base top's sign-off figures come from its
+whole run in the make signoff run of `8328202` (`runs/signoff-run-8328202.rst`),
+whose top carries the wire estimates from the extraction rules and whose slice
+and scheduler repeated release 1.0's figures. The other sign-off figures of
+both revisions come from the whole runs of the release run (`make signoff` on
+a clean clone of `ee3d89c`, `runs/release-run.rst`, figures in
+`runs/signoff.csv`), whose
 layouts are equal to those on record: the slice built at `069b221`, the
 scheduler of `15afa5a` and the top of `93cfc35` with the ECO pass of
 `3f593df` in the base, and the layouts of `8178292` in the final revision.
@@ -86,8 +104,9 @@ typical-only view, so every slack is an estimate.
 
 | target | specification | measured (base) | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +36.2 ps, scheduler +13.3 ps, top +53.1 ps; flat +5.9 ps (+121.3 ps across partition boundaries) | whole sign-off runs; `make check-flat-timing` in the release run |
-| hold | at FF as well | slice +21.2 ps, scheduler +12.3 ps, top +12.9 ps; flat +12.3 ps in func and shift (+34.0 ps across boundaries) | whole sign-off runs; flat timing in the release run |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +36.2 ps, scheduler +13.3 ps, top +50.1 ps; flat +5.9 ps (+131.8 ps across partition boundaries) | whole sign-off runs; `make check-flat-timing` in the clone of `8328202` |
+| hold | at FF as well | slice +21.2 ps, scheduler +12.3 ps, top +12.3 ps; flat +12.3 ps in func and shift (+34.7 ps across boundaries) | whole sign-off runs; flat timing in the clone of `8328202` |
+| top hold buffers | none; reported | 4,425 in the final netlist (7,908 in release 1.0) | the make signoff run of `8328202` |
 | register port clock | 200 MHz, asynchronous | constrained; its tree is delayed to the core clock's arrival for shift | sign-off `clocks` |
 | scan shift | 100 MHz | every chain of every placed netlist shifts; chains change clock only through lock-up latches | `make check-scan`, CI |
 | uncertainty | 35 ps setup, 8 ps hold | in every SDC | sign-off `sdc` |
@@ -100,26 +119,29 @@ typical-only view, so every slack is an estimate.
 | top channels | at most 12 um | 12 um between partitions, 18.9 um south of them (missed) | `make check-layout` |
 | routing | no violations | 0 at every level | sign-off `routing` |
 | static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21%, scheduler 0.49%, top 0.79%; summed VDD 1.199%, VSS 1.280% | sign-off `ir`, `make check-ir-levels` in the release run |
-| power | reported | slice 46.6 mW each, scheduler 9.7 mW, top 208.4 mW in all | sign-off `power` |
-| clock skew | flow aim 25 ps | sign-off: slice 21.6, scheduler 34.4, top 93.6 ps; `make check-layout`: slice 33.6, scheduler 54.2, top 77.0 ps at SS (missed) | whole sign-off runs; `make check-layout` in the release run |
+| power | reported | slice 46.6 mW each, scheduler 9.7 mW, top 208.1 mW in all | sign-off `power` |
+| clock skew | flow aim 25 ps | sign-off: slice 21.6, scheduler 34.4, top 92.0 ps; `make check-layout`: slice 33.6, scheduler 54.2, top 79.8 ps at SS (missed) | whole sign-off runs; `make check-layout` in the clone of `8328202` |
 | SLVT share | at most 25% of cells | 0% at every level | `make check-layout` |
 
 The final revision: the slice from the release run, whose layout the working
 build repeats (same routed DEF); the scheduler and top from their whole runs on
 the working build at `4f8b7c3` with the smaller replay queue
-(`runs/final-smaller-queue.rst`, figures in `runs/signoff.csv`):
+(`runs/final-smaller-queue.rst`, figures in `runs/signoff.csv`), except where a
+row names the make signoff run of `8328202`, whose final top carries the wire
+estimates from the extraction rules and has not had its whole run yet:
 
 | target | measured (final) | run |
 |---|---|---|
 | cells against the base | slice +4.8%, scheduler +19.9% (29,262 against 24,401; expected 8%, open) | synthesis of the final tree at `f39377f` (`doc/specification.rst`) |
-| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +17.4 ps / +10.1 ps (SIGNOFF OPEN: goals); top +18.4 ps / +15.8 ps (SIGNOFF OPEN: levels, die area goal) | whole runs (`runs/final-*-signoff-report.txt`) |
-| flat timing | setup +7.2 ps at SS (+120.2 ps across partition boundaries), hold +10.6 ps at FF in both modes (+13.8 ps across boundaries) | `make final-check-flat-timing` on the working build at `4f8b7c3` |
-| static IR drop | slice 0.21%, scheduler 0.52%, top 0.80%; summed VDD 1.250%, VSS 1.320% against 3% | whole runs above; `make final-check-ir-levels` |
-| power | slice 47.1 mW, scheduler 9.6 mW, top 210.0 mW in all | whole runs above |
-| clock skew | sign-off: slice 23.0, scheduler 24.4, top 91.0 ps; `make check-layout`: slice 42.9, scheduler 43.0, top 87.7 ps at SS against the 25 ps aim (open) | whole runs above; `make final-check-layout` at `4f8b7c3` |
+| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +17.4 ps / +10.1 ps (SIGNOFF OPEN: goals); top +64.9 ps / +13.3 ps with the wire estimates from the extraction rules (25 checks passed in a run without drc and levels; its whole run is still to come) | slice and scheduler: whole runs (`runs/final-*-signoff-report.txt`; the slice again in the make signoff run of `8328202`); top: `runs/signoff-run-8328202.rst` |
+| top hold buffers | 4,303 in the final netlist (7,663 on the layout of `4f8b7c3`) | the make signoff run of `8328202` |
+| flat timing | setup +7.2 ps at SS (+141.1 ps across partition boundaries), hold +10.6 ps at FF in both modes (+35.1 ps across boundaries) | `make final-check-flat-timing` in the clone of `8328202` |
+| static IR drop | slice 0.21%, scheduler 0.52%, top 0.80% (the top on the layout of `4f8b7c3`, before the estimate change); summed VDD 1.250%, VSS 1.320% against 3% | whole runs above; `make final-check-ir-levels` at `4f8b7c3` |
+| power | slice 47.1 mW, scheduler 9.6 mW, top 210.0 mW in all (the top on the layout of `4f8b7c3`) | whole runs above |
+| clock skew | sign-off: slice 23.0, scheduler 24.4, top 91.0 ps (the top on the layout of `4f8b7c3`); `make check-layout`: slice 42.9, scheduler 43.0, top 70.6 ps at SS against the 25 ps aim (open) | whole runs above; `make final-check-layout` in the clone of `8328202` |
 | cells, area goals | scheduler 29,262 cells and 64.3% against its own 26,841 and 60%; 118,578 cells over the levels against 119,753 (met); die areas as the base's (open) | whole runs above |
 | replay entry span | each port's entry lies in p to p+11, proved in both revisions (14 steps, 5 minutes 41 seconds) | `make prove-replay-span` at `c0c96bd`; the bad-input case fails as it must |
-| hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, for every level of both revisions; the final revision's 11, 11 and 12 files built again for the smaller replay queue, each fast view's first clock arc about 0.6 of the slow one (slice 200.5 against 345.1 ps, scheduler 233.4 against 398.4, top 254.9 against 413.2) | base: `make handoff` in the release run's clone of `ee3d89c` (`runs/handoff.rst`); final: `make final-handoff` on the working build at `4f8b7c3` |
+| hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, for every level of both revisions; the final revision's 11, 11 and 12 files built again for the smaller replay queue, each fast view's first clock arc about 0.6 of the slow one (slice 200.5 against 345.1 ps, scheduler 233.4 against 398.4, top 254.9 against 413.2) | base: `make handoff` in the release run's clone of `ee3d89c` (`runs/handoff.rst`); final: `make final-handoff` on the working build at `4f8b7c3`; both again, with the tops' new layouts, in the clone of `8328202` (11, 11, 11 and 11, 11, 12 files) |
 | workload | 3.237 loads per cycle, peak 4.0, latency 7; 4.0 peak atomics per cycle, 3.007 mixed requests per cycle, atomic latency 7 | bench workload with `L1D_FINAL`, in the final whole runs above |
 | atomic faults | 19 of 19 caught | sign-off `faults` in the final slice's whole run (`signoff/final_faults.toml`) |
 | floorplans | equal to the base's at every level | `make check-same-floorplan`, CI |
@@ -177,13 +199,15 @@ build/.content_times.json --adopt`.
 
 - The top's south channel is 18.9 um against 12 um: at 12 um the L2 link's
   cells filled its middle and detailed routing stopped at 1,758 violations
-  (`runs/top-route.rst`). The top's area goal is missed by 5% with it and the
+  (`runs/top-route.rst`); tried again with the estimates from the extraction
+  rules, it overflowed global routing by 1,715 tracks and the router stayed
+  near 29,000 violations (`runs/top-hold-estimates.rst`). The top's area goal is missed by 5% with it and the
   43.5 um scheduler.
 - The scheduler is 43.5 um wide (9,225 um2, 41% start) against its 7,700 um2
   goal: about 1,500 nets cross its middle (`runs/sched-route.rst`).
 - Clock skew over the flow's 25 ps aim at every level in `make check-layout`
-  (base: slice 33.6, scheduler 54.2, top 77.0 ps at SS; final: 42.9, 43.0 and
-  87.7 ps). The check takes the latest late arrival against the earliest early
+  (base: slice 33.6, scheduler 54.2, top 79.8 ps at SS; final: 42.9, 43.0 and
+  70.6 ps, the tops from the clone of `8328202`). The check takes the latest late arrival against the earliest early
   one, and one pin's early and late arrivals differ by about 20 ps at SS on the
   scheduler, so the tree alone cannot bring it to 25 ps there. On the
   scheduler, routing spreads the late arrivals from 11.9 to 33.5 ps, because
@@ -195,19 +219,20 @@ build/.content_times.json --adopt`.
   and fills 64.3% of the base's outline against its own 60% goal, with the
   smaller replay queue; only a grant rule change (one write-data bus) reaches
   the cell goal (`runs/final-sched-cells.rst`, `runs/final-smaller-queue.rst`).
-- The top's routing stage adds 4,000 to 5,000 hold buffers, which end on the L2
-  link's FIFO entries and fill registers: on global routes the slices'
-  registers are clocked up to about 90 ps before those flops at FF. The
-  extracted layout does not show that skew, because the layout stages estimate
-  the FIFO entries' wide gated clock leaves from the kit's per-layer values.
-  With estimates from the extraction rules in the top's settings, scratch
-  layouts of both tops need 4,425 and 4,272 hold buffers (7,908 and 7,663 in
-  the flow) and pass the partial sign-off runs made on them; the change awaits
-  whole runs (`runs/top-hold-estimates.rst`). With so
-  many buffers in the south channel the final top's route depends on small
-  changes: reading the final-only constraints file in its layout flow (the
-  scheduler's constant op bit held at 0) moved the repair enough to leave
-  13,047 router violations, so the flow reads the mode constraints alone and
-  only the sign-off configuration and hand-off folder carry that file
-  (`runs/final-smaller-queue.rst`).
+- The top's hold buffers: with the layout stages' estimates from the
+  extraction rules (`c03a9b5`, `3dd66f0`), the base top needs 4,425 and the
+  final top 4,303 (7,908 and 7,663 before), most still on the L2 link's FIFO
+  entries, fill registers and ring outputs in the channels
+  (`runs/top-hold-estimates.rst`). The clock tree stage still estimates its
+  own wires from the kit's values. The final top's route has depended on small
+  changes in the south channel before: reading the final-only constraints file
+  in its layout flow (the scheduler's constant op bit held at 0) moved the
+  repair enough to leave 13,047 router violations, so the flow reads the mode
+  constraints alone and only the sign-off configuration and hand-off folder
+  carry that file (`runs/final-smaller-queue.rst`).
+- The make signoff run of `8328202` was stopped after the final slice's run:
+  the final scheduler's and top's whole runs, and the project's checks in it
+  (scan shift, four-state reset, IR over the levels, the grant counts, the
+  floorplan comparison, the replay span proof), are still to run on this
+  layout set (`runs/signoff-run-8328202.rst`).
 - Every miss stands in `signoff/pending` with its figure.
