@@ -34,7 +34,7 @@ register per row of banks (`f39377f`), which takes the final scheduler from
 32,383 to 29,262 cells; `make prove-replay-span` proves that span in both
 revisions. The final scheduler and top were laid out again from the committed
 files and run whole on the working build at `4f8b7c3`
-(`runs/final-smaller-queue.rst`). The scheduler is SIGNOFF OPEN on its goals
+(`runs/final-smaller-queue.rst`), before the top's wire estimate change below. The scheduler is SIGNOFF OPEN on its goals
 alone (setup +17.4 ps, hold +10.1 ps). The top is SIGNOFF OPEN on the
 scheduler's OPEN and its die area goal alone (setup +18.4 ps, hold +15.8 ps),
 and its cell goal over the levels now passes (118,578 against 119,753). No
@@ -63,8 +63,8 @@ revision, the slice is SIGNOFF PASS again (faults 19 of 19); the scheduler's
 and top's whole runs did not fit in the session, and the final top passed 25
 checks in a run without drc and levels, failing only on power, IR and its
 cell goal over the levels, which read the final scheduler's missing run, and
-on its die area goal (setup +64.9 ps, hold +13.3 ps). A whole `make signoff` takes about seven hours here, more
-than a session can hold, so make signoff now keeps a level's passed or open
+on its die area goal (setup +64.9 ps, hold +13.3 ps). A whole `make signoff`
+takes about seven hours here, more than a session can hold, so make signoff now keeps a level's passed or open
 run while its content key is unchanged and goes on where a stopped run left
 off. Until the final scheduler's and top's runs and the project's checks have
 run in that clone, no `make signoff` over both revisions has completed since
