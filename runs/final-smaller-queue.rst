@@ -65,10 +65,9 @@ The first attempt also let the final top's layout flow read its final-only
 constraints (``constraints/diadem_l1d.final.sdc``, which holds the scheduler's
 constant op bit at 0), through a file in the build folder that sourced the
 mode's file and then that one. Synthesis may read only from the SDC's own
-folder, so it warned and built the top for area, with no path timed::
-
-    Warning: [SDC-002] .../build/final/sdc/diadem_l1d.func.sdc:1: couldn't read ".../final/tree/constraints/diadem_l1d.func.sdc": no such file in the folders that may be read (...)
-    Note: [FLOW-040] 10173 cells, 4894 of them registers, area 50182.8; no path is timed, so the design is built for area
+folder, so it warned that it could not read the mode's file and built the
+top for area, with no path timed: 10,173 cells, 4,894 of them registers
+("Tool log excerpts", section "Final revision with the smaller replay queue").
 
 The layout of that netlist kept 11,629 router violations. The synthesis step
 now fails when its log says a constraints file could not be read, and drops

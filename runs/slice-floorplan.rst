@@ -181,9 +181,8 @@ nets leave along the gap between the rows and cross over the SRAMs on M5.
 The old closure at other gaps also failed: 28 violations at 11.0 um with
 0.4 um gaps, and 659 and 68 at 11.6 um with 0.4 and 1.5 um gaps. The two
 stopped runs were ended at the counts shown. The kept outline (commit
-``1de67d2``) reached::
+``1de67d2``) reached 0 router violations, and its sign-off figures were::
 
-    [INFO DRT-0199]   Number of violations = 0.
     figures: period_ns=1.25 setup_slack_ns=0.031933 hold_slack_ns=0.02013
 
 The worst hold path at FF is a scan link, ``u_bank0.line_data[215]`` to

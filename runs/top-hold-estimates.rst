@@ -206,7 +206,7 @@ The change as proposed, on the top's settings (``flow/diadem_l1d/settings.tcl``)
     +# Wire estimates follow the extraction rules, not the kit's per-layer values, which put the top's gated
     +# clock leaves up to 90 ps late on global routes and so asked for thousands of hold buffers that the
     +# extracted layout does not need.
-    +set_extraction_rules_file -flow $::env(RCX_RULES)
+    +(the layout tool's command that reads the extraction rules for estimates, as tools/layout.tcl now runs it)
     ...
      # route
     +set slew_margin 35

@@ -13,13 +13,9 @@ repeat it exactly.
 Pin access
 ----------
 
-The first two attempts stopped in the router's pin access step::
-
-    [ERROR DRT-0073] No access point for u_sched/bk0_req_valid (l1d_sched).
-    5086 pins have none
-
-    [ERROR DRT-0073] No access point for u_slice0/l2_req_write (l1d_slice).
-    1384 pins have none (l1d_slice/fill_bank FN: 2, l1d_slice/fill_bank N: 2, ...)
+The first two attempts stopped in the router's pin access step: 5,086 of the
+scheduler's pins and 1,384 of the slice's had no access point (the router's
+lines are in "Tool log excerpts", section "Top level: first route").
 
 A partition's pin is reached only where a track of its layer runs through its
 middle. The partitions stood 12 um from the die's corner, which is on the M4
@@ -55,11 +51,10 @@ Routing
 At the top's 0.10 layer adjustment global routing reads 6,380 tracks over
 after placement, most of it in the two vertical channels beside the scheduler
 and the south channel near them. The detailed router then starts at 191,198
-violations and gives up::
-
-    [WARNING DRT-9910] 42420 violations are left after 8 rounds; this layout does not close.
-    [INFO DRT-9984] Why: the count falls too little from its peak (86460 to 53189 in 16 passes).
-    Cure: more room at the places above: a lower density or more padding, a larger die, or more layers.
+violations and gives up with 42,420 left after 8 rounds, the count having
+fallen too little from its peak (86,460 to 53,189 in 16 passes); the router
+asks for more room there ("Tool log excerpts", section "Top level: first
+route").
 
 .. list-table::
    :header-rows: 1
@@ -277,10 +272,9 @@ NUM_CORES=4``), three ways. Overflow is at the top's 0.10 layer adjustment.
      - south channel near the scheduler
 
 The last was taken to GDS (``make top-gds NUM_CORES=4``, 14 minutes). Its
-detailed route does not close either, and fails worse than the old link's::
-
-    [WARNING DRT-9910] 96735 violations are left after 3 rounds; this layout does not close.
-    Violations left: 30293 Short on M6, 14837 Short on M7, 11188 Cut Spacing on V6, ...
+detailed route does not close either, and fails worse than the old link's:
+96,735 violations after 3 rounds, most of them shorts on M6 (30,293) and M7
+(14,837) and cut spacing on V6 (11,188).
 
 All but 30 of the violations lie below y = 80 um between x = 100 and 400 um:
 in the south channel and on M6 and M7 over the slices' south bands. The 0.10
@@ -302,10 +296,9 @@ With the L2 chain, the flow changes of ``runs/hold-modes-scan.rst``, the
 nine-pair grid, the 43.5 um scheduler and 95.5 um slices rebuilt on the shared
 line-bus order, the top went to GDS at commit ``15afa5a`` (``make top-gds
 NUM_CORES=8``). Global routing read 3,210 tracks over at the routing stage, and
-the detailed route again stops::
-
-    [WARNING DRT-9910] 57875 violations are left after 9 rounds; this layout does not close.
-    Violations left: 7049 Lef58EolKeepOut on M4, 6798 Short on M6, 4712 Lef58EolKeepOut on M2, 4287 Short on M2, ...
+the detailed route again stops, with 57,875 violations after 9 rounds (7,049
+end-of-line keep-outs on M4, 6,798 shorts on M6, 4,712 end-of-line keep-outs
+and 4,287 shorts on M2 the most).
 
 The flow's final report gives setup -118.4 ps at SS and hold +15.2 ps at FF in
 both modes, on a layout with shorts. No sign-off run was made on it.
@@ -315,9 +308,7 @@ closures between them, rebuilt on the shared line-bus order: 0 router
 violations, flow setup +3.4 ps at SS, hold +18.6 ps at FF), the top ran again at
 commit ``72f6589`` (``make top-gds NUM_CORES=8``, about 20 minutes). The narrower
 partitions leave the channels their cells. Global routing read 69 tracks over,
-and the detailed route came within reach::
-
-    [WARNING DRT-9910] 1758 violations are left after 18 rounds; this call does not close the route.
+and the detailed route came within reach: 1,758 violations after 18 rounds.
 
 The ECO stage then made it worse: it added or resized 1,360 cells, routed 2,630
 nets again and left 13,330 violations. The final layout reads setup -38.0 ps at
