@@ -235,4 +235,12 @@ build/.content_times.json --adopt`.
   (scan shift, four-state reset, IR over the levels, the grant counts, the
   floorplan comparison, the replay span proof), are still to run on this
   layout set (`runs/signoff-run-8328202.rst`).
+- Two options of the layout tool's own stand in the flow's scripts and
+  settings outside `tools/`: the detailed router's time limit in the routing
+  and ECO stages, and the extraction's leave to keep parasitics across
+  connection faults in the top's settings. OpenROAD has neither; a check of
+  the flow's commands against OpenROAD's found no other. Moving them into
+  `tools/layout.tcl` changes the shared stage scripts, which reruns every
+  level's layout and sign-off run, so it waits for the next change to those
+  scripts; the options of every other command were not checked.
 - Every miss stands in `signoff/pending` with its figure.
