@@ -7,7 +7,7 @@ an empty folder, from 19:14 on 2026-12-25, on the machine of the run of
 wire estimates from the extraction rules (``c03a9b5``, ``3dd66f0``; record
 "Top hold buffers and wire estimates") and with the scheduler's doubled
 patience (``f95badf``). The clone was made at ``3dd66f0`` at 19:12; its first
-make signoff was stopped two minutes in, during synthesis, to take the
+make signoff was stopped two minutes in, in the partitions' first stages, to take the
 commits that let make signoff keep finished runs (``c03a9b5`` to ``079db57``),
 and started again on ``079db57``. At 19:28, while the partitions were being
 laid out, the clone took ``8328202``, which changes only
@@ -26,8 +26,9 @@ Layouts
 The base layouts took 40 minutes (19:14 to 19:54) and the final ones were
 built beside the base's sign-off runs, done at 20:33 (their processes were
 given the lowest priority at 20:16, which changes no result, so that the
-scheduler's single-threaded port audit kept a core). The slices and the
-scheduler are built from files unchanged since ``fa87725`` and give the same
+scheduler's single-threaded port audit kept a core). The slices' and the
+scheduler's inputs changed since ``fa87725`` only by the top's branch in
+``tools/layout.tcl``, which does not act on them, and they give the same
 sign-off figures as there. The base top's ``final.def`` is byte for byte equal to the scratch
 layout "base, rules and slew margin 35" of the record "Top hold buffers and
 wire estimates".
