@@ -524,3 +524,13 @@ record of the run.
      - 0
      - 4,501
      - ``signoff-run-8328202.rst``
+   * - 49
+     - ``diadem_l1d`` final
+     - same layouts, every check but drc, levels and record: 25 passed; power, ir and the cells-over-levels goal fail for want of the final scheduler's run; 4,303 hold buffers against 7,663
+     - +64.9
+     - 0
+     - +13.3
+     - \-
+     - 0
+     - 3,693
+     - ``signoff-run-8328202.rst``

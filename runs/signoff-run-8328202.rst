@@ -102,6 +102,28 @@ top's figures against release 1.0's: setup +50.1 ps (+53.1), hold +12.3 ps
 static drop 0.79% (0.79%). ``runs/signoff.csv`` takes the run's new rows for
 the base top; ``runs/top-signoff-report.txt`` is its console log.
 
+Lines from the logs (build paths shortened)::
+
+    make signoff, console:
+    base layouts: 0
+    l1d_slice: SIGNOFF PASS l1d_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    l1d_sched: SIGNOFF OPEN l1d_sched (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    diadem_l1d: SIGNOFF OPEN diadem_l1d (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    final layouts: 0
+    final/l1d_slice: SIGNOFF PASS l1d_slice-final: 30 passed; not applicable: antenna, rebuilt, levels, record
+    l1d_sched, whole run:
+    PASS  sdc          20 of 20 items passed, 6012 s
+    OPEN  goals        0 of 1 items passed, 0 s
+            fail die_area_um2: 9224.9 (at most 7700) [open: ...]
+    diadem_l1d, whole run:
+    PASS  drc          3 of 3 items passed, 3943 s
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail l1d_sched: build/signoff/l1d_sched/report.json says OPEN [open: listed at the block's level]
+    diadem_l1d-final, every check but drc, levels and record:
+    ERROR power        0 of 1 items passed, 915 s
+            error run: macro.report: there is no file build/signoff/l1d_sched-final/report.json
+    SIGNOFF FAIL diadem_l1d-final (not signed off): 25 passed; failed: power, ir, goals; not applicable: antenna, rebuilt, faults; not run: drc, levels, record
+
 Other runs on this run's layouts
 --------------------------------
 
