@@ -5,6 +5,7 @@ make signoff keeps a level's earlier run that passed or stood open while this ke
 key is a digest of the sign-off command's version, what its lock comparison prints, and the tracked
 files that build and judge the level:
 - the given parts of the checkout (with eco/ for the final revision's configurations);
+- without prose (.rst and .md files) and this script, which no build step or run reads;
 - for a partition, without the top's own files (its settings, constraints, design file and sign-off
   configurations), which no partition's build or run reads;
 - of signoff/pending, only the rows that the sign-off command reads for this run (NAME:CHECK keys
@@ -59,7 +60,9 @@ def main():
     level = os.path.splitext(os.path.basename(args.config))[0]
     final = os.path.dirname(args.config).endswith("final")
     parts = args.parts.split() + (["eco"] if final else [])
-    specs = list(parts) + [":(exclude)signoff/pending"]
+    # Prose (.rst, .md) and this script are read by no build step or sign-off run.
+    specs = list(parts) + [":(exclude)signoff/pending", ":(exclude,glob)**/*.rst",
+                           ":(exclude,glob)**/*.md", ":(exclude)scripts/signoff_key.py"]
     if level != args.top:
         top = args.top
         specs += [f":(exclude)flow/{top}", f":(exclude,glob)constraints/{top}.*",
