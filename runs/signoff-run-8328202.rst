@@ -204,7 +204,13 @@ its partitions ran. A make signoff stopped between two runs thus goes on at
 the first run that it had not finished, in the same clone and build folder.
 The keys of this run's four finished runs equal those that the script gives
 on ``3b86b41``, whose changes after ``8328202`` are records and pending rows
-that no sign-off run reads. The clone's ``runs/signoff.csv`` holds the rows
+that no sign-off run reads. Later, ``tools/`` gained a prose file of log excerpts, which changed every
+key, so the key now leaves out prose files (.rst, .md) and its own script,
+which no build step or run reads (``scripts/signoff_key.py`` on main). The
+four stored keys were then written again, each computed by that script on a
+checkout of ``8328202``, and each equals the one it gives on main's head of
+this session (the old keys are kept beside them in ``signoff-keys.old``).
+The clone's ``runs/signoff.csv`` holds the rows
 that its runs wrote, which main has too, so the clone takes main's later
 commits once that file is reset.
 The logic was run against a stand-in for the sign-off command that printed a
