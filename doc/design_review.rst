@@ -150,9 +150,8 @@ already dropped (R3-2), against the requirements and the plan. Bench runs are na
        store's two-slot eligibility.
      - ``model grant_pipeline``, ``+test=cases`` (replayed stores against fill writes and victim reads), ``+test=random``
    * - R2-3
-     - If a bank replay needed a credit, four misses could hold all four
-       credits of a bank while their own replays waited for one, and the bank
-       hung. If a replay took a credit and its hit returned one, the count
+     - If a bank replay needed a credit, misses could hold all the credits
+       of a bank while their own replays waited for one, and the bank hung. If a replay took a credit and its hit returned one, the count
        grew past the queue depth.
      - high
      - A bank replay needs and takes no credit, and its hit returns none. Only

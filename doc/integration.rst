@@ -190,8 +190,9 @@ Ring
 earlier. The block gives each end 625 ps of the cycle outside it, referenced to
 the mean clock at its ring stages. The stages have no reset and keep shifting
 through both resets. ``ring_in`` enters on the west edge and ``ring_out`` leaves
-on the east edge, on M4 and M6, so the neighbouring blocks of the cluster
-should put their ring pins opposite.
+on the east edge, all 1,152 pins on M4, with bit i of both at the same height
+(pin places in the specification, section Floorplan). The neighbouring blocks
+of the cluster should therefore put their ring pins opposite, on M4.
 
 Port budgets
 ------------

@@ -102,7 +102,7 @@ The sizes live in package ``l1d_pkg``.
      - value
      - note
    * - ``BANK_QUEUE_DEPTH``
-     - 4
+     - 5
      - every unit works at 2 to 6
    * - ``L2_CREDITS``
      - 8
@@ -123,9 +123,10 @@ The sizes live in package ``l1d_pkg``.
      - 32'hD1AD_0001
      - base revision identity, 32'hD1AD_0002 in the final revision
 
-``BANK_QUEUE_DEPTH`` is the sizing parameter. It is set at the first synthesis
-to bring the total nearest 109,000 cells, but never below the smallest depth at
-which the workload reaches 2.9 loads per cycle (see Throughput below).
+``BANK_QUEUE_DEPTH`` is the sizing parameter. It was set at the first synthesis
+to 5, the depth that brings the total nearest 109,000 cells. It may not go below
+3, the smallest depth at which the workload reaches 2.9 loads per cycle (see
+Throughput below).
 
 SRAMs, clock gates and synchronizers are reached only through their wrappers
 (``l1d_sram_256x64``, ``l1d_sram_128x64``, ``l1d_clock_gate``, ``l1d_sync``,
@@ -504,9 +505,11 @@ side of the register crossing when both resets are asserted together.
      - **8**
 
 A reset of these lengths therefore ends with every flop behind it cleared, the
-link quiet, and the register crossing idle, so an access in the first cycle
-after it is served at once. The load pipeline needs no extra time, because every
-stage's valid bit is reset directly.
+link quiet, and the register crossing idle, so the first access after it waits
+for nothing that the reset left in flight. The load pipeline needs no extra
+time, because every stage's valid bit is reset directly. The interface
+specification (Resets) gives the edge at which each port takes its first
+access after its reset.
 
 Test
 ----
@@ -543,11 +546,13 @@ level in the simulator and checks each chain's length and inversions.
 Floorplan
 ---------
 
-The die is 505.2 x 235.8 um, with channels of at most 12 um along every edge
-and between partitions, and every partition spans the full core height of
-212 um. A slice is 95.5 um wide, set by its SRAM escape channels, and the
-scheduler 52.1 um, set by its wiring (``runs/sched-route.rst``), so neither
-starts at 50% utilization. From west to east:
+The die is 481.788 x 243.918 um. Every partition is 211.950 um high and stands
+on the south channel, with 12 um of channel above it. A slice is 91.746 um wide,
+set by its SRAM escape channels, and the scheduler 43.524 um, set by its wiring
+(``runs/sched-route.rst``), so neither starts at 50% utilization. The die's
+width is the five partitions' widths with six 12 um channels, less 0.144 um for
+each partition (see below). From west to east, as the top's floorplan stage
+places them (``make top-floorplan``):
 
 .. list-table::
    :header-rows: 1
@@ -556,25 +561,25 @@ starts at 50% utilization. From west to east:
    * - x (um)
      - part
      - holds
-   * - 0 to 12.0
+   * - 0 to 11.988
      - west edge channel
      - ``ring_in`` pins, ``u_ring_stage1``
-   * - 12.0 to 107.5
+   * - 11.988 to 103.734
      - ``u_slice0``
      - banks 0 and 1
-   * - 119.4 to 214.9
+   * - 115.704 to 207.450
      - ``u_slice1``
      - banks 2 and 3
-   * - 226.8 to 278.9
+   * - 219.312 to 262.836
      - ``u_sched``
      - scheduler and crossbar
-   * - 290.8 to 386.3
+   * - 274.824 to 366.570
      - ``u_slice2``, mirrored
      - banks 4 and 5
-   * - 398.3 to 493.8
+   * - 378.540 to 470.286
      - ``u_slice3``, mirrored
      - banks 6 and 7
-   * - 493.8 to 505.2
+   * - 470.286 to 481.788
      - east edge channel
      - ``u_ring_stage2``, ``ring_out`` pins
 
@@ -583,26 +588,31 @@ layer runs through its middle, and the kit's tracks have a different offset on
 each layer. Each partition therefore moves west and down from its nominal place
 by less than 0.15 um, to where the top's tracks meet all of its pins in its own
 orientation (``flow/diadem_l1d/macros.tcl`` checks every pin). The slices stand
-at y = 12.0 um, on the M4 grid of their side pins, and the scheduler at
-11.88 um, on the 0.27 um row pattern of its M2 side pins. No mirrored origin
+at y = 19.968 um, on the M4 grid of their side pins, and the scheduler at
+19.980 um, on the 0.27 um row pattern of its M2 side pins. No mirrored origin
 meets both the M3 and the M5 tracks, so the slices' south pins are on M3 alone.
 
-The south channel holds ``u_l2_link``, ``u_reg_port`` and the counters along
-the whole die, and the north channel takes the core ports down into the
-scheduler. The east pair is mirrored so that every slice's scheduler interface
-lies on its edge nearer the scheduler. The line buses of ``u_slice1`` and
-``u_slice2`` cross one channel, and those of ``u_slice0`` and ``u_slice3`` cross
-a slice on M6.
+The south channel holds ``u_l2_link``, ``u_reg_port`` and the counters along the
+whole die, and the north channel takes the core ports down into the scheduler.
+The south channel is 19.968 um high from the die's edge to the slices, 18.9 um
+of it inside the core, against the target of 12 um. At 12 um the L2 link's cells
+filled its middle and detailed routing stopped at 1,758 violations
+(``runs/top-route.rst``), so this target stays open in ``signoff/pending``. The
+east pair is mirrored so that every slice's scheduler interface lies on its edge
+nearer the scheduler. The line buses of ``u_slice1`` and ``u_slice2`` cross one
+channel, and those of ``u_slice0`` and ``u_slice3`` cross a slice on M6.
 
 A partition routes only on M1 to M5, and an SRAM blocks M1 to M4, so a
 partition's horizontal wires (M2, M4) cannot cross an SRAM, and every SRAM pin
 edge must open onto logic or onto a vertical escape channel. Every pin of these
-SRAMs is on M4 along one 42 um (or 21.6 um) edge. In a slice the eight data SRAMs
-form two back-to-back rows of four across the middle (y 64 to 148 um in the
-slice). Each row is two facing pairs with an escape channel between the SRAMs
-of a pair, and the channels take the width that the four SRAMs (66.9 um)
-leave. They must be at least 10 um wide, and the first floorplan uses 13 um,
-which sets the slice's width. Bank 1's row is bank 0's mirrored about the
+SRAMs is on M4 along one 42 um (or 21.6 um) edge. In a slice the eight data
+SRAMs form two back-to-back rows of four across the middle (y 64 to 148 um in
+the slice). Each row is two facing pairs with an escape channel between the
+SRAMs of a pair, and the channels take the width that the four SRAMs (66.9 um)
+and the 0.54 um gap between the middle two leave. Each channel carries the 278
+signal pins of its two SRAMs. At the 10.5 um that a 50% outline leaves they
+overflowed at the channel mouths in global routing, so the channels are 11.6 um
+wide and set the slice's width. Bank 1's row is bank 0's mirrored about the
 middle. Bank 0's row and logic band (y 148 to 212) lie north, bank 1's (y 0 to
 64) south, and each escape channel opens into its bank's band. Each tag SRAM
 stands at the outer edge of its bank's band with its pins toward the logic. The
@@ -647,26 +657,26 @@ the west slices on its west edge and those of the east slices on its east edge.
      - pins
      - placement
    * - north
-     - core ports (832), ``clk``, ``rst_n``
-     - about 120 um centred on the scheduler, on M5 and M7, with the clock
-       north of the scheduler
+     - core ports (832), ``clk``
+     - x 214 to 270 um, over the scheduler and the channels beside it, on M5
+       and M7, with the clock within 1 um of the scheduler's middle
    * - south
-     - L2 link (551), register port (75), ``clk_reg``, ``rst_reg_n``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - L2 link (551), register port (75), ``clk_reg``, ``rst_n``,
+       ``rst_reg_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - along the south channel, on M5 and M7
    * - west
      - ``ring_in`` (576)
-     - on M4 and M6
+     - on M4
    * - east
      - ``ring_out`` (576)
-     - on M4 and M6
+     - on M4
 
-Each ring bit has its own pin on M4, with ``ring_in[i]`` and ``ring_out[i]``
-at the same height, and the bits are spread evenly from 24 um above the south
-channel to the top of the core, about 0.33 um apart. The ring flops follow
-their pins. Packed into 55 um low on each edge, the ring's long segment had
-taken about 80% of M6 in the band where the L2 traffic climbs out of the south
-channel.
+Each ring bit has its own pin on M4, with ``ring_in[i]`` and ``ring_out[i]`` at
+the same height, and the bits are spread evenly from y = 44 um, 24 um above the
+south channel, to y = 232 um, the partitions' top edge, about 0.33 um apart. The
+ring flops follow their pins. Packed into 55 um low on each edge, the ring's
+long segment had taken about 80% of M6 in the band where the L2 traffic climbs
+out of the south channel.
 
 The partitions route on M1 to M5 and have their supply pins on M5. The top
 routes on M1 to M7 in the channels and on M6 and M7 over the partitions. M6 is
@@ -757,46 +767,51 @@ the scheduler. By this measure that brings the slice to about 51%, and we plan
 on about 54%, which leaves room for growth through scan, clock tree and
 repair.
 
-Synthesis and the routed layouts at ``BANK_QUEUE_DEPTH`` = 5 compare as
-follows (``runs/slice-signoff.rst``, ``runs/sched-route.rst`` and
-``runs/top-route.rst``). Start utilization is the synthesized cells and SRAMs
-over the core, final utilization the routed cells and taps.
+The built levels at ``BANK_QUEUE_DEPTH`` = 5 compare with the plan as follows,
+on the outline given under Floorplan. Cell counts and the routed cell areas are
+the sign-off command's figures in the make signoff run of ``8328202``
+(``runs/signoff.csv``), and the start utilization is the synthesized cells and
+SRAMs over the core, as the floorplan stage reports it (``make slice-floorplan
+sched-floorplan``). Routed utilization is the routed cells and SRAMs over the
+core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 16 20 20
+   :widths: 16 16 16 18 18 16
 
    * - level
      - synthesized cells
-     - synthesized logic area (um2)
-     - routed cells
-     - outline (um)
-     - start, final utilization
+     - core (um)
+     - start utilization
+     - routed cell area (um2)
+     - routed utilization
    * - slice
      - 18,942
-     - 2,924
-     - 31,347
-     - 95.5 x 212.0
-     - 48.0%, 56.0%
+     - 90.666 x 210.870
+     - 49.2%
+     - 4,271
+     - 55.5%
    * - scheduler
      - 24,401
-     - 3,566
-     - 36,043
-     - 52.1 x 212.0
-     - 34.0%, 46.9%
+     - 41.472 x 209.790
+     - 41.0%
+     - 4,823
+     - 55.4%
    * - top
-     - 9,568
-     - about 1,790 in the channels
-     - 39,937
-     - 505.2 x 235.8
+     - 10,370
+     - 479.682 x 241.650
+     -
+     - 3,746 in the channels
      -
 
-The synthesized total is 109,737 cells, against 109,000 planned. The slice
-sits below 50% because its escape channels, not its area, set its width, and
-the scheduler because its wiring does. Hold repair and the port buffers add
-most of the cells between synthesis and routing, at the top about 11,000 hold
-buffers on input paths whose minimum delay is 0. The specification's ceiling of
-24,000 cells at the top applies to its synthesized netlist.
+The synthesized total is 110,539 cells, against 109,000 planned. The slice sits
+below 50% because its escape channels, not its area, set its width, and the
+scheduler because its wiring does. Hold repair, the port buffers and the clock
+trees add most of the area between synthesis and routing. At the top they
+include 4,425 hold buffers, most of them on the L2 link's FIFO entries, fill
+registers and ring outputs (``runs/top-hold-estimates.rst``). The
+specification's ceiling of 24,000 cells at the top applies to its synthesized
+netlist.
 
 Tracks and pins
 ~~~~~~~~~~~~~~~
@@ -866,34 +881,34 @@ clock, reset and scan, 4,404 in all. The top has 2,648.
      - 67%
    * - slice south edge
      - 554
-     - M3, 95.5 um
-     - 1,327
-     - 42%
+     - M3, 91.7 um
+     - 1,275
+     - 43%
    * - scheduler north edge
      - about 420
-     - M3 and M5, 52 um
-     - 1,264
-     - 33%
+     - M3 and M5, 43.5 um
+     - 1,058
+     - 40%
    * - scheduler side edge, each
      - about 1,980
      - M2, 212 um
      - 2,756
      - 72%
    * - top north edge
-     - 834
-     - M5 and M7, 120 um
-     - 2,180
-     - 38%
+     - 833
+     - M5 and M7, 56 um
+     - 1,026
+     - 81%
    * - top south edge
-     - 662
-     - M5 and M7, 480 um
-     - 8,740
+     - 663
+     - M5 and M7, 481.8 um
+     - 8,769
      - 8%
    * - top west or east edge
      - 576
-     - M4 and M6, 212 um
-     - 3,860
-     - 15%
+     - M4, 188 um
+     - 1,954
+     - 29%
 
 The slice's bank pins fit on M4 alone, at two thirds of its slots, which keeps
 M2 free for the cells. The scheduler's side pins are on M2 alone, where each
@@ -911,10 +926,10 @@ Routing through the SRAM escape channels and over the partitions:
      - wires
      - tracks
      - use
-   * - SRAM escape channel at its 10 um minimum, M3 and M5
-     - 278 pins of two SRAMs
-     - 486
-     - 57%
+   * - SRAM escape channel, 11.6 um on M3 and M5
+     - 278 signal pins of two SRAMs
+     - 564
+     - 49%
    * - M5 across a slice's SRAM rows
      - bank 0's L2 traffic and detours, about 1,000 (910 at global route)
      - about 970 left by straps and pin access
@@ -932,19 +947,21 @@ Routing through the SRAM escape channels and over the partitions:
 These are counts before the power straps take their share of M6, so the inner
 slices are the place to watch at the top level.
 
-The slice's global route is left with 126 tracks of overflow at placement,
-all from the crossing above, and its detailed route ends clean. It would lose
-them if bank 0's L2 interface left the slice on its north edge or the slice's
-L2 arbiter moved into the top. The scheduler's first 33 um outline did not
-route (M3 at 142% and M5 at 151% of capacity), because the eight line buses
-and the shared bank request fields converged on it from both sides. With one
-copy of the request fields per row of facing banks and the word chain described
-under the scheduler, it still needed 93.6% of its tracks at 36.1 um. At
-52.1 um, with its M5 straps 10.8 um apart, it reads 731 tracks over at
-placement and routes clean. The top read 29,282 tracks over in its south
-channel at the flow's usual 0.25 layer adjustment, where the four slices' L2
-request data and the fill broadcast run, and a few thousand at 0.10, which its
-router takes because the channels hold few cells.
+The slice's global route is left with 126 tracks of overflow at placement, all
+from the crossing above, and its detailed route ends clean. It would lose them
+if bank 0's L2 interface left the slice on its north edge or the slice's L2
+arbiter moved into the top. The scheduler's first 33 um outline did not route
+(M3 at 142% and M5 at 151% of capacity), because the eight line buses and the
+shared bank request fields converged on it from both sides. With one copy of the
+request fields per row of facing banks and the word chain described under the
+scheduler, it still needed 93.6% of its tracks at 36.1 um. With the line buses
+in word-select order and its M5 straps 10.8 um apart, it reads 6,706 tracks over
+at placement at 43.5 um (41%), and its detailed route ends clean
+(``runs/sched-route.rst``). At 41.6 um the router kept 49 violations. The top
+read 29,282 tracks over in its south channel at the flow's usual 0.25 layer
+adjustment, where the four slices' L2 request data and the fill broadcast run,
+and a few thousand at 0.10, which its router takes because the channels hold few
+cells.
 
 Port timing budgets
 ~~~~~~~~~~~~~~~~~~~
@@ -1010,12 +1027,12 @@ layer resistance and capacitance).
      - 250 at the source, 850 at the destination
      - input delay 400, output delay 1,000
 
-Between partitions the whole period is split, and each level keeps its own
-35 ps of uncertainty on top. The top's 150 ps covers the longest crossing, from
-``u_slice0`` over ``u_slice1`` to the scheduler, about 130 um with a repeater
-in the channel. The ring's middle segment crosses the die, about 460 um, in
-about 460 ps of its 1,095 ps, and its in and out segments are a few micrometres
-inside budgets of over 500 ps.
+Between partitions the whole period is split, and each level keeps its own 35 ps
+of uncertainty on top. The top's 150 ps covers the longest crossing, from
+``u_slice0`` over ``u_slice1`` to the scheduler, about 116 um (x 103.7 to 219.3
+um) with a repeater in the channel. The ring's middle segment crosses the die,
+about 460 um, in about 460 ps of its 1,095 ps, and its in and out segments are a
+few micrometres inside budgets of over 500 ps.
 
 At the first placement the slice's outputs met the 165 ps left to them after
 uncertainty by 2 ps. The scheduler missed by 7 ps because one bank request
@@ -1110,39 +1127,46 @@ credit appears on ``bkB_credit`` at t+3, and the grant at t+4 can use it. A hit
 therefore holds its credit for four cycles, and a bank takes at most
 ``BANK_QUEUE_DEPTH``/4 grants per cycle, and never more than one. A uniform
 random stream of four loads per cycle asks each bank for 0.5 grants per cycle,
-since random lines rarely combine.
+since random lines rarely combine. The workload run gave these rates at each
+depth (``runs/first-synthesis.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 24 36
+   :widths: 20 40 40
 
    * - depth
-     - grants per bank per cycle
-     - bank load at 4 loads per cycle
-     - loads per cycle
+     - most hit grants per bank per cycle
+     - loads per cycle on the workload
    * - 2
      - 0.5
-     - 100%
-     - about 2.4 to 2.7, below the goal
+     - 2.204, below the goal
    * - 3
      - 0.75
-     - 67%
-     - measured by the workload run
+     - 2.965
    * - 4
      - 1
-     - 50%
-     - about 3.2 (cycle model), planned
-   * - 5, 6
+     - 3.237
+   * - 5 (built)
      - 1
-     - 50%
-     - gains only while misses hold credits
+     - 3.237
+   * - 6
+     - 1
+     - 3.237
 
+Beyond depth 4 the uniform stream is limited by bank conflicts, not by credits.
 Even with unlimited credits, four random loads find 8 x (1 - (7/8)^4) = 3.3
 distinct banks on average, and each port offers only its oldest candidate, so
-the sustained rate settles below four. A miss keeps its credit until its entry
-retires, so a bank with k open entries has only ``BANK_QUEUE_DEPTH`` - k credits
-for hits. Depths above 4 buy miss tolerance, not hit bandwidth. The peak of four
-loads per cycle needs four hits to different banks, or loads that combine.
+the sustained rate settles below four. The peak of four loads per cycle needs
+four hits to different banks, or loads that combine.
+
+A miss keeps its credit until its entry retires, so a bank with k open entries
+has 5 - k credits for hits and takes at most (5 - k)/4 hits per cycle, and never
+more than one. The spare credit beyond the four that a hit stream needs buys
+tolerance of one open miss. For example, with four entries open (two misses held
+by L2 and a later load waiting behind each), a load that hits in the same bank
+still wins its first arbitration and returns its data seven cycles after
+acceptance. With five entries open the bank takes no new request until one of
+them retires.
 
 Verification
 ------------
