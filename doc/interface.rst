@@ -288,10 +288,12 @@ Ready
 -----
 
 All five readies are one registered signal. It is 0 in reset and may rise in
-the first cycle after the scheduler leaves reset. Out of reset it is high while
-at least 10 of the 16 replay queue entries would be free after the current
-cycle's grants, which leaves room for the five port registers of this cycle and
-the next. Outside a reset, a request is never lost once accepted.
+the first cycle after the scheduler leaves reset. Out of reset, the ready
+sampled at edge e is high when at least 10 of the 16 replay queue entries are
+free after the grants and queue update of the cycle that ends at edge e-1.
+That leaves room for the requests accepted at edges e-1 and e, at most five
+at each, which enter the queue in the next two cycles if they lose.
+Outside a reset, a request is never lost once accepted.
 
 Ordering
 --------
@@ -388,13 +390,13 @@ the testbench must accept any of them.
 Victims and way locks
 ---------------------
 
-A miss chooses its victim in its bank and set. It takes an invalid way first,
-otherwise the least recently used way, and never a locked way. A locked way is never
-filled, even while it is invalid, so a bank with way 0 locked from reset keeps
-every new line in way 1. A hit in either way, replays included, makes that way
-the most recently used. The testbench checks data, and checks locks through
-misses and L2 traffic. A line held in a locked way is not evicted, and a set
-whose other way is locked holds one new line at a time.
+A miss chooses its victim in its bank and set. It takes an invalid way first
+(way 0 when both are), otherwise the least recently used way, and never a locked
+way. A locked way is never filled, even while it is invalid, so a bank with way
+0 locked from reset keeps every new line in way 1. A hit in either way, replays
+included, makes that way the most recently used. The testbench checks data, and
+checks locks through misses and L2 traffic. A line held in a locked way is not
+evicted, and a set whose other way is locked holds one new line at a time.
 
 L2 link
 -------
@@ -439,14 +441,18 @@ before any later read of that line.
 Register port
 -------------
 
-The port runs a four-phase handshake on ``clk_reg``. The host raises
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and keeps
-them stable until it sees ``reg_ack`` high. The block raises ``reg_ack`` with
-``reg_rdata`` valid, the host lowers ``reg_req``, the block lowers ``reg_ack``,
-and only then may the host raise ``reg_req`` again. The request crosses to
-``clk`` through a two-flop synchronizer, is performed there in one ``clk`` cycle,
-and its answer returns through another, so the time to acknowledge is a few
-``clk_reg`` cycles and is not fixed. ``reg_rdata`` has no meaning for a write.
+The port runs a four-phase handshake on ``clk_reg``. The host raises ``reg_req``
+with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and keeps them stable
+until it sees ``reg_ack`` high. The block raises ``reg_ack`` with ``reg_rdata``
+valid, the host lowers ``reg_req``, the block lowers ``reg_ack``, and only then
+may the host raise ``reg_req`` again. The request crosses to ``clk`` through a
+two-flop synchronizer, is performed there in one ``clk`` cycle, and its answer
+returns through another, so the time to acknowledge depends on the phase of the
+two clocks. With ``clk`` at 1.25 ns and ``clk_reg`` at 5.0 ns, ``reg_ack`` rises
+at the third or fourth ``clk_reg`` edge after the edge that first samples
+``reg_req`` high, and falls at the third edge after the one that first samples
+it low. Both are therefore within four ``clk_reg`` cycles. ``reg_rdata`` has no
+meaning for a write.
 
 Registers are addressed by ``reg_addr[7:2]``. Unmapped addresses read 0 and
 ignore writes.
@@ -471,6 +477,7 @@ ignore writes.
      - 0
      - bits [2b+1:2b] for bank b: 0 no lock, 1 way 0 locked, 2 way 1 locked.
        Writing 3 to a field leaves it unchanged, so a field never reads 3.
+       Bits [31:16] read 0.
    * - 0x08
      - ``CTRL``
      - RW
@@ -486,7 +493,9 @@ ignore writes.
 A counter adds the number of its events in each ``clk`` cycle while the enable
 is set. A clear wins over the events of its own cycle. A counter read while
 traffic runs returns a value between the counter's values when ``reg_req`` rose
-and when ``reg_ack`` rose.
+and when ``reg_ack`` rose, where an event that shows at the pins counts from
+the edge at which it shows there. For example, a load counts from its accept
+edge and an L2 read from the edge at which it is sent.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +517,9 @@ and when ``reg_ack`` rose.
    * - 5
      - load responses
    * - 6
-     - misses: requests that took a bank request queue entry and sent an L2 read
+     - misses: L2 reads that the banks issue, equal to counter 7 once they
+       have left the block. A replayed request that misses again sends a read
+       and counts again.
    * - 7
      - L2 reads sent
    * - 8
@@ -518,11 +529,16 @@ and when ``reg_ack`` rose.
    * - 10
      - protocol errors (bad fill id or excess credit)
    * - 11
-     - cycles with ready low, out of reset
+     - cycles with ready low while the scheduler is out of reset, that is,
+       edges at which ready is sampled low from edge R+5 on (R+6 when the
+       reset synchronizer's first stage goes metastable). Edge R is the first
+       that samples ``rst_n`` high after a core reset (see Resets). Ready held
+       low by the reset is not counted.
    * - 12
      - cycles with no L2 credit while a request waits
    * - 13
-     - cycles out of reset
+     - cycles out of reset, that is, every edge from edge R+3 on (R+4 when the
+       reset synchronizer's first stage goes metastable)
    * - 14, 15
      - reserved, read 0
 
@@ -598,9 +614,16 @@ after it return L2's contents.
        low before the reset ends and start again afterwards.
    * - new request after ``rst_reg_n`` alone
      - The front end takes it only once it has seen the answer of the
-       abandoned transfer low through its synchronizer. After a reset of the
-       minimum length that has already happened, so a request raised in the
-       first ``clk_reg`` cycle after the reset is taken at once.
+       abandoned transfer low through its synchronizer, which after a reset of
+       the minimum length has already happened. Counting the first ``clk_reg``
+       edge that samples ``rst_reg_n`` high as edge R', the front end leaves
+       reset at edge R'+2, or R'+3 when its synchronizer's first stage goes
+       metastable, and takes a request that is high then as if first sampled
+       at that edge. A request raised in the first ``clk_reg`` cycle after the
+       reset, and so first sampled at R'+1, is therefore acknowledged one
+       ``clk_reg`` cycle later than a
+       request outside a reset (two with a metastable first stage), with
+       correct data.
    * - both resets together
      - Registers are at their reset values and any transfer in progress is
        abandoned. A request raised after ``rst_reg_n`` ends but before
