@@ -236,12 +236,13 @@ timing passes through the block in one cycle.
 Partitions
 ----------
 
-The top holds one scheduler and four slices, each at the full core height, and
-drives every partition's ``clk`` from its own tree and its ``rst`` from a
-register. A partition therefore has one clock and one synchronous, active-high
-reset, and nothing to synchronize at its boundary. In ``shift`` mode its
-``clk`` runs at 10 ns from the tester, and ``scan_en`` holds its flops in shift.
-The timing views leave the clock pin undriven, since the top's tree drives it.
+The top holds one scheduler and four slices of equal height, which stand on the
+south channel, and drives every partition's ``clk`` from its own tree and its
+``rst`` from a register. A partition therefore has one clock and one
+synchronous, active-high reset, and nothing to synchronize at its boundary. In
+``shift`` mode its ``clk`` runs at 10 ns from the tester, and ``scan_en`` holds
+its flops in shift. The timing views leave the clock pin undriven, since the
+top's tree drives it.
 
 .. list-table::
    :header-rows: 1

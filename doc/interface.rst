@@ -517,9 +517,10 @@ edge and an L2 read from the edge at which it is sent.
    * - 5
      - load responses
    * - 6
-     - misses: L2 reads that the banks issue, equal to counter 7 once they
-       have left the block. A replayed request that misses again sends a read
-       and counts again.
+     - misses: L2 reads that the banks issue. A replayed request that misses
+       again sends a read and counts again. Once every read has left the
+       block, counter 6 equals counter 7, unless the counters were cleared or
+       disabled while a read waited in the block.
    * - 7
      - L2 reads sent
    * - 8
@@ -531,9 +532,8 @@ edge and an L2 read from the edge at which it is sent.
    * - 11
      - cycles with ready low while the scheduler is out of reset, that is,
        edges at which ready is sampled low from edge R+5 on (R+6 when the
-       reset synchronizer's first stage goes metastable). Edge R is the first
-       that samples ``rst_n`` high after a core reset (see Resets). Ready held
-       low by the reset is not counted.
+       reset synchronizer's first stage goes metastable), with edge R as under
+       Resets. Ready held low by the reset is not counted.
    * - 12
      - cycles with no L2 credit while a request waits
    * - 13

@@ -267,12 +267,13 @@ and the store both move into the replay queue, the load ahead of the store, and
 the store cannot win until that load has been granted.
 
 Credits keep the bank request queues from overflowing. The scheduler holds a
-count for each bank, ``BANK_QUEUE_DEPTH`` after reset, and the bank returns
-credits on ``bkB_credit`` (0 to 2 per cycle). A grant takes one credit. A bank
-replay grant takes none, and a replayed request's hit in C returns none. A hit
-with no queue entry returns its credit from C, and a queue entry, when it
-retires, returns the one credit taken by the request that allocated it. A credit visible on the pin in cycle
-t can be used by the grant in cycle t+1.
+count for each bank, ``BANK_QUEUE_DEPTH`` after reset, and the bank returns at
+most one credit per cycle on the two-bit ``bkB_credit``, whose upper bit is 0. A
+grant takes one credit. A bank replay grant takes none, and a replayed request's
+hit in C returns none. A hit with no queue entry returns its credit from C, and
+a queue entry, when it retires, returns the one credit taken by the request that
+allocated it. A credit visible on the pin in cycle t can be used by the grant in
+cycle t+1.
 
 Fill writes and victim reads hold bank slots by reservation, and always win.
 The bank raises ``bkB_rsv_next`` in cycle t only for slot t+1, and then
@@ -583,24 +584,25 @@ places them (``make top-floorplan``):
      - east edge channel
      - ``u_ring_stage2``, ``ring_out`` pins
 
-The top's router reaches a partition's pin only where a track of the pin's
-layer runs through its middle, and the kit's tracks have a different offset on
-each layer. Each partition therefore moves west and down from its nominal place
-by less than 0.15 um, to where the top's tracks meet all of its pins in its own
+The top's router reaches a partition's pin only where a track of the pin's layer
+runs through its middle, and the kit's tracks have a different offset on each
+layer. Each partition therefore moves west from its nominal place by at most
+0.144 um, the common multiple of the M3 and M5 pitches, and down onto the grid
+of its side pins, to where the top's tracks meet all of its pins in its own
 orientation (``flow/diadem_l1d/macros.tcl`` checks every pin). The slices stand
-at y = 19.968 um, on the M4 grid of their side pins, and the scheduler at
-19.980 um, on the 0.27 um row pattern of its M2 side pins. No mirrored origin
-meets both the M3 and the M5 tracks, so the slices' south pins are on M3 alone.
+at y = 19.968 um, on the M4 grid of their side pins, and the scheduler at 19.980
+um, on the 0.27 um row pattern of its M2 side pins. No mirrored origin meets
+both the M3 and the M5 tracks, so the slices' south pins are on M3 alone.
 
 The south channel holds ``u_l2_link``, ``u_reg_port`` and the counters along the
 whole die, and the north channel takes the core ports down into the scheduler.
-The south channel is 19.968 um high from the die's edge to the slices, 18.9 um
-of it inside the core, against the target of 12 um. At 12 um the L2 link's cells
-filled its middle and detailed routing stopped at 1,758 violations
-(``runs/top-route.rst``), so this target stays open in ``signoff/pending``. The
-east pair is mirrored so that every slice's scheduler interface lies on its edge
-nearer the scheduler. The line buses of ``u_slice1`` and ``u_slice2`` cross one
-channel, and those of ``u_slice0`` and ``u_slice3`` cross a slice on M6.
+The south channel reaches up to the partitions, 18.9 um of it inside the core,
+against the target of 12 um. At 12 um the L2 link's cells filled its middle and
+detailed routing stopped at 1,758 violations (``runs/top-route.rst``), so this
+target stays open in ``signoff/pending``. The east pair is mirrored so that
+every slice's scheduler interface lies on its edge nearer the scheduler. The
+line buses of ``u_slice1`` and ``u_slice2`` cross one channel, and those of
+``u_slice0`` and ``u_slice3`` cross a slice on M6.
 
 A partition routes only on M1 to M5, and an SRAM blocks M1 to M4, so a
 partition's horizontal wires (M2, M4) cannot cross an SRAM, and every SRAM pin
@@ -610,21 +612,24 @@ SRAMs form two back-to-back rows of four across the middle (y 64 to 148 um in
 the slice). Each row is two facing pairs with an escape channel between the
 SRAMs of a pair, and the channels take the width that the four SRAMs (66.9 um)
 and the 0.54 um gap between the middle two leave. Each channel carries the 278
-signal pins of its two SRAMs. At the 10.5 um that a 50% outline leaves they
-overflowed at the channel mouths in global routing, so the channels are 11.6 um
-wide and set the slice's width. Bank 1's row is bank 0's mirrored about the
-middle. Bank 0's row and logic band (y 148 to 212) lie north, bank 1's (y 0 to
-64) south, and each escape channel opens into its bank's band. Each tag SRAM
-stands at the outer edge of its bank's band with its pins toward the logic. The
-escape channels also take the hold buffers that the SRAM inputs need at every
-corner.
+signal pins of its two SRAMs. The channels are 11.6 um wide, the most that keeps
+the slice within its 19,500 um2 goal, and they set the slice's width. A 50%
+outline would leave 11.0 um, which also routes but keeps only +14.9 ps of hold
+slack at FF (``runs/slice-floorplan.rst``). Bank 1's row is bank 0's mirrored
+about the middle. Bank 0's row and logic band (y 148 to 212) lie north, bank 1's
+(y 0 to 64) south, and each escape channel opens into its bank's band. Each tag
+SRAM stands at the outer edge of its bank's band with its pins toward the logic.
+The escape channels also take the hold buffers that the SRAM inputs need at
+every corner.
 
 Vertical wires cross the rows on M5. About 1,000 nets cross the middle of a
-slice, mostly bank 0's L2 traffic (its fills, its evict data into the slice's
-L2 arbiter, and its addresses). Left to themselves, half of them ran down the
-escape channels and jammed the SRAM pins at the channel mouths, so M3 and M5
-are closed for 1 um across the middle of each channel, and the crossing nets
-go over the SRAMs on M5 instead.
+slice, mostly bank 0's L2 traffic (its fills, its evict data into the slice's L2
+arbiter, and its addresses). Left to themselves, half of them ran down the
+escape channels and jammed the SRAM pins at the channel mouths, so M3 and M5 are
+closed across each channel in the 1.128 um gap between the rows, and the
+crossing nets go over the SRAMs on M5 instead. A 4 um opening in the middle of
+each closure passes the read data that bank 1 sends to the evict buffers in the
+north band, about 140 nets, which have no other way out of the channel.
 
 The slice, drawn as ``u_slice0`` and ``u_slice1`` lie (the scheduler to the
 east)::
@@ -761,10 +766,10 @@ a planned average of 0.16 to 0.18 um2. That is what about 30% scan flops
 
 Areas are in um2 and are planned. The top's cells are not spread evenly. The
 ring stages put 576 scan flops (210 um2) in each 12 x 212 um edge channel, about
-8%, and the rest of the top, about 1,580 um2, goes in the 12 x 482 um south
-channel, about 27%. The final revision adds about 8% of logic to the slice and
-the scheduler. By this measure that brings the slice to about 51%, and we plan
-on about 54%, which leaves room for growth through scan, clock tree and
+8%, and the rest of the top, about 1,580 um2, goes in the planned 12 x 482 um
+south channel, about 27%. The final revision adds about 8% of logic to the slice
+and the scheduler. By this measure that brings the slice to about 51%, and we
+plan on about 54%, which leaves room for growth through scan, clock tree and
 repair.
 
 The built levels at ``BANK_QUEUE_DEPTH`` = 5 compare with the plan as follows,
@@ -947,21 +952,22 @@ Routing through the SRAM escape channels and over the partitions:
 These are counts before the power straps take their share of M6, so the inner
 slices are the place to watch at the top level.
 
-The slice's global route is left with 126 tracks of overflow at placement, all
-from the crossing above, and its detailed route ends clean. It would lose them
-if bank 0's L2 interface left the slice on its north edge or the slice's L2
-arbiter moved into the top. The scheduler's first 33 um outline did not route
-(M3 at 142% and M5 at 151% of capacity), because the eight line buses and the
-shared bank request fields converged on it from both sides. With one copy of the
-request fields per row of facing banks and the word chain described under the
-scheduler, it still needed 93.6% of its tracks at 36.1 um. With the line buses
-in word-select order and its M5 straps 10.8 um apart, it reads 6,706 tracks over
-at placement at 43.5 um (41%), and its detailed route ends clean
-(``runs/sched-route.rst``). At 41.6 um the router kept 49 violations. The top
-read 29,282 tracks over in its south channel at the flow's usual 0.25 layer
-adjustment, where the four slices' L2 request data and the fill broadcast run,
-and a few thousand at 0.10, which its router takes because the channels hold few
-cells.
+The slice's global route in the routing stage is left with 134 tracks of
+overflow, all from the crossing above, and its detailed route ends clean
+(``runs/slice-floorplan.rst``). It would lose them if bank 0's L2 interface left
+the slice on its north edge or the slice's L2 arbiter moved into the top. The
+scheduler's first 33 um outline did not route (M3 at 142% and M5 at 151% of
+capacity), because the eight line buses and the shared bank request fields
+converged on it from both sides. With one copy of the request fields per row of
+facing banks and the word chain described under the scheduler, it still needed
+93.6% of its tracks at 36.1 um. With the line buses in word-select order and its
+M5 straps 10.8 um apart, it reads 6,706 tracks over at placement at 43.5 um
+(41%), and its detailed route ends clean (``runs/sched-route.rst``). At 41.6 um
+the router kept 49 violations. The top read 29,282 tracks over in its south
+channel at the flow's usual 0.25 layer adjustment, where the four slices' L2
+request data and the fill broadcast run, and 295 at 0.10 in the routing stage of
+the built top (``runs/index.rst``, run 20), which its router takes because the
+channels hold few cells.
 
 Port timing budgets
 ~~~~~~~~~~~~~~~~~~~
@@ -1028,11 +1034,13 @@ layer resistance and capacitance).
      - input delay 400, output delay 1,000
 
 Between partitions the whole period is split, and each level keeps its own 35 ps
-of uncertainty on top. The top's 150 ps covers the longest crossing, from
-``u_slice0`` over ``u_slice1`` to the scheduler, about 116 um (x 103.7 to 219.3
-um) with a repeater in the channel. The ring's middle segment crosses the die,
-about 460 um, in about 460 ps of its 1,095 ps, and its in and out segments are a
-few micrometres inside budgets of over 500 ps.
+of uncertainty on top. The longest crossing, from ``u_slice0`` over ``u_slice1``
+to the scheduler, spans about 116 um (x 103.7 to 219.3 um) and up to 53 um of
+vertical jog, about 169 ps at the planning rate against the top's 150 ps (design
+review, R3-5). Flat timing across the hierarchy judges it on the routed top. The
+ring's middle segment crosses the die, about 460 um, in about 460 ps of its
+1,095 ps, and its in and out segments are a few micrometres inside budgets of
+over 500 ps.
 
 At the first placement the slice's outputs met the 165 ps left to them after
 uncertainty by 2 ps. The scheduler missed by 7 ps because one bank request
@@ -1160,8 +1168,8 @@ the sustained rate settles below four. The peak of four loads per cycle needs
 four hits to different banks, or loads that combine.
 
 A miss keeps its credit until its entry retires, so a bank with k open entries
-has 5 - k credits for hits and takes at most (5 - k)/4 hits per cycle, and never
-more than one. The spare credit beyond the four that a hit stream needs buys
+has 5 - k credits left for hits, and its hit rate falls to (5 - k)/4 once k
+exceeds 1. The spare credit beyond the four that a hit stream needs buys
 tolerance of one open miss. For example, with four entries open (two misses held
 by L2 and a later load waiting behind each), a load that hits in the same bank
 still wins its first arbitration and returns its data seven cycles after
