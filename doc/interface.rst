@@ -289,8 +289,9 @@ Ready
 
 All five readies are one registered signal. It is 0 in reset and may rise in
 the first cycle after the scheduler leaves reset. Out of reset, the ready
-sampled at edge e is high when at least 10 of the 16 replay queue entries are
-free after the grants and queue update of the cycle that ends at edge e-1.
+sampled at edge e is high if and only if at least 10 of the 16 replay queue
+entries are free after the grants and queue update of the cycle that ends at
+edge e-1.
 That leaves room for the requests accepted at edges e-1 and e, at most five
 at each, which enter the queue in the next two cycles if they lose.
 Outside a reset, a request is never lost once accepted.
@@ -621,9 +622,8 @@ after it return L2's contents.
        metastable, and takes a request that is high then as if first sampled
        at that edge. A request raised in the first ``clk_reg`` cycle after the
        reset, and so first sampled at R'+1, is therefore acknowledged one
-       ``clk_reg`` cycle later than a
-       request outside a reset (two with a metastable first stage), with
-       correct data.
+       ``clk_reg`` cycle later than a request outside a reset (two with a
+       metastable first stage), with correct data.
    * - both resets together
      - Registers are at their reset values and any transfer in progress is
        abandoned. A request raised after ``rst_reg_n`` ends but before
