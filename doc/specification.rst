@@ -774,11 +774,11 @@ repair.
 
 The built levels at ``BANK_QUEUE_DEPTH`` = 5 compare with the plan as follows,
 on the outline given under Floorplan. Cell counts and the routed cell areas are
-the sign-off command's figures in the make signoff run of ``8328202``
-(``runs/signoff.csv``), and the start utilization is the synthesized cells and
-SRAMs over the core, as the floorplan stage reports it (``make slice-floorplan
-sched-floorplan``). Routed utilization is the routed cells and SRAMs over the
-core.
+the sign-off command's figures in the make signoff run of ``c56f46d``
+(``runs/signoff-run-c56f46d.rst``, ``runs/signoff.csv``), and the start
+utilization is the synthesized cells and SRAMs over the core, as the floorplan
+stage reports it (``make slice-floorplan sched-floorplan``). Routed utilization
+is the routed cells and SRAMs over the core.
 
 .. list-table::
    :header-rows: 1
@@ -809,12 +809,13 @@ core.
      - 3,746 in the channels
      -
 
-The synthesized total is 110,539 cells, against 109,000 planned. The slice sits
-below 50% because its escape channels, not its area, set its width, and the
-scheduler because its wiring does. Hold repair, the port buffers and the clock
-trees add most of the area between synthesis and routing. At the top they
-include 4,425 hold buffers, most of them on the L2 link's FIFO entries, fill
-registers and ring outputs (``runs/top-hold-estimates.rst``). The
+Over the levels the sign-off command counts 109,977 cells (its figure
+``all_levels_cells``, which takes the top as 9,808), against 109,000 planned.
+The slice sits below 50% because its escape channels, not its area, set its
+width, and the scheduler because its wiring does. Hold repair, the port buffers
+and the clock trees add most of the area between synthesis and routing. At the
+top they include 4,425 hold buffers, most of them on the L2 link's FIFO entries,
+fill registers and ring outputs (``runs/top-hold-estimates.rst``). The
 specification's ceiling of 24,000 cells at the top applies to its synthesized
 netlist.
 

@@ -534,3 +534,33 @@ record of the run.
      - 0
      - 3,693
      - ``signoff-run-8328202.rst``
+   * - 50
+     - all, both revisions
+     - make signoff of ``c56f46d`` on a clean clone, new machine, to its end (10:28 to 12:55): slices SIGNOFF PASS, schedulers and tops SIGNOFF OPEN on goals and levels only, base figures as rows 45 to 47; project checks pass but the layout check (skew, south channel) and the final revision's flat timing case with a net left out of the SPEF
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``signoff-run-c56f46d.rst``
+   * - 51
+     - ``l1d_sched`` final
+     - same run: SIGNOFF OPEN on its goals (die area, cells, utilization), 27 passed
+     - +17.4
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - 5,538
+     - ``signoff-run-c56f46d.rst``
+   * - 52
+     - ``diadem_l1d`` final
+     - same run, whole: SIGNOFF OPEN on levels (the scheduler's OPEN) and its die area goal, 28 passed; 209.9 mW, drop 0.80%
+     - +64.9
+     - 0
+     - +13.3
+     - \-
+     - 0
+     - 3,693
+     - ``signoff-run-c56f46d.rst``

@@ -21,19 +21,19 @@ diadem_l1d-final,bench_loads_per_cycle,3.237
 diadem_l1d-final,bench_mixed_requests_per_cycle,3.007
 diadem_l1d-final,bench_peak_atomics_per_cycle,4
 diadem_l1d-final,bench_peak_loads_per_cycle,4
-diadem_l1d-final,cell_area_um2,4031.82
+diadem_l1d-final,cell_area_um2,3693.01
 diadem_l1d-final,core_area_um2,115915
 diadem_l1d-final,die_area_um2,117517
 diadem_l1d-final,excepted_endpoints,130
 diadem_l1d-final,exceptions,11
-diadem_l1d-final,hold_slack_ns,0.015793
+diadem_l1d-final,hold_slack_ns,0.013329
 diadem_l1d-final,max_delays_ns,1.25
 diadem_l1d-final,period_ns,1.25
-diadem_l1d-final,power_mw,210.001
-diadem_l1d-final,setup_slack_ns,0.018414
+diadem_l1d-final,power_mw,209.903
+diadem_l1d-final,setup_slack_ns,0.064856
 diadem_l1d-final,synth_cells,10178
 diadem_l1d-final,timed_endpoints,32334
-diadem_l1d-final,wire_length_um,1.24188e+06
+diadem_l1d-final,wire_length_um,1.1199e+06
 l1d_sched,bench_load_latency_cycles,7
 l1d_sched,bench_loads_per_cycle,3.237
 l1d_sched,bench_peak_loads_per_cycle,4

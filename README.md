@@ -26,49 +26,36 @@ project's own checks, the layout check fails on clock skew over the flow's
 start utilization; the rest pass. Every open item stands in `signoff/pending`
 with its best figure and cause, and in Open items below.
 
-Since `ee3d89c` main has changed the final revision's patch, the testbench,
-the formal proofs, the records, and the synthesis step, which now fails when
-it cannot read its constraints. The patch now keeps each load port's replay
-fields and read-out on the entries that port can own, with one store mask
-register per row of banks (`f39377f`), which takes the final scheduler from
-32,383 to 29,262 cells; `make prove-replay-span` proves that span in both
-revisions. The final scheduler and top were laid out again from the committed
-files and run whole on the working build at `4f8b7c3`
-(`runs/final-smaller-queue.rst`), before the top's wire estimate change below. The scheduler is SIGNOFF OPEN on its goals
-alone (setup +17.4 ps, hold +10.1 ps). The top is SIGNOFF OPEN on the
-scheduler's OPEN and its die area goal alone (setup +18.4 ps, hold +15.8 ps),
-and its cell goal over the levels now passes (118,578 against 119,753). No
-`make signoff` on a clean clone has completed since the release, so release
-1.0 is still `ee3d89c`. The base revision's RTL, constraints and partition
-layouts are those of the release; its top's layout changed with the wire
-estimates below.
+Since `ee3d89c` main has changed the final revision's patch, the top's wire
+estimates, the testbench, the formal proofs, the records, make signoff and the
+synthesis step, which now fails when it cannot read its constraints. The patch
+keeps each load port's replay fields and read-out on the entries that port can
+own, with one store mask register per row of banks (`f39377f`), which takes the
+final scheduler from 32,383 to 29,262 cells; `make prove-replay-span` proves
+that span in both revisions (`runs/final-smaller-queue.rst`). The top's layout
+stages estimate wires from the extraction rules instead of the kit's per-layer
+values, which had put the top's long gated clock leaves up to 90 ps later than
+extraction does (`c03a9b5`, `3dd66f0`; `runs/top-hold-estimates.rst`), so the
+base top needs 4,425 hold buffers against 7,908 and the final top 4,303 against
+7,663. Both scheduler configurations give the tools twice the sign-off
+command's default time (`patience = 2`; `runs/signoff-run-fa87725.rst`), and
+make signoff keeps a level's passed or open run while its content key is
+unchanged, so a stopped run goes on where it stopped.
 
-A `make signoff` run on a clean clone of `fa87725`, on a new machine, built
-every layout again and repeated release 1.0's base figures; the base
-scheduler's single-threaded port audit then needed more than the sign-off
-command's default 60 minutes, so both scheduler configurations now give the
-tools twice that time (`patience = 2`; `runs/signoff-run-fa87725.rst`).
-
-The top's layout stages now estimate wires from the extraction rules instead of
-the kit's per-layer values, which had put the top's long gated clock leaves up
-to 90 ps later than extraction does (`c03a9b5`, `3dd66f0`;
-`runs/top-hold-estimates.rst`). The base top then needs 4,425 hold buffers
-against 7,908 and the final top 4,303 against 7,663. A `make signoff` run on a
-clean clone of `8328202` (`runs/signoff-run-8328202.rst`) built every level of
-both revisions and ran the base's three levels whole: slice SIGNOFF PASS,
-scheduler SIGNOFF OPEN on its die area goal alone (figures of release 1.0,
-100 minutes), top SIGNOFF OPEN on the scheduler's OPEN and its die area goal
-alone, 27 checks passed (setup +50.1 ps, hold +12.3 ps, 208.1 mW). Of the final
-revision, the slice is SIGNOFF PASS again (faults 19 of 19); the scheduler's
-and top's whole runs did not fit in the session, and the final top passed 25
-checks in a run without drc and levels, failing only on power, IR and its
-cell goal over the levels, which read the final scheduler's missing run, and
-on its die area goal (setup +64.9 ps, hold +13.3 ps). A whole `make signoff`
-takes about seven hours here, more than a session can hold, so make signoff now keeps a level's passed or open
-run while its content key is unchanged and goes on where a stopped run left
-off. Until the final scheduler's and top's runs and the project's checks have
-run in that clone, no `make signoff` over both revisions has completed since
-release 1.0.
+A `make signoff` on a clean clone of `c56f46d` ran to its end over both
+revisions on a new machine, in 2 h 27 min (`runs/signoff-run-c56f46d.rst`).
+The slice is SIGNOFF PASS in both revisions. The scheduler is SIGNOFF OPEN on
+its goals alone, the die area in both and, in the final revision, its cells
+(29,262 against 26,841) and utilization (64.3% against 60%). The top is
+SIGNOFF OPEN on the scheduler's OPEN and its die area goal alone in both, and
+the final top's cells over the levels are within their goal (setup +64.9 ps,
+hold +13.3 ps). Of the project's checks, the layout check fails on clock skew
+and the south channel as before, and the final revision's flat timing case
+with a loaded net left out of the top's SPEF passed where it must fail, a fault
+of that check (Open items); the rest pass. The commits after `c56f46d` change
+documents, records and the pending list's project rows only. Release 1.0 is still `ee3d89c`. The base
+revision's RTL, constraints and partition layouts are those of the release,
+and its top's layout changed with the wire estimates.
 
 ## RTL freeze
 
@@ -88,24 +75,19 @@ are fixed, so that the final revision keeps the base's floorplans.
 
 ## Targets
 
-Each figure names its run. The base top's sign-off figures come from its
-whole run in the make signoff run of `8328202` (`runs/signoff-run-8328202.rst`),
-whose top carries the wire estimates from the extraction rules and whose slice
-and scheduler repeated release 1.0's figures. The other sign-off figures of
-both revisions come from the whole runs of the release run (`make signoff` on
-a clean clone of `ee3d89c`, `runs/release-run.rst`, figures in
-`runs/signoff.csv`), whose
-layouts are equal to those on record: the slice built at `069b221`, the
-scheduler of `15afa5a` and the top of `93cfc35` with the ECO pass of
-`3f593df` in the base, and the layouts of `8178292` in the final revision.
-Bench figures come from the sign-off bench, in the release run and in CI on
-`e3de39a`, which give the same figures. SRAM timing rests on the kit's
-typical-only view, so every slack is an estimate.
+Each figure names its run. The sign-off figures of both revisions and the
+project's checks come from the make signoff run on a clean clone of `c56f46d`
+(`runs/signoff-run-c56f46d.rst`, figures in `runs/signoff.csv`). Every level
+but the final top gave there to the last digit the figures recorded from
+earlier runs (`runs/release-run.rst`, `runs/final-smaller-queue.rst`,
+`runs/signoff-run-8328202.rst`). Bench figures come from the sign-off bench,
+in that run and in CI, which give the same figures. SRAM timing rests on the
+kit's typical-only view, so every slack is an estimate.
 
 | target | specification | measured (base) | run |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +36.2 ps, scheduler +13.3 ps, top +50.1 ps; flat +5.9 ps (+131.8 ps across partition boundaries) | whole sign-off runs; `make check-flat-timing` in the clone of `8328202` |
-| hold | at FF as well | slice +21.2 ps, scheduler +12.3 ps, top +12.3 ps; flat +12.3 ps in func and shift (+34.7 ps across boundaries) | whole sign-off runs; flat timing in the clone of `8328202` |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | slice +36.2 ps, scheduler +13.3 ps, top +50.1 ps; flat +5.9 ps (+131.8 ps across partition boundaries) | whole sign-off runs; `make check-flat-timing` |
+| hold | at FF as well | slice +21.2 ps, scheduler +12.3 ps, top +12.3 ps; flat +12.3 ps in func and shift (+34.7 ps across boundaries) | whole sign-off runs; flat timing |
 | top hold buffers | none; reported | 4,425 in the final netlist (7,908 in release 1.0) | the make signoff run of `8328202` |
 | register port clock | 200 MHz, asynchronous | constrained; its tree is delayed to the core clock's arrival for shift | sign-off `clocks` |
 | scan shift | 100 MHz | every chain of every placed netlist shifts; chains change clock only through lock-up latches | `make check-scan`, CI |
@@ -115,34 +97,29 @@ typical-only view, so every slack is an estimate.
 | loads per cycle | about 3 on a uniform random stream, peak 4 | 3.237, peak 4.0 | bench workload, CI |
 | size | about 109,000 cells, 40 SRAMs | 109,977 over the levels (4 x 18,942 slice, 24,401 scheduler, 9,808 top); 40 SRAMs | top sign-off `levels` figure |
 | area goals | slice 19,500, scheduler 7,700, top 112,000 um2 | slice 19,446; scheduler 9,225 and top 117,516 (missed) | sign-off `goals` |
-| partition utilization | 50% on the base netlist | slice 49.2%, scheduler 41% at the start | floorplan logs of the release run (`ee3d89c`) |
+| partition utilization | 50% on the base netlist | slice 49.2%, scheduler 41% at the start | floorplan stage logs |
 | top channels | at most 12 um | 12 um between partitions, 18.9 um south of them (missed) | `make check-layout` |
 | routing | no violations | 0 at every level | sign-off `routing` |
-| static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21%, scheduler 0.49%, top 0.79%; summed VDD 1.199%, VSS 1.280% | sign-off `ir`, `make check-ir-levels` in the release run |
+| static IR drop | within 3% per rail (1% each partition, 2% top) | slice 0.21%, scheduler 0.49%, top 0.79%; summed VDD 1.217%, VSS 1.280% | sign-off `ir`, `make check-ir-levels` |
 | power | reported | slice 46.6 mW each, scheduler 9.7 mW, top 208.1 mW in all | sign-off `power` |
-| clock skew | flow aim 25 ps | sign-off: slice 21.6, scheduler 34.4, top 92.0 ps; `make check-layout`: slice 33.6, scheduler 54.2, top 79.8 ps at SS (missed) | whole sign-off runs; `make check-layout` in the clone of `8328202` |
+| clock skew | flow aim 25 ps | sign-off: slice 21.6, scheduler 34.4, top 92.0 ps; `make check-layout`: slice 33.6, scheduler 54.2, top 79.8 ps at SS (missed) | whole sign-off runs; `make check-layout` |
 | SLVT share | at most 25% of cells | 0% at every level | `make check-layout` |
 
-The final revision: the slice from the release run, whose layout the working
-build repeats (same routed DEF); the scheduler and top from their whole runs on
-the working build at `4f8b7c3` with the smaller replay queue
-(`runs/final-smaller-queue.rst`, figures in `runs/signoff.csv`), except where a
-row names the make signoff run of `8328202`, whose final top carries the wire
-estimates from the extraction rules and has not had its whole run yet:
+The final revision, from the same run unless a row names another:
 
 | target | measured (final) | run |
 |---|---|---|
 | cells against the base | slice +4.8%, scheduler +19.9% (29,262 against 24,401; expected 8%, open) | synthesis of the final tree at `f39377f` (`doc/specification.rst`) |
-| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +17.4 ps / +10.1 ps (SIGNOFF OPEN: goals); top +64.9 ps / +13.3 ps with the wire estimates from the extraction rules (25 checks passed in a run without drc and levels; its whole run is still to come) | slice and scheduler: whole runs (`runs/final-*-signoff-report.txt`; the slice again in the make signoff run of `8328202`); top: `runs/signoff-run-8328202.rst` |
+| core clock, hold | slice +10.9 ps / +21.2 ps (SIGNOFF PASS); scheduler +17.4 ps / +10.1 ps (SIGNOFF OPEN: goals); top +64.9 ps / +13.3 ps (SIGNOFF OPEN: levels, die area goal) | whole sign-off runs (`runs/final-top-signoff-report.txt`) |
 | top hold buffers | 4,303 in the final netlist (7,663 on the layout of `4f8b7c3`) | the make signoff run of `8328202` |
-| flat timing | setup +7.2 ps at SS (+141.1 ps across partition boundaries), hold +10.6 ps at FF in both modes (+35.1 ps across boundaries) | `make final-check-flat-timing` in the clone of `8328202` |
-| static IR drop | slice 0.21%, scheduler 0.52%, top 0.80% (the top on the layout of `4f8b7c3`, before the estimate change); summed VDD 1.250%, VSS 1.320% against 3% | whole runs above; `make final-check-ir-levels` at `4f8b7c3` |
-| power | slice 47.1 mW, scheduler 9.6 mW, top 210.0 mW in all (the top on the layout of `4f8b7c3`) | whole runs above |
-| clock skew | sign-off: slice 23.0, scheduler 24.4, top 91.0 ps (the top on the layout of `4f8b7c3`); `make check-layout`: slice 42.9, scheduler 43.0, top 70.6 ps at SS against the 25 ps aim (open) | whole runs above; `make final-check-layout` in the clone of `8328202` |
-| cells, area goals | scheduler 29,262 cells and 64.3% against its own 26,841 and 60%; 118,578 cells over the levels against 119,753 (met); die areas as the base's (open) | whole runs above |
+| flat timing | setup +7.2 ps at SS (+141.1 ps across partition boundaries), hold +10.6 ps at FF in both modes (+35.1 ps across boundaries) | `make final-check-flat-timing` |
+| static IR drop | slice 0.21%, scheduler 0.52%, top 0.80%; summed VDD 1.250%, VSS 1.320% against 3% | whole runs; `make final-check-ir-levels` |
+| power | slice 47.1 mW, scheduler 9.6 mW, top 209.9 mW in all | whole runs |
+| clock skew | sign-off: slice 23.0, scheduler 24.4, top 95.9 ps; `make check-layout`: slice 42.9, scheduler 43.0, top 70.6 ps at SS against the 25 ps aim (open) | whole runs; `make final-check-layout` |
+| cells, area goals | scheduler 29,262 cells and 64.3% against its own 26,841 and 60%; 118,578 cells over the levels against 119,753 (met); die areas as the base's (open) | whole runs |
 | replay entry span | each port's entry lies in p to p+11, proved in both revisions (14 steps, 5 minutes 41 seconds) | `make prove-replay-span` at `c0c96bd`; the bad-input case fails as it must |
 | hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC of both modes, for every level of both revisions; the final revision's 11, 11 and 12 files built again for the smaller replay queue, each fast view's first clock arc about 0.6 of the slow one (slice 200.5 against 345.1 ps, scheduler 233.4 against 398.4, top 254.9 against 413.2) | base: `make handoff` in the release run's clone of `ee3d89c` (`runs/handoff.rst`); final: `make final-handoff` on the working build at `4f8b7c3`; both again, with the tops' new layouts, in the clone of `8328202` (11, 11, 11 and 11, 11, 12 files) |
-| workload | 3.237 loads per cycle, peak 4.0, latency 7; 4.0 peak atomics per cycle, 3.007 mixed requests per cycle, atomic latency 7 | bench workload with `L1D_FINAL`, in the final whole runs above |
+| workload | 3.237 loads per cycle, peak 4.0, latency 7; 4.0 peak atomics per cycle, 3.007 mixed requests per cycle, atomic latency 7 | bench workload with `L1D_FINAL`, in the final whole runs |
 | atomic faults | 19 of 19 caught | sign-off `faults` in the final slice's whole run (`signoff/final_faults.toml`) |
 | floorplans | equal to the base's at every level | `make check-same-floorplan`, CI |
 
@@ -207,7 +184,7 @@ build/.content_times.json --adopt`.
   goal: about 1,500 nets cross its middle (`runs/sched-route.rst`).
 - Clock skew over the flow's 25 ps aim at every level in `make check-layout`
   (base: slice 33.6, scheduler 54.2, top 79.8 ps at SS; final: 42.9, 43.0 and
-  70.6 ps, the tops from the clone of `8328202`). The check takes the latest late arrival against the earliest early
+  70.6 ps, in the make signoff run of `c56f46d`). The check takes the latest late arrival against the earliest early
   one, and one pin's early and late arrivals differ by about 20 ps at SS on the
   scheduler, so the tree alone cannot bring it to 25 ps there. On the
   scheduler, routing spreads the late arrivals from 11.9 to 33.5 ps, because
@@ -230,11 +207,12 @@ build/.content_times.json --adopt`.
   repair enough to leave 13,047 router violations, so the flow reads the mode
   constraints alone and only the sign-off configuration and hand-off folder
   carry that file (`runs/final-smaller-queue.rst`).
-- The make signoff run of `8328202` was stopped after the final slice's run:
-  the final scheduler's and top's whole runs, and the project's checks in it
-  (scan shift, four-state reset, IR over the levels, the grant counts, the
-  floorplan comparison, the replay span proof), are still to run on this
-  layout set (`runs/signoff-run-8328202.rst`).
+- The flat timing check's bad-input case with one loaded net left out of the
+  top's SPEF passes on the final revision, where it must fail: the net in that
+  place drives `fill_data[91]` of two slices, and the flat run did not count
+  it among the drivers without parasitics, so a top net that ends on partition
+  pins can lose its parasitics unnoticed. In the base the case fails as it
+  must (`runs/signoff-run-c56f46d.rst`).
 - Two options of the layout tool's own stand in the flow's scripts and
   settings outside `tools/`: the detailed router's time limit in the routing
   and ECO stages, and the extraction's leave to keep parasitics across
