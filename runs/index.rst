@@ -564,3 +564,13 @@ record of the run.
      - 0
      - 3,693
      - ``signoff-run-c56f46d.rst``
+   * - 53
+     - ``diadem_l1d`` RTL
+     - directed simulations at the ports for the interface statements: queue depth 5, handshake edges, counters 6, 11 and 13, ready; counter 11 starts at R+5, not R+3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``interface-probes.rst``

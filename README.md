@@ -221,4 +221,10 @@ build/.content_times.json --adopt`.
   `tools/layout.tcl` changes the shared stage scripts, which reruns every
   level's layout and sign-off run, so it waits for the next change to those
   scripts; the options of every other command were not checked.
+- The interface's edge rules written for the documents (the register
+  handshake's edges, the front end's first edge after a register reset,
+  counters 11 and 13 after a core reset, the ready rule) were checked by a
+  directed simulation outside the repository (`runs/interface-probes.rst`),
+  not by the project's testbench, which bounds register answers only by each
+  transfer's window.
 - Every miss stands in `signoff/pending` with its figure.
